@@ -1,0 +1,63 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and the changes that followed
+were reviewed again. Each line gives the failing case that was shown, its severity, what was done,
+and the bench run (``+test=NAME``) or flow run that covers it. The cases of the bench runs are
+described in "PLHD specification", section Verification.
+
+Plan
+----
+
+====  ==========================================================  ========  ==================================================  ==================================================
+No.   Failing case                                                Severity  Fix or reason for none                              Covered by
+====  ==========================================================  ========  ==================================================  ==================================================
+R1    Detection waited for positions p+1 and p+2, so with one     high      Detection uses the threshold and the two earlier    ``+test=gaps``, ``+test=edges``,
+      symbol in 6 the estimate came 42 cycles after the header,             positions only, at a fixed 31 cycles. The later     ``+test=workload``: ``FIGURE estimate_latency``
+      and a pause after the header delayed it without bound                 positions only refine the report                    is 31 in every run, held to 40 by the bench goal
+R2    A board holding ``tap_trst_n`` low with TCK stopped left    high      TAP controller, instruction register and test-mode  ``+test=tap_parked``, the four-state Icarus run,
+      the TAP and test modes at their power-up state, so BIST               register reset asynchronously by ``tap_trst_n``     gate-level BIST simulation from all-ones
+      mode could hold the banks and no search ran
+R3    Registered ``test_`` inputs put scan mode on a chain, so    high      ``test_`` inputs static and unregistered. No TCK    Scan shift simulation through every chain on the
+      shifting dropped the clock-gate test enable. A chain                  flop on a chain. Lockup latches between domains     final netlists with a 0011 flush pattern
+      through TCK flops lost every other bit                                and at slice boundaries
+R4    With P = 1,300 the oldest copy was overwritten before the   medium    A copy is admitted only when it lies after the      ``+test=periods`` (copies 4, 4, 3, 2, 1),
+      combiner read it, and after BIST March patterns were                  history origin and its last read comes before the   ``+test=bist`` and ``+test=apb`` (copies 1, 2, 3
+      combined as copies                                                    write pointer reaches it. Oldest copy read first    after BIST and after a commit of a new P)
+R5    A toggle-based commit, reset on one side only, committed    medium    Four-phase handshake on a committed copy held       ``+test=resets``: each domain reset alone in mid-
+      stale staged values after a core reset alone (W + 1,024 >             still. Core reset alone leaves the core             traffic after an odd and an even number of
+      P, so no search ran)                                                  unconfigured. APB reset alone keeps its copy        commits, and an access in the first cycle after
+                                                                                                                                each release
+R6    The kit's SRAM model ORs a write into the old word, so      medium    The project's own model of ``fakeram_256x64``,      ``+test=bist`` on RTL and on the final netlist
+      March C- failed on all 20 macros and a first-pass write of            used in every simulation                            (pass from all 20), and a run with a stuck bit in
+      an unknown word stayed unknown                                                                                            one macro that must fail that macro alone
+R7    TDO launched on the falling edge had no time left under a   low       TDO's output delay is taken from the falling edge,  Sign-off timing of the top in all four modes
+      10 ns output delay taken from the rising edge                         with the reason in the constraints
+R8    A pair sign chosen anew on each pass turned the kept        low       The energy uses the better sign per pass, the kept  ``+test=workload``: estimate at Es/N0 = -10 dB
+      lag-1 sum backwards on about a third of the passes at                 lag-1 sum is the SOF part alone                     checked against the model
+      -10 dB
+R9    Two cycles for the metric did not close at SS               low       Three cycles for the metric, SLVT planned on the    Placed timing at SS in the milestone runs,
+                                                                            metric and CORDIC paths                             recorded in ``runs/``
+====  ==========================================================  ========  ==================================================  ==================================================
+
+Changes
+-------
+
+====  ==========================================================  ========  ==================================================  ==================================================
+No.   Failing case                                                Severity  Fix or reason for none                              Covered by
+====  ==========================================================  ========  ==================================================  ==================================================
+C1    At Es/N0 = -10 dB with K = 64 the lag-1 estimate is off by  medium    Open. No fix in this design: a finer estimate       ``model/test_model.py`` (decode rate at the
+      about 0.18 rad per symbol (one standard deviation), so a              needs a longer coherent reference. The PLS code     specified Es/N0), the FHT margin in every report
+      copy derotated by it turns by several radians over the                is specified only from the Es/N0 at which the
+      PLS symbols and the code cannot be decoded                            model decodes at least 99% of trials
+C2    Resets asserted asynchronously into flops that only have a  high      Plain two-flop synchronizers for both assertion     ``+test=resets``, clock-domain crossing check of
+      synchronous reset reached them at an untimed moment, so               and release, then a timed synchronous reset. The    sign-off
+      part of a domain could enter reset a cycle before the                 clocks must run during reset
+      rest
+C3    A core reset during a commit handshake left the request     medium    A request already high when the core leaves reset   ``+test=resets`` (core reset during a commit,
+      high, so the core loaded the set after the reset and ran              is acknowledged without being loaded                then ``STATUS[0]`` reads 0 and no search runs)
+      configured, against the rule for a core reset alone
+C4    With K = 1, P = 1,024, W = 0 two searches detected 10       high      A one-entry queue holds the second job, which       ``+test=back_to_back``
+      symbols apart while the combiner was busy for 192 cycles,             starts when the first ends. Reports keep search
+      so the second report was lost                                         order
+====  ==========================================================  ========  ==================================================  ==================================================
