@@ -283,7 +283,7 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*", default=None)
-    parser.add_argument("--num-lags", type=int, default=4, help="NUM_LAGS of plhd_slice")
+    parser.add_argument("--num-lags", type=int, default=3, help="NUM_LAGS of plhd_slice")
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
     for name, maker, seed in CASES:

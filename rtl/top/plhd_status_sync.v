@@ -1,0 +1,135 @@
+// Status snapshot crossing
+
+module plhd_status_sync (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        configured,
+    input  wire [31:0] symbol_count,
+    input  wire [31:0] search_count,
+    input  wire [23:0] last_est,
+    input  wire [63:0] last_rpt,
+    input  wire        bist_running,
+    input  wire        bist_done,
+    input  wire [19:0] bist_pass,
+    input  wire        pclk,
+    input  wire        apb_reset_n,
+    output wire        core_reset_seen,
+    output reg         core_in_reset,
+    output reg         apb_configured,
+    output reg  [31:0] apb_symbol_count,
+    output reg  [31:0] apb_search_count,
+    output reg  [23:0] apb_last_est,
+    output reg  [63:0] apb_last_rpt,
+    output reg         apb_bist_running,
+    output reg         apb_bist_done,
+    output reg  [19:0] apb_bist_pass
+);
+
+    reg         request;
+    reg         ack;
+    reg  [3:0]  settle_count;
+    reg         held_core_ready;
+    reg         held_configured;
+    reg  [31:0] held_symbol_count;
+    reg  [31:0] held_search_count;
+    reg  [23:0] held_last_est;
+    reg  [63:0] held_last_rpt;
+    reg         held_bist_running;
+    reg         held_bist_done;
+    reg  [19:0] held_bist_pass;
+
+    wire core_reset_synced_n;
+    wire request_synced;
+    wire ack_synced;
+
+    // Follow the core reset for the power-up clear of the handshakes
+    plhd_sync2 u_core_reset_sync (
+        .clk (pclk),
+        .d   (rst_n),
+        .q   (core_reset_synced_n)
+    );
+
+    assign core_reset_seen = ~core_reset_synced_n;
+
+    // Request snapshots continuously. As for commits, an APB reset alone
+    // does not withdraw a request in flight.
+    always @(posedge pclk) begin
+        if (~apb_reset_n & core_reset_seen) begin
+            request <= 1'b0;
+        end else if (~request & ~ack_synced) begin
+            request <= 1'b1;
+        end else if (request & ack_synced) begin
+            request <= 1'b0;
+        end
+    end
+
+    plhd_sync2 u_ack_sync (
+        .clk (pclk),
+        .d   (ack),
+        .q   (ack_synced)
+    );
+
+    // Report the core as out of reset only in snapshots taken 15 cycles or
+    // more after the release, so that the core registers in that snapshot
+    // already count the first symbols after the reset.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            settle_count <= 4'd0;
+        end else if (settle_count != 4'd15) begin
+            settle_count <= settle_count + 4'd1;
+        end
+    end
+
+    // Take the snapshot in the core, in reset as well, so that the
+    // registers read their reset values while the core is held
+    plhd_sync2 u_request_sync (
+        .clk (clk),
+        .d   (request),
+        .q   (request_synced)
+    );
+
+    always @(posedge clk) begin
+        ack <= request_synced;
+    end
+
+    always @(posedge clk) begin
+        if (request_synced & ~ack) begin
+            held_core_ready <= (settle_count == 4'd15);
+            held_configured <= configured;
+            held_symbol_count <= symbol_count;
+            held_search_count <= search_count;
+            held_last_est <= last_est;
+            held_last_rpt <= last_rpt;
+            held_bist_running <= bist_running;
+            held_bist_done <= bist_done;
+            held_bist_pass <= bist_pass;
+        end
+    end
+
+    // Copy the snapshot on the acknowledge. While both sides are in reset
+    // the copy takes the core's reset values, which defines it at power-up.
+    always @(posedge pclk) begin
+        if (~apb_reset_n & core_reset_seen) begin
+            core_in_reset <= 1'b1;
+            apb_configured <= 1'b0;
+            apb_symbol_count <= 32'd0;
+            apb_search_count <= 32'd0;
+            apb_last_est <= 24'd0;
+            apb_last_rpt <= 64'd0;
+            apb_bist_running <= 1'b0;
+            apb_bist_done <= 1'b0;
+            apb_bist_pass <= 20'd0;
+        end else if (request & ack_synced) begin
+            core_in_reset <= ~held_core_ready;
+            apb_configured <= held_configured;
+            apb_symbol_count <= held_symbol_count;
+            apb_search_count <= held_search_count;
+            apb_last_est <= held_last_est;
+            apb_last_rpt <= held_last_rpt;
+            apb_bist_running <= held_bist_running;
+            apb_bist_done <= held_bist_done;
+            apb_bist_pass <= held_bist_pass;
+        end
+    end
+
+endmodule
