@@ -28,9 +28,9 @@ R5    A toggle-based commit, reset on one side only, committed    medium    Four
       stale staged values after a core reset alone (W + 1,024 >             still. Core reset alone leaves the core             traffic after an odd and an even number of
       P, so no search ran)                                                  unconfigured. APB reset alone keeps its copy        commits, and an access in the first cycle after
                                                                                                                                 each release
-R6    The kit's SRAM model ORs a write into the old word, so      medium    The project's own model of ``fakeram_256x64``,      ``+test=bist`` on RTL and on the final netlist
-      March C- failed on all 20 macros and a first-pass write of            used in every simulation                            (pass from all 20), and a run with a stuck bit in
-      an unknown word stayed unknown                                                                                            one macro that must fail that macro alone
+R6    The kit's SRAM model ORs a write into the old word, so      medium    The project's own model of ``fakeram_256x64``,      ``+test=bist`` on RTL (pass from all 20). Not yet
+      March C- failed on all 20 macros and a first-pass write of            used in every simulation                            run: the final-netlist BIST run and a run with a
+      an unknown word stayed unknown                                                                                            stuck bit that must fail one macro alone
 R7    TDO launched on the falling edge had no time left under a   low       TDO's output delay is taken from the falling edge,  Sign-off timing of the top in all four modes
       10 ns output delay taken from the rising edge                         with the reason in the constraints
 R8    A pair sign chosen anew on each pass turned the kept        low       The energy uses the better sign per pass, the kept  ``+test=workload``: estimate at Es/N0 = -10 dB
@@ -47,7 +47,7 @@ Changes
 No.   Failing case                                                Severity  Fix or reason for none                              Covered by
 ====  ==========================================================  ========  ==================================================  ==================================================
 C1    At Es/N0 = -10 dB with K = 64 the lag-1 estimate is off by  medium    Open. No fix in this design: a finer estimate       ``model/test_model.py`` (decode rate at the
-      about 0.18 rad per symbol (one standard deviation), so a              needs a longer coherent reference. The PLS code     specified Es/N0), the FHT margin in every report
+      about 0.15 rad per symbol (one standard deviation), so a              needs a longer coherent reference. The PLS code     specified Es/N0), the FHT margin in every report
       copy derotated by it turns by several radians over the                is specified only from the Es/N0 at which the
       PLS symbols and the code cannot be decoded                            model decodes at least 99% of trials
 C2    Resets asserted asynchronously into flops that only have a  high      Plain two-flop synchronizers for both assertion     ``+test=resets``, clock-domain crossing check of

@@ -14,7 +14,8 @@ Cycle convention
 Core cycles are counted at rising edges of ``clk``. A symbol is "in cycle c" when ``sym_tvalid`` is
 high at the rising edge c that samples it. An output is "in cycle c" when it is high at rising edge c.
 With this convention, a symbol in cycle 0 is in the input register in cycle 1, and the estimate for a
-header whose last symbol is in cycle 0 is in cycle 31.
+header whose last symbol is in cycle 0 is in cycle 31. APB cycles are counted the same way at rising
+edges of ``apb_pclk``.
 
 Top ports
 ---------
@@ -36,7 +37,7 @@ Port                    Dir   Width  Clock           Function
 ``apb_psel``            in    1      ``apb_pclk``    APB3 select
 ``apb_penable``         in    1      ``apb_pclk``    APB3 enable
 ``apb_pwrite``          in    1      ``apb_pclk``    APB3 write
-``apb_paddr``           in    8      ``apb_pclk``    Byte address, word aligned
+``apb_paddr``           in    8      ``apb_pclk``    Byte address. Bits 1:0 are ignored
 ``apb_pwdata``          in    32     ``apb_pclk``    Write data
 ``apb_prdata``          out   32     ``apb_pclk``    Read data
 ``apb_pready``          out   1      ``apb_pclk``    Transfer done
@@ -68,8 +69,8 @@ Report
 ~~~~~~
 
 One report is sent for every search that ends. Reports leave in the order of their searches. A
-search dropped by a commit, BIST start or core reset does not end, gets no report and is not
-counted in ``SEARCHES``.
+search dropped by a commit, BIST or core reset does not end, gets no report and is not counted in
+``SEARCHES``.
 
 ==========  ===========================================================================
 Bits        Field
@@ -81,7 +82,7 @@ Bits        Field
 54:43       FHT margin, 0 to 4095
 57:55       Copies of the header combined, 0 to 4
 58          Detected
-63:59       Search number, low 5 bits (searches ended since core reset before this one)
+63:59       Low 5 bits of the number of reports sent since core reset before this one
 ==========  ===========================================================================
 
 A detection starts a combiner job, and a search without a detection queues a report-only job.
@@ -103,7 +104,8 @@ Slice ports
 -----------
 
 Every port of ``plhd_slice`` is on the south edge. Every input except ``test_*`` and ``scan_*`` is
-registered once inside the slice.
+registered once inside the slice. The slice has one parameter, ``NUM_LAGS``, the number of
+differential lags (default 3, from 3 to 6), and the top leaves it at its default.
 
 ==============================  ====  =======  ===============================================================
 Port                            Dir   Width    Function
@@ -132,23 +134,27 @@ Port                            Dir   Width    Function
 ``bist_pass``                   out   4        Bit b is 1 while bank b has no sticky fail, registered
 ``test_scan_mode``              in    1        Static, not registered. Enables every clock gate and holds
                                                the collars in function
-``test_bist_mode``              in    1        Static, not registered. The collars own the banks
-``scan_en``                     in    1        Scan shift enable
-``scan_in``                     in    4        Chain inputs
+``test_bist_mode``              in    1        Static, not registered. The collars own the banks while
+                                               ``test_scan_mode`` is low
+``scan_en``                     in    1        Scan shift enable, not used in RTL
+``scan_in``                     in    4        Chain inputs, not used in RTL
 ``scan_out``                    out   4        Chain outputs, tied low in RTL
 ==============================  ====  =======  ===============================================================
 
 The slice latency is fixed. If ``sym_valid`` of a symbol is at the slice pins in cycle t, its
 ``acc_*`` word (last pass, ``win_valid`` set) is at the slice pins in cycle t + 12. Words leave in
-the order of their symbols. The top drives the slice pins in cycle c + 3 for a symbol at
-``sym_tdata`` in cycle c and reads ``acc_*`` in cycle c + 15 at its own pins' registers.
+the order of their symbols. ``acc_pos``, ``acc_energy`` and ``acc_sum_*`` are not reset and hold
+the last word between ``acc_valid`` pulses. The top drives the slice pins in cycle c + 3 for a
+symbol at ``sym_tdata`` in cycle c and reads ``acc_*`` in cycle c + 15 at its own pins' registers.
 
 The BIST data word is all zeros (solid) or 0x5555_5555_5555_5555 (checkerboard), inverted when
 ``bist_cmd_invert`` is set. A write command writes it to the word at ``bist_cmd_addr`` in every bank.
 A read command with ``bist_cmd_compare`` set compares every bank's read data with it one cycle after
-the read and sets that bank's sticky fail bit on any difference. The command latency from the slice
-pins to the banks is fixed and equal for every bank, so the top's march controller can issue one
-command per cycle. A slice reset and ``bist_clear`` clear the sticky fail bits.
+the read and sets that bank's sticky fail bit on any difference. A command at the slice pins in
+cycle c reaches the banks at the end of cycle c + 2, its read data is compared in cycle c + 3, and a
+fail shows on ``bist_pass`` at the pins in cycle c + 5. The latency is the same for every bank, so
+the top's march controller can issue one command per cycle. A slice reset and ``bist_clear`` clear
+the sticky fail bits.
 
 APB registers
 -------------
@@ -174,52 +180,243 @@ Addr    Name             Access    Reset           Fields
 0x24    STATUS           RO                        [0] configured: the core has a committed set.
                                                    [1] commit busy. [2] core in reset (see below).
                                                    [3] commit error, sticky, cleared by a good commit
-0x28    SEARCHES         RO, core  0               [31:0] searches ended since core reset
-0x2C    LAST_EST         RO, core  0               [23:0] last estimate sent
-0x30    LAST_RPT_LO      RO, core  0               [31:0] of the last report sent
+0x28    SEARCHES         RO, core  0               [31:0] reports sent since core reset
+0x2C    LAST_EST         RO, core  0               [23:0] last estimate sent (``est_tdata``)
+0x30    LAST_RPT_LO      RO, core  0               [31:0] of the last report sent (``rpt_tdata``)
 0x34    LAST_RPT_HI      RO, core  0               [63:32] of the last report sent
 0x38    SYMBOLS          RO, core  0               [31:0] symbols taken since core reset, wraps
-0x3C    BIST             RO        0               [19:0] pass bits, [20] done, [21] running
+0x3C    BIST             RO        0               [19:0] pass bits, 0 unless done. [20] done.
+                                                   [21] running
 0x40    ID               RO        0x504C4844      Design identifier
 ======  ===============  ========  ==============  ===================================================
 
 The staged set is CTRL[0], PERIOD, WINDOW, PASSES, THRESHOLD and CENTER0 to CENTER3. A write to
 ``CTRL`` first takes the new enable bit into the staged set, and if bit 1 is set commits the whole
-set in the same transfer.
+set in the same transfer. Addresses 0x44 to 0xFC are unmapped.
 
 Transfers
 ~~~~~~~~~
 
 ``apb_pready`` is high in every access phase while the APB logic is out of reset, so a transfer
-takes the two cycles of APB3 without wait states. While the APB logic is in reset (from the pin
-through its two-flop synchronizer) ``apb_pready`` is low, and a transfer started then waits and
-completes after the reset ends. A transfer answered with ``apb_pslverr`` changes no register other
-than ``STATUS[3]``. The transfer is refused with ``apb_pslverr`` in these cases:
+takes the two cycles of APB3 without wait states. While the APB logic is in reset ``apb_pready`` is
+low, and a transfer started then waits and completes after the reset ends (section Resets). A
+refused transfer answers ``apb_pslverr`` high in its access phase, and a refused read returns 0 on
+``apb_prdata``. A transfer is refused in these cases:
 
-==============================================The table gives what a reset of one domain alone does in mid-traffic and what the first access
-after its release gets. For ``rst_n``, cycle 0 is the first rising edge at which ``rst_n`` is sampled
-high, and cycle a is the first rising edge at which it is sampled low.
+=============================  ====================================================  =============================
+Transfer                       Condition                                             Registers changed
+=============================  ====================================================  =============================
+Read                           Unmapped address (0x44 to 0xFC)                       None
+Read of a RO, core register    ``STATUS[2]`` reads 1 (core in reset)                 None
+Write                          Read-only address (0x24 to 0x40) or unmapped          None
+                               address
+Commit (CTRL[1] written 1)     The staged set is invalid: P < 1,024, W + 1,024 > P,  ``CTRL[0]`` takes bit 0 of
+                               K = 0 or K > 64                                       the write, and ``STATUS[3]``
+                                                                                     is set
+Commit (CTRL[1] written 1)     ``STATUS[1]`` reads 1 (commit busy)                   As above
+Commit (CTRL[1] written 1)     ``STATUS[2]`` reads 1 (core in reset)                 As above
+=============================  ====================================================  =============================
+
+The RO, core registers are SEARCHES, LAST_EST, LAST_RPT_LO, LAST_RPT_HI and SYMBOLS. A refused
+commit commits nothing, and the core keeps searching with the set it has. Reads of STATUS, BIST,
+ID and the staged registers are never refused.
+
+Commit
+~~~~~~
+
+An accepted commit copies the staged set, as it stands after the write to ``CTRL``, into a held
+copy and clears ``STATUS[3]``. ``STATUS[1]`` is then set until the core has loaded the copy and
+the handshake has returned, which takes about 5 APB cycles at the rated clocks. ``STATUS[0]`` reads
+1 once a status snapshot taken after the load has arrived, within about 10 APB cycles of the commit.
+The staged registers can be written again at once, because the held copy does not change until the
+next accepted commit.
+
+In the cycle L in which the core loads the set, the search in progress and every queued or running
+job are dropped without a report, and every estimate or report that would leave after cycle L + 1 is
+dropped. The new band centers step the NCOs from the symbol of cycle L on, and the NCO phases are
+not cleared. With enable set, the new search starts with the first valid symbol in cycle L + 2 or
+later, and that symbol is also the new history origin, so no copy of a header received before it is
+combined. With enable clear, no search runs. Cycle L is not visible at the ports, so if you need to
+know which symbol starts the search, hold ``sym_tvalid`` low from the commit until ``STATUS`` reads
+configured and not busy.
+
+Status registers
+~~~~~~~~~~~~~~~~
+
+STATUS bits 0 and 2, the RO, core registers and BIST come from one snapshot of the core's state,
+which crosses to the APB clock as a whole. At the rated clocks a new snapshot arrives every 6 APB
+cycles (30 ns), and a value read is at most about 45 ns old. Two reads can come from different
+snapshots, so a report that arrives between reads of LAST_RPT_LO and LAST_RPT_HI gives a mixed pair.
+To read a pair from one report, read LAST_RPT_HI before and after LAST_RPT_LO and repeat if the
+two differ (bits 63:59 change with every report).
+
+``STATUS[2]`` reads 1 from the first snapshot taken while the core is in reset. It reads 0 again
+only in a snapshot taken in cycle 18 or later after the release (cycle 0 is the first edge that
+samples ``rst_n`` high), so SYMBOLS, once it can be read, already counts the first symbols taken
+from cycle 4 on. The same view decides the refusals in the table above. While the core is in reset
+the snapshot carries reset values, so ``STATUS[0]`` and BIST read 0.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Instructions and data registers
+shift bit 0 first, from ``tap_tdi`` into the top bit and out of bit 0 on ``tap_tdo``. Capture-IR
+loads 0001.
+
+====  ==========  ======  =========================================  ==========================================
+IR    Name        Length  Capture-DR                                 Update-DR
+====  ==========  ======  =========================================  ==========================================
+0x1   IDCODE      32      32'h1024_0001
+0x2   TESTMODE    2       Current test modes                         [0] scan mode, [1] BIST mode
+0x3   BISTCTRL    1       1 while a run is going and not done        1 starts a BIST run if BIST mode is set,
+                                                                     0 does nothing
+0x4   BISTSTAT    22      [19:0] pass bits, 0 unless done.
+                          [20] done. [21] running and not done
+0xF   BYPASS      1       0
+====  ==========  ======  =========================================  ==========================================
+
+Every other instruction code selects a 1-bit register that captures 0, as BYPASS does.
+Test-Logic-Reset, entered with ``tap_trst_n`` low (asynchronously) or with five rising edges of
+``tap_tck`` with ``tap_tms`` high, selects IDCODE, clears both test modes and withdraws a BIST start
+that the core has not yet taken. The instruction, TESTMODE and a BIST start take effect at the rising
+edge of ``tap_tck`` that leaves Update-IR or Update-DR, half a period later than in IEEE 1149.1, which
+no pin shows.
+
+``tap_tdo`` changes on the falling edge of ``tap_tck``. In Shift-IR and Shift-DR it carries bit 0 of
+the register being shifted, and in every other state it is 0. It is 0 while ``tap_trst_n`` is low.
+
+Scan mode (TESTMODE[0]) enables every clock gate and keeps the collars in function, for scan shift
+and capture with ``scan_en``. Because the clock gates are open, every register behind one takes its
+input in every cycle, so ``est_tdata``, ``rpt_tdata`` and the core's state are undefined while scan
+mode is set and after it, even without a shift. You must assert ``rst_n`` after clearing scan mode
+and before the next search. BIST mode (TESTMODE[1]) gives the collars the 20 macros, as described below.
+
+BIST
+----
+
+BIST runs March C- over a solid and a checkerboard background on all 20 macros in parallel at the
+core clock. To run it:
+
+1. Scan IR 0x2 and DR 0b10 (BIST mode on, scan mode off).
+2. Scan IR 0x3 and DR 1 to start the run.
+3. Scan IR 0x4 and shift out 22 bits until bit 20 (done) is 1, or poll the BIST register.
+4. Scan IR 0x2 and DR 0b00 to leave BIST mode.
+
+The run starts a few core cycles after Update-DR, when ``running`` rises. ``done`` rises 5,153
+core cycles after ``running`` (one cycle to clear the fail bits, 5,120 March commands, 32 cycles to
+drain the pipeline), which is 4.7 us at 1.1 GHz, and ``running`` falls one cycle after ``done``
+rises. The pass bits then hold the result until the next run starts or the core is reset. Bit
+4s + b is bank b of slice s (window positions p with p mod 4 = b), and bit 16 + m is history macro
+m (symbol counter bits 11:10 equal to m). A 1 means that the macro passed.
+
+Setting BIST mode drops the search in progress and every queued or running job without a report.
+No search runs while BIST mode is set or a run is going. Symbols are still taken and counted in
+SYMBOLS, but they are not written into the history, and a run leaves March patterns in the banks
+and the history. When BIST mode is clear and no run is
+going, a search starts at the next valid symbol with enable set, and the history origin moves to
+it, so no copy written before BIST ends is combined.
+
+A start without BIST mode, a start while a run is going, and a start while the core is in reset are
+ignored. A start after a finished run, with BIST mode still set, starts a new run. Clearing BIST
+mode or entering Test-Logic-Reset during a run stops it, and then ``done`` and the pass bits read 0.
+With scan mode also set, the collars stay in function, so the run tests nothing and still reads a
+pass from every macro. Clear scan mode before a BIST run.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register or resource. Where it
+says that the order is free, either order gives the same result.
+
+======================================  ==========================================================================
+Requests                                Outcome
+======================================  ==========================================================================
+Staged write during a busy commit       The staged register takes the value at once. The commit in flight loads
+                                        the set as it was at the commit, and the new value waits for the next
+                                        commit
+Commit during a busy commit             Refused with PSLVERR and ``STATUS[3]`` set. ``CTRL[0]`` takes the new
+                                        enable bit. The busy commit completes with its own set
+Commit of an invalid set                Refused with PSLVERR and ``STATUS[3]`` set. ``CTRL[0]`` takes the new
+                                        enable bit. The core keeps its set and the search in progress goes on
+Commit during core reset                Refused with PSLVERR and ``STATUS[3]`` set, as long as ``STATUS[2]``
+                                        reads 1
+Commit during a search                  The core loads the set, drops the search and every job without a report
+                                        and starts a new search (section Commit)
+Commit and BIST                         The core loads the set, and the BIST run goes on. The search waits for
+                                        the end of BIST and then starts with the new set. The order is free
+Core reset during a busy commit         The commit is lost. ``STATUS[1]`` clears, ``STATUS[0]`` reads 0, and you
+                                        must commit again
+APB reset during a busy commit          The core loads the set and the handshake completes. ``STATUS[1]`` reads
+                                        1 until then, and the APB registers read their reset values
+BIST mode set during a search           The search and every job are dropped without a report. A new search
+                                        starts after BIST (section BIST)
+TAP access during a BIST run            IDCODE, BYPASS, BISTSTAT and BISTCTRL scans do not disturb the run, and
+                                        a start during the run is ignored. TESTMODE with bit 1 clear, or
+                                        Test-Logic-Reset, stops the run with ``done`` 0. TESTMODE with both bits
+                                        set lets the run go on without testing the macros
+BIST status read during a run           The BIST register and BISTSTAT both show running 1, done 0 and pass bits
+                                        0. The order is free
+RO, core read during core reset         Refused with PSLVERR and read data 0. STATUS, BIST (0) and the staged
+                                        registers read normally
+Status read as a snapshot arrives       The read returns the old or the new snapshot, never a mix of the two
+Detection while the combiner is busy    The job waits in the one-entry queue and starts in the cycle after the
+                                        running job's last cycle. Its estimate leaves on time
+Report-only job behind a running job    It waits in the queue, starts in the cycle after the running job's last
+                                        cycle and sends its report in that cycle. Reports keep search order
+Estimate and report in one cycle        An estimate of one search and a report of another are both sent, in the
+                                        same cycle if they fall together
+======================================  ==========================================================================
+
+Resets
+------
+
+Each reset acts only on its own domain. ``rst_n`` and ``apb_presetn`` pass through plain two-flop
+synchronizers for both edges, so their clocks must run while they are asserted. Hold ``rst_n`` low
+for at least 8 ``clk`` cycles and ``apb_presetn`` for at least 4 ``apb_pclk`` cycles.
+
+For ``rst_n``, cycle a is the first rising edge of ``clk`` at which ``rst_n`` is sampled low, and
+cycle 0 the first at which it is sampled high again. For ``apb_presetn`` the APB cycles a and 0 are
+defined the same way. The APB logic is in reset from APB cycle a + 2 up to APB cycle 1. A transfer
+whose setup phase ends in APB cycle a + 1 or earlier completes normally. A transfer whose setup
+phase ends from APB cycle a + 2 up to APB cycle 2 waits with ``apb_pready`` low, is performed in APB
+cycle 2 and completes in APB cycle 3.
+
+The table gives what a reset of one domain alone does in mid-traffic and what the first access
+after its release gets.
 
 ==================  =================================================  ==================================================
 Reset alone         Effect in mid-traffic                              First access after release
 ==================  =================================================  ==================================================
 ``rst_n``           From cycle a + 4 on, ``est_tvalid`` and            Symbols in cycles 0 to 3 are dropped. The symbol
                     ``rpt_tvalid`` stay low and symbols are dropped.   in cycle 4 or later is the first taken (symbol 0,
-                    Every core register returns to its reset value:    NCO phase 0, delay lines 0), and ``SYMBOLS``
-                    the committed copy (enable 0, ``STATUS[0]`` 0),    counts from it. No search runs until you commit.
-                    counters, NCO phases, delay lines, queue,          A commit request still high when the core leaves
-                    history origin and BIST results. The search,       reset is acknowledged without being loaded, so
-                    the jobs and a BIST run in progress are dropped    you must commit again. RO, core reads answer
-                    without a report. The APB registers keep their     PSLVERR until ``STATUS[2]`` reads 0
-                    values
-``apb_presetn``     Every APB register returns to its reset value,     A transfer in the first cycle after release waits
-                    ``STATUS[3]`` included. The core keeps its         (``apb_pready`` low) until the APB logic is out of
-                    committed copy and goes on searching. A commit     reset, then completes. Writes take effect, reads
-                    already in flight is not withdrawn: the core       of configuration registers return reset values,
-                    loads it and the handshake completes, with         ``STATUS`` bits 0 and 2 are live, and RO, core
-                    ``STATUS[1]`` set until then                       reads answer PSLVERR until ``STATUS[2]`` reads 0
+                    Every core register returns to its reset value:    NCO phase 0, no earlier symbol in any sum), and
+                    the committed copy (enable 0, ``STATUS[0]`` 0),    ``SYMBOLS`` counts from it. No search runs until
+                    counters, last estimate and report, NCO phases,    you commit. A commit request still high when the
+                    queue, history origin and BIST results. The        core leaves reset is acknowledged without being
+                    search, the jobs and a BIST run in progress are    loaded, so you must commit again. RO, core reads
+                    dropped without a report. The APB registers keep   and commits answer PSLVERR until ``STATUS[2]``
+                    their values, ``STATUS[3]`` included               reads 0
+``apb_presetn``     Every APB register returns to its reset value,     A transfer whose setup phase ends by APB cycle 2
+                    ``STATUS[3]`` included. The core keeps its         waits and completes in APB cycle 3. Writes take
+                    committed copy and goes on searching. The          effect, and configuration registers read their
+                    snapshot goes on, so ``STATUS`` bits 0 and 2,      reset values or the value just written.
+                    BIST and the RO, core registers keep their         ``STATUS`` bits 0 and 2, BIST and the RO, core
+                    values. A commit already in flight is not          registers read the core's state, without PSLVERR
+                    withdrawn. The core loads it and the handshake     unless the core itself is in reset
+                    completes, with ``STATUS[1]`` set until then
 ``tap_trst_n``      Test-Logic-Reset, IR = IDCODE, test-mode           The first rising edge of ``tap_tck`` with
-                    register 0. If BIST mode was set, the core sees    ``tap_tms`` low moves the controller to
-                    BIST end, and a run in progress stops with done    Run-Test/Idle. A DR scan without an IR scan reads
-                    0. Function is otherwise untouched                 IDCODE
+                    register 0, ``tap_tdo`` 0. If BIST mode was set,   ``tap_tms`` low moves the controller to
+                    the core sees BIST end, a run in progress stops    Run-Test/Idle. A DR scan without an IR scan reads
+                    with done 0, and a search starts with enable set.  IDCODE
+                    Function is otherwise untouched
 ==================  =================================================  ==================================================
+
+Power-up
+~~~~~~~~
+
+The commit and snapshot handshakes between the core and APB clocks are cleared only while both
+resets are asserted, because a reset of one side alone must not withdraw a request in flight. At
+power-up you must therefore assert ``rst_n`` and ``apb_presetn`` together, with ``clk`` and
+``apb_pclk`` running, and hold them together for at least 2 ``apb_pclk`` cycles. Hold ``tap_trst_n``
+low as well, or give five ``tap_tck`` cycles with ``tap_tms`` high before you use the TAP, so that
+both test modes are off. STATUS then reads 0 once ``STATUS[2]`` has cleared.

@@ -25,7 +25,7 @@ so the residual offset in the nearest slice is at most 0.05 cycles per symbol ov
 Each slice, one symbol per cycle:
 
 1. derotates the symbol by its band center with an NCO and a 256-entry sine table,
-2. forms the differential products at lags 1 to ``NUM_LAGS`` (4),
+2. forms the differential products at lags 1 to ``NUM_LAGS`` (3),
 3. correlates each lag with the known products of the 26-symbol start of frame (SOF), and lag 1
    also with the 32 pairs of the PLS code,
 4. combines them into one energy per symbol, and keeps the lag-1 SOF sum,
@@ -49,6 +49,16 @@ without reading them, passes 1 to K-1 add to them, and pass K-1 also sends them 
 pass K-1 the search ends, and the next valid symbol starts a new search (pass 0). A search therefore
 takes K·P symbols, and searches follow each other without a gap while enable is set.
 
+When the core loads a committed set in cycle L, the symbol of cycle L and the one of cycle L + 1
+belong to no search, and the new search starts with the first valid symbol from cycle L + 2 on. The
+band centers change with the symbol of cycle L, so the NCOs step by the new centers from that symbol
+on, without a phase reset. The old search is aborted in cycle L + 1. Estimates and reports due from
+cycle L + 2 on are dropped, and so are the queued and running jobs. The slices' words of symbols
+tagged before the abort still leave the broadcast and slice pipelines in the 14 cycles after it, so
+the top masks ``acc_valid`` for those 14 cycles, and the picker also discards for 16 cycles the words
+of symbols taken before the abort. A BIST start aborts the search in the same way, and the end of
+BIST restarts it like a load.
+
 The window position of a header is the position of its last symbol (header symbol 90). You choose W
 so that the frame's header falls in the window. The frame period of DVB-S2X varies with the
 MODCOD, so the search assumes a constant frame length, as during acquisition of a constant-
@@ -58,8 +68,10 @@ Numerics
 --------
 
 The model and the RTL agree bit for bit. Symbols n = 0, 1, 2, ... count the valid symbols since
-core reset. ``>>>`` is an arithmetic right shift (rounding towards minus infinity). Every delay line
-is cleared by core reset, so a term that refers to a symbol before symbol 0 is 0.
+core reset. ``>>>`` is an arithmetic right shift (rounding towards minus infinity). A term that
+refers to a symbol before symbol 0 is 0. The slices do not clear their product delay lines at reset.
+Instead, a thermometer count of the symbols taken since reset masks every correlator tap whose
+product would include a symbol from before the reset, so d_k(m) counts as 0 for m < k.
 
 Header reference
 ~~~~~~~~~~~~~~~~
@@ -107,6 +119,10 @@ result is aligned to the header's last symbol: at symbol n, taken as header symb
 
     C_k(n) = sum over m = k+1 .. 26 of conj(c_k(m)) · d_k(n - 90 + m)   (17-bit signed).
 
+The SOF terms of every lag are at least 64 symbols old at the header's last symbol, so the slice
+forms the products of lags 2 and up 64 symbols late, from a delayed copy of z. The results are the
+same, and only lag 1 needs a product delay line of full length for its PLS pairs.
+
 PLS pair i = 0 to 31 is header symbols (27 + 2i, 28 + 2i). Under the hypothesis b7 = 0 its lag-1
 product is known, p_i = j·(1 - 2·(w_scr[2i] xor w_scr[2i+1])), with j the imaginary unit and w_scr
 the scrambling sequence, and ::
@@ -128,14 +144,23 @@ The sign h takes the better of the two PLS hypotheses (b7 = 0 or 1) for the ener
 L that is kept is the SOF part alone, because a sign chosen anew on each pass would point some
 passes backwards at low SNR.
 
+The widths given here are those of the model, and no value can exceed them. The slice uses the
+tighter bounds that the derotation sets. Over every symbol value and table entry the magnitude of z
+is at most 180.8, so each product component lies within ±511 and is kept in 10 bits, C_k and P (at
+most 32 products) in 15 bits, and L in 12 bits. S and T keep 20 bits. The results are identical to
+the model's.
+
 Accumulation
 ~~~~~~~~~~~~
 
 Window position p is word p >> 2 of bank p mod 4. The word is {energy[23:0], sum_i[19:0],
 sum_q[19:0]} with the energy in bits 63:40. Pass 0 writes {E, L_i, L_q}. Every later pass writes
 energy = min(old + E, 2^24 - 1) and each sum saturated to 20-bit signed (old + L). The last pass
-sends the updated word on ``acc_*``. A read-modify-write takes 3 cycles, and the next visit of the
-same bank is at least 4 cycles later, so no bypass is needed.
+sends the updated word on ``acc_*``. The bank read is issued two cycles before E is ready, because
+the macro's clock-to-output time, the bank multiplexer, the 25-bit add and the saturation do not fit
+in one cycle, so the read data is registered first. The write-back follows 3 cycles after the read.
+The next visit of the same bank is at least 4 cycles later, so a read never meets a write and no
+bypass is needed. A pass-0 word is written without a read.
 
 Detection and refinement
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,6 +208,11 @@ Condition b keeps the write pointer behind the copy until its last read: by the 
 most 32·(4-j) more symbols have arrived, and the 8 cover the write queue. A slot whose copy is not
 admitted still takes its 32 cycles, so the job length does not depend on the data.
 
+The slots define admission, the job length and the report cycle. The reader itself uses a different
+order: it reads the SOF part of every admitted copy, oldest first, and then the PLS part of every
+admitted copy in the same order. Every read still comes before the write pointer reaches its word,
+with a smallest margin of about 11 cycles, and the sums are the same as with one slot per copy.
+
 For an admitted copy with symbols r(m), m = 1 to 90, and est taken as a 24-bit unsigned value::
 
     b    = bits 23:16 of (est · (m - 1) mod 2^24)
@@ -226,7 +256,11 @@ in cycle t_s + 191. A report-only job lasts one cycle and drives it in t_s. A on
 the job that waits. The queue never overflows, because a search covers at least 1,024 symbols
 (1,024 cycles) and a job at most 192 cycles.
 
-A commit, BIST start or core reset drops the queued and the running job without a report.
+A commit, BIST start or core reset drops the queued and the running job without a report. The
+search count counts the reports sent, so a search whose job is dropped is not counted, and each
+report carries the count of the reports before it. The output registers of ``est_tdata`` and
+``rpt_tdata`` are also the core's last estimate and last report, which ``LAST_EST`` and
+``LAST_RPT_*`` read. Both are 0 after reset and hold between pulses.
 
 Operating range
 ---------------
@@ -234,20 +268,22 @@ Operating range
 The figures in this section come from the model run ::
 
     python3 model/measure.py --passes 64 --snr -10 -9 -8 -6 -4 -2 0 2 3 4 5 6 8 \
-        --trials 300 --noise-trials 400 --pilot-trials 20
+        --trials 300 --noise-trials 400 --pilot-trials 20 --workers 6
 
 Each trial is one search at P = 1024, W = 0, K = 64 and one symbol per cycle, with a random header
 position, PLS code, carrier offset within ±0.2 cycles per symbol and carrier phase, AWGN at the given
 Es/N0, and the input scaled to 32 RMS per component (``model/plhd_signal.py``). The seeds are fixed,
 so the run repeats exactly.
 
+The run uses three lags, as the slice is built (``NUM_LAGS`` = 3). It took 8 minutes on 6 workers.
+
 Threshold
 ~~~~~~~~~
 
-On noise alone the energy of a position's winning slice has a mean of 165 and a standard deviation
-of 146 per pass, so over K passes a mean of K·165 and a standard deviation of about √K·146 (10,559
-and 1,171 at K = 64). At T_noise = K·165 + 6·√K·146 (17,587 at K = 64), 6 of 400 noise-only
-searches gave a false detection, and at 7 standard deviations (18,758) none did. A header also
+On noise alone the energy of a position's winning slice has a mean of 138 and a standard deviation
+of 118 per pass, so over K passes a mean of K·138 and a standard deviation of about √K·118 (8,859
+and 944 at K = 64). At T_noise = K·138 + 6·√K·118 (14,524 at K = 64), 3 of 400 noise-only
+searches gave a false detection, and at 7 standard deviations (15,468) none did. A header also
 raises the energy at earlier positions through the correlation sidelobes, to about 4% of its own
 energy at high Es/N0, and a position that reaches the threshold before the header is detected
 instead. Choose the threshold so that ::
@@ -256,7 +292,7 @@ instead. Choose the threshold so that ::
 
 where E_low and E_high are the mean header energies (table below) at the lowest and highest Es/N0
 that you expect. The header energy at K = 64 stays below about 1,000,000 at any Es/N0. For example,
-at K = 64 a threshold of 17,600 serves -10 dB to -2 dB, and 64,000 serves -2 dB and above. The run
+at K = 64 a threshold of 14,600 serves -9 dB to -2 dB, and 54,000 serves -2 dB and above. The run
 used max(T_noise, E/2) at each Es/N0, with E from 20 pilot trials.
 
 Results
@@ -267,19 +303,19 @@ Es/N0   Header energy  Threshold   Detected    Estimate error,     Estimate erro
 (dB)    (mean)                     (of 300)    standard deviation  largest             decoded
                                                (cycles/symbol)     (cycles/symbol)     (of 300)
 ======  =============  ==========  ==========  ==================  ==================  ==========
--10     19,475         17,586      213         0.0274 (0.172 rad)  0.0968              24
--9      23,504         17,586      290         0.0212              0.0774              37
--8      29,576         17,586      299         0.0176              0.0748              55
--6      50,343         25,171      300         0.0109              0.0441              89
--4      90,200         45,100      300         0.0068              0.0273              138
--2      156,447        78,223      300         0.0043              0.0166              200
-0       251,851        125,925     300         0.0027              0.0101              256
-2       370,140        185,070     300         0.0017              0.0064              289
-3       433,722        216,860     300         0.0014              0.0053              296
-4       496,913        248,456     300         0.0011 (0.007 rad)  0.0042              300
-5       558,361        279,180     300         0.0009              0.0037              300
-6       615,554        307,776     300         0.0008              0.0030              300
-8       714,575        357,287     300         0.0005              0.0023              300
+-10     14,566         14,524      126         0.0245 (0.154 rad)  0.0968              15
+-9      17,230         14,524      261         0.0214              0.0774              33
+-8      21,250         14,524      299         0.0176              0.0748              52
+-6      35,209         17,604      300         0.0109              0.0441              90
+-4      62,377         31,188      300         0.0068              0.0273              138
+-2      107,963        53,981      300         0.0043              0.0166              200
+0       173,855        86,927      300         0.0027              0.0101              256
+2       255,744        127,872     300         0.0017              0.0064              289
+3       299,805        149,902     300         0.0014              0.0053              296
+4       343,623        171,811     300         0.0011 (0.007 rad)  0.0042              300
+5       386,238        193,118     300         0.0009              0.0037              300
+6       425,942        212,971     300         0.0008              0.0030              300
+8       494,685        247,342     300         0.0005              0.0023              300
 ======  =============  ==========  ==========  ==================  ==================  ==========
 
 A detection counts when the search detects and refines to the header's own position. The estimate
@@ -288,8 +324,11 @@ columns are over the detected trials.
 Detection
 ~~~~~~~~~
 
-Detection is specified down to Es/N0 = -10 dB with K = 64. There the model detects 71% of headers
-at a false-detection rate of 1.5% per search. The detection probability is at least 99% from -8 dB.
+Detection is specified down to Es/N0 = -8 dB with K = 64, where the model detects 299 of 300 headers
+at a false-detection rate of 3 in 400 searches. Below that the header energy approaches the largest
+noise energy of the window: at -9 dB the model detects 87% of headers and at -10 dB 42%. The plan's
+four lags raised the -10 dB figure to 71% in the same run, and each added lag costs about 4,700
+cells per slice (section Size planning).
 
 Estimate
 ~~~~~~~~
@@ -300,17 +339,18 @@ deviation of the estimate is about ::
 
     σ = 1 / (2π · γ · sqrt(50 · K)) cycles per symbol,   γ = Es/N0 (linear),
 
-which is 0.0281 cycles per symbol (0.177 rad per symbol) at -10 dB and K = 64, against 0.0274
-measured. The estimate is specified within ±3 times the measured standard deviation: ±0.082 cycles
-per symbol at -10 dB, ±0.020 at -4 dB, ±0.0082 at 0 dB and ±0.0034 at 4 dB (K = 64).
+which is 0.0281 cycles per symbol (0.177 rad per symbol) at -10 dB and K = 64, against 0.0245
+measured over the detected trials. The estimate is specified within ±3 times the measured standard
+deviation: ±0.053 cycles per symbol at -8 dB, ±0.020 at -4 dB, ±0.0082 at 0 dB and ±0.0034 at
+4 dB (K = 64).
 
 PLS code
 ~~~~~~~~
 
-At -10 dB the estimate is off by about 0.18 rad per symbol (one standard deviation). A copy
+At -10 dB the estimate is off by about 0.15 rad per symbol (one standard deviation). A copy
 derotated by it still turns by several radians between its SOF, which sets the copy's phase
 reference, and its last PLS symbols 64 to 77 symbols later. That is too coarse for coherent
-decoding of the copies, and the model decodes only 8% of the codes there. The PLS code is therefore
+decoding of the copies, and the model decodes only 5% of the codes there. The PLS code is therefore
 specified only from Es/N0 = 4 dB with K = 64 and P = 1024 (four copies), where the model decoded
 300 of 300 codes correctly (296 of 300 at 3 dB). Below 4 dB the code in the report is not reliable,
 and its FHT margin shows how far apart the two best codes were.
@@ -337,10 +377,13 @@ their own domain for both assertion and release, so no flop sees an asynchronous
 every core and APB register has a synchronous reset. Their clocks must run while they are asserted.
 In the core the synchronized reset goes through one more register and is then distributed as a
 timed synchronous reset, and the slices get their ``rst_n`` through the same two-stage pipeline
-as the symbols. The first symbol taken after a release is therefore the one in cycle 4 (see "PLHD
-interface", section Resets). The TAP controller, instruction register and test-mode register use
-asynchronous-reset flops cleared directly by ``tap_trst_n``, as IEEE 1149.1 requires, so that a
-board that holds ``tap_trst_n`` low with TCK stopped has every test mode off.
+as the symbols. The input register opens one cycle after the core leaves reset, so that every unit
+is out of reset before the first symbol reaches it, and the first symbol taken after a release is
+the one in cycle 4 ("PLHD interface", section Resets). The APB logic takes the synchronizer's output
+directly, so that it stops answering within two cycles of ``apb_presetn`` falling. The TAP
+controller, instruction register and test-mode register use asynchronous-reset flops cleared
+directly by ``tap_trst_n``, as IEEE 1149.1 requires, so that a board that holds ``tap_trst_n`` low
+with TCK stopped has every test mode off.
 
 =====================  ===================  ===========================================================
 Crossing               Signals              Method
@@ -350,21 +393,37 @@ APB to core            committed copy       Held still from request to acknowled
                                             after the synchronized request
 Core to APB            commit acknowledge   ``plhd_sync2``
 Core to APB            status snapshot      Four-phase handshake, the core's copy held still until the
-                                            acknowledge
-Core to APB            core in reset,       ``plhd_sync2`` each
-                       configured
-Core to APB, TCK       BIST done, running   ``plhd_sync2`` each. Pass bits are read only while done is
+                                            acknowledge. It carries configured, core in reset, the
+                                            counters, the last estimate and report, and BIST running,
+                                            done and pass bits
+Core to APB            core reset           ``plhd_sync2``, used only to clear both handshakes while
+                                            both resets are asserted
+TCK to core            BIST start           Four-phase request and acknowledge, ``plhd_sync2`` each way
+Core to TCK            BIST done, running   ``plhd_sync2`` each. Pass bits are read only while done is
                                             set, when they are stable
-TCK to core            BIST start           ``plhd_sync2`` on a request level, which the TAP drops when
-                                            it sees running set or the core in reset
 TCK to core            BIST mode            ``plhd_sync2`` for the controller and the search control.
                                             Static where it selects the collars
 TCK to core, APB       scan mode            Static test setting, no synchronizer
 =====================  ===================  ===========================================================
 
 Every crossing path has a ``set_max_delay`` of one period of the faster clock, with its reason in
-the constraints. The commit handshake keeps its state through an APB reset (a request in flight is
-completed) and drops a request that is high when the core leaves reset without loading it.
+the constraints.
+
+The core acknowledges commit, snapshot and BIST requests also while it is in reset, but loads a set
+or starts a run only out of reset. A request that is already high when the core leaves reset is
+therefore acknowledged without effect, and only a request that rises afterwards counts. The
+snapshot is taken in reset too, so the status registers then read the core's reset values. A reset
+of the APB side alone withdraws no request, so a commit in flight completes and the core keeps its
+set. The handshake registers on the APB side are cleared only while both resets are asserted, which
+is why both must be asserted together at power-up with both clocks running ("PLHD interface",
+section Power-up).
+
+The snapshot reports the core as out of reset only when it is taken 15 or more cycles after the
+core's own reset ends (cycle 18 counted from the first edge that samples ``rst_n`` high), so that the
+counters in that snapshot already include the first symbols after the release. ``STATUS[2]``, the
+refusal of RO, core reads and the refusal of commits all use this view. BIST running falls one cycle
+after done rises, so a reader that synchronizes the two bits apart never sees both low at the end of
+a run. The BIST register and BISTSTAT show running as running and not done.
 
 Memories
 --------
@@ -406,17 +465,32 @@ flops or between top and slice flops. The TAP, the test-mode register and the re
 are not on the chains, and the slices' ``test_`` inputs are static and not registered, so that
 shifting never changes a test mode and no chain holds a ``tap_tck`` flop.
 
+Scan mode opens every clock gate, so the delay lines and the accumulator pipeline take whatever is
+on their inputs in every cycle. The core's state is therefore undefined after scan mode, even if no
+shift took place, so you must assert ``rst_n`` after leaving scan mode and before the next search.
+
 Memory BIST
 ~~~~~~~~~~~
 
 The march controller at the top runs March C- (⇕w0, ⇑(r0,w1), ⇑(r1,w0), ⇓(r0,w1), ⇓(r1,w0), ⇕r0),
-10 operations per word, over the solid and the checkerboard background, on all 20 macros in
-parallel at 1.1 GHz. That is 2 · 10 · 256 = 5,120 commands, one per cycle, plus the fixed latency of
-the pipelined command bus, so a run takes about 5,200 cycles. The collar makes the write and
-expected data from the background and invert bits, compares read data locally one cycle after the
-read and keeps a sticky fail bit. You set BIST mode, start the run and read the result through the
-TAP ("PLHD interface", sections TAP and BIST). BIST takes the banks and the history, so the search
-in progress is dropped and a new one starts after BIST end.
+10 operations per word, over the solid and then the checkerboard background, on all 20 macros in
+parallel at 1.1 GHz. A run takes one cycle to clear the sticky fail bits, 2 · 10 · 256 = 5,120
+commands at one per cycle, and 32 cycles to drain the command pipeline, the compare and the return
+of the pass bits, so done rises 5,153 cycles after running. The pass bits are taken at the end of the
+drain and held until the next run or core reset.
+
+The command bus is registered in the slice and again in each collar, which gives the timing at the
+slice pins in "PLHD interface", section Slice ports. The collar makes the write and expected data
+from the background and invert bits, compares read data locally one cycle after the read and keeps
+a sticky fail bit. It owns its macro when ``test_bist_mode`` is high and ``test_scan_mode`` is low,
+so scan mode keeps every macro on its function port.
+
+You set BIST mode, start the run and read the result through the TAP ("PLHD interface", sections
+TAP and BIST). The start crosses to the core by a four-phase request and acknowledge, and the
+controller starts a run only for a request that rises while BIST mode is set, the core is out of
+reset and no run is going. Clearing BIST mode stops a run with done 0. The search is held while BIST
+mode is set or a run is going, because BIST takes the banks and the history, so the search in
+progress is dropped and a new one starts when both have ended, with the history origin there.
 
 Floorplan
 ---------
@@ -460,24 +534,33 @@ for one macro and a halo of h on each side, the core area and the outline (width
 
 The first estimate takes 27,000 cells at an average of 0.12 um² (A_cells = 3,240 um²) and h = 2 um:
 A_core = 6,000 + 3,812 = 9,812 um², so H = 70 um and the slice is about 140 by 70 um. Four macros
-with halos need 4 · 20.72 = 83 um of the 140 um north edge. The numbers are replaced by those of
-the first synthesis.
+with halos need 4 · 20.72 = 83 um of the 140 um north edge. The trial synthesis below gives
+A_cells = 4,932 um² (29,877 cells, 0.165 um² on average), so A_core = 9,133 + 3,812 = 12,945 um² and
+the slice is about 161 by 80 um. The flow applies the same rule to the cell area of its own
+synthesis, counting only the halo sides that fall inside the core.
 
 Size planning
 ~~~~~~~~~~~~~
 
-=====================  ============  ==========================================================
-Part                   Cells         Basis
-=====================  ============  ==========================================================
-Slice (each of 4)      27,000        NUM_LAGS = 4: about 90 x 24-bit product delay lines per lag,
-                                     the adder trees, metric, NCO and read-modify-write
-Top own logic          18,000        Input and history, picker, CORDIC, combiner, FHT, APB, TAP,
-                                     BIST controller, spine pipelines
-Total                  126,000       With 20 macros
-=====================  ============  ==========================================================
+=====================  ==========  =================  ====================================================
+Part                   Plan        Trial synthesis    Basis
+=====================  ==========  =================  ====================================================
+Slice (each of 4)      27,000      29,877             NUM_LAGS = 3: the lag-1 product delay line, lags 2
+                                                      and 3 from the delayed copy of z, the adder trees,
+                                                      metric, NCO and read-modify-write
+Top own logic          18,000      about 58,300       Detector (input register, history, picker, CORDIC,
+                                                      combiner, FHT, report) about 52,700, and control
+                                                      (APB, crossings, TAP, BIST controller, search
+                                                      control, spine pipelines) about 5,600
+Total                  126,000     about 177,800      With 20 macros
+=====================  ==========  =================  ====================================================
 
-These are estimates to be corrected after the first synthesis. ``NUM_LAGS`` moves the slice size
-most (3 to 6 are accepted) and leaves the throughput unchanged.
+The plan's figures were estimated before the RTL was written. The trial figures come from Yosys's
+own synthesis of the RTL, flattened and mapped by ABC to the ASAP7 RVT cells of the slow corner,
+without scan insertion or the flow's settings. The slice gave 29,877 cells at ``NUM_LAGS`` = 3,
+34,964 at 4, 39,678 at 5 and 44,289 at 6, about 4,700 cells a lag, so ``NUM_LAGS`` is set to 3. It
+moves the slice size most and leaves the throughput unchanged. The trial figures are estimates as
+well. The flow's own synthesis gives higher counts, and its figures in ``runs/`` replace them.
 
 Budgets
 -------
@@ -495,11 +578,12 @@ Input register          1       1      West edge
 Broadcast               2       3      Spine pipeline to the slice pins
 Slice input register    1       4
 Derotation              2       6      Table and complex multiply
-Products                1       7
-Correlation             3       10     Adder trees over the product delay lines
-Metric                  3       13     Lag sum, magnitude, compare and select
-Accumulate              1       14     Read issued one cycle before the metric is ready
-Slice output register   1       15     ``acc_*`` at the slice pins
+Products                2       8
+Correlation             2       10     Adder trees over the product delay lines
+Metric                  4       14     Lag sum, pair sign, magnitude and scaling. The bank
+                                       read is issued two cycles before it ends
+Accumulate              1       15     Add and saturate into the ``acc_*`` output register
+                                       at the slice pins
 Return                  2       17     Spine pipeline back to the picker
 Picker                  2       19     Best slice, then threshold and the two-position compare
 CORDIC                  10      29     20 iterations, two per cycle
@@ -517,10 +601,10 @@ The core period is 909 ps, less 27 ps of setup uncertainty and 5% OCV on each pa
 (at most 32% of cells) are planned for the metric and CORDIC paths. Slice ports are registered on
 both sides, so a path between top and slice is a single register-to-register hop: clock to output
 in one level, the wire and buffers in the spine, and the pin to the first flop in the other level.
-Of the 882 ps left after uncertainty, the slice gets 180 ps on each side (pin to first flop, last
-flop to pin), and the top gets the remaining 700 ps for its own flop and the spine wire. The slice
-constraints therefore carry an input and an output delay of 700 ps, and the top's timing of the
-hop is checked flat.
+Of the 882 ps left after uncertainty, the top gets 600 ps for its own clock to output, the spine
+wire and its setup, and the slice keeps 282 ps on each side (pin to first flop, last flop to pin).
+The slice constraints therefore carry an input and an output delay of 600 ps, and the top's timing
+of the hop is checked flat.
 
 IR drop
 ~~~~~~~
@@ -539,12 +623,12 @@ The self-checking testbench in ``tb/`` drives the top from the files that
 ``python3 model/make_cases.py`` writes into ``tests/cases/`` and compares every estimate and report,
 value and cycle, with the model's. Each run is selected with a plusarg.
 
-Every case starts from a core reset. The testbench then writes the configuration words of the
-case's first segment (``CTRL`` with the enable bit and commit 0, then ``PERIOD``, ``WINDOW``,
-``PASSES``, ``THRESHOLD`` and ``CENTER0`` to ``CENTER3``), commits with ``CTRL`` = enable | 2, and waits
-until ``STATUS`` reads configured, not busy and not in reset. Stream cycle 0 is the cycle in which
-the first line of the stream file is at ``sym_tvalid`` and ``sym_tdata``. The testbench plays one
-line per cycle and then holds ``sym_tvalid`` low up to the end cycle of the counts file.
+Every case starts from a core reset, after which the testbench waits until ``STATUS[2]`` reads 0.
+It then writes the configuration words of the case's first segment (``PERIOD``, ``WINDOW``,
+``PASSES``, ``THRESHOLD`` and ``CENTER0`` to ``CENTER3``), commits with ``CTRL`` = enable | 2, and
+waits until ``STATUS`` reads configured, not busy and without error. Stream cycle 0 is the cycle in
+which the first line of the stream file is at ``sym_tvalid`` and ``sym_tdata``. The testbench plays
+one line per cycle and then holds ``sym_tvalid`` low up to the end cycle of the counts file.
 
 A case with two segments has an event between them, which the testbench performs while the stream
 is paused with ``sym_tvalid`` low: a commit of the next segment's configuration words (event 1) or a
@@ -577,7 +661,8 @@ NAME.cnt.hex     8            Stream cycles, valid symbols, estimates, reports, 
 ===============  ===========  ===============================================================================
 
 The testbench fails a run on any estimate or report that differs in value or cycle, and on any
-count that differs at the end cycle.
+count that differs at the end cycle. It watches for extra outputs for 200 more cycles and then
+checks ``SEARCHES``, ``LAST_EST`` and ``LAST_RPT_*`` against the case's last report and estimate.
 
 Bench runs
 ~~~~~~~~~~
@@ -595,23 +680,32 @@ Run                      Cases             Content
                                            of 500 cycles right after the detected header
 ``+test=edges``          edges             Headers at window positions 0, 1, 1022 and 1023 (P = 1300,
                                            W = 100, K = 4)
-``+test=periods``        periods_1024,     One search (K = 4) at each period. The model admits 4, 4, 3, 2 and
-                         periods_1300,     1 copies
-                         periods_1335,
-                         periods_2000,
-                         periods_4000
+``+test=periods``        periods_1024,     One search (K = 4) at each period, each case from a core reset. The
+                         periods_1300,     model admits 4, 4, 3, 2 and 1 copies. Then two searches at
+                         periods_1335,     P = 1024, a commit of P = 1300 (W = 100), and three searches that
+                         periods_2000,     combine 1, 2 and 3 copies because of the history origin
+                         periods_4000,
+                         after_commit
 ``+test=back_to_back``   back_to_back      K = 1, P = 1024, W = 0: detections at positions 1018 and 4 of two
                                            consecutive searches, 10 symbols apart, so the second job waits in
                                            the queue. A third search ends without detection
-``+test=resets``         short             Each domain reset alone in mid-traffic, after an odd and an even
-                                           number of commits, with an access in the first cycle after each
-                                           release, then the case from a core reset
-``+test=apb``            after_commit      Registers, refused transfers and commit conflicts. Then two searches
-                                           at P = 1024, a commit of P = 1300 (W = 100), and three searches that
-                                           combine 1, 2 and 3 copies because of the history origin
-``+test=bist``           after_bist        BIST through the TAP with a pass from all 20 macros, and with a stuck
-                                           bit in one macro. Then two searches, a BIST run, and three searches
-                                           that combine 1, 2 and 3 copies
+``+test=resets``         short             ``rst_n`` in mid-stream after one commit and in mid-traffic after
+                                           two, with the refusals during the reset and the first symbols after
+                                           it. ``tap_trst_n`` during a TESTMODE scan. ``rst_n`` during a commit
+                                           (lost) and ``apb_presetn`` during a commit held open by stopping
+                                           ``clk`` (loaded), with a write started in the APB reset. Then the
+                                           case runs on that set through an ``apb_presetn`` in mid-transfer, a
+                                           write in the first cycle after a second one, and a ``tap_trst_n``
+``+test=apb``            none              Reset values and every field of the staged registers, refused
+                                           reads and writes, invalid commits, a write and a commit during a
+                                           commit held busy by stopping ``clk``, two searches without header
+                                           of the loaded set (P = 1300, W = 100), and a commit during the
+                                           third search, which is dropped without a report
+``+test=bist``           after_bist        IDCODE, BYPASS, an unused instruction, TESTMODE, a walk through
+                                           every TAP state with paused scans, Test-Logic-Reset by TMS, a start
+                                           without BIST mode, runs stopped by clearing BIST mode and by
+                                           ``tap_trst_n``. Then two searches, a full BIST run with a pass from
+                                           all 20 macros, and three searches that combine 1, 2 and 3 copies
 ``+test=tap_parked``     short             ``tap_trst_n`` held low with TCK stopped while the case runs
 =======================  ================  ====================================================================
 

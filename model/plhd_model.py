@@ -155,7 +155,7 @@ def correlate(d_re, d_im, terms):
     return sum_re, sum_im
 
 
-def slice_metric(sym_i, sym_q, center, num_lags=4):
+def slice_metric(sym_i, sym_q, center, num_lags=3):
     """Per-symbol energy E(n) and kept lag-1 sum L(n) of one slice, symbols counted from reset."""
     z_i, z_q = derotate(sym_i, sym_q, center)
     references = lag_references(num_lags)
@@ -320,7 +320,7 @@ def decode_report(word):
 
 class Config:
     def __init__(self, period=1024, window=0, passes=1, threshold=0x800, centers=DEFAULT_CENTERS,
-                 enable=1, num_lags=4):
+                 enable=1, num_lags=3):
         self.period = period
         self.window = window
         self.passes = passes

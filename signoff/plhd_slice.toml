@@ -32,3 +32,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the placement stage"
+
+# Port budgets of the slice: one register-to-register hop to the top, of which the top takes 600 ps
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n", "sym_*", "win_*", "cfg_center*", "bist_cmd_*", "bist_clear", "scan_in*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["acc_*", "bist_pass*", "scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["rst_n", "sym_*", "win_*", "cfg_center*", "bist_cmd_*", "bist_clear", "scan_in*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["acc_*", "bist_pass*", "scan_out*"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 6.0]

@@ -1,0 +1,84 @@
+{
+  "top": "plhd_slice",
+  "files": [
+    "rtl/common/plhd_clock_gate.v",
+    "rtl/common/plhd_sram.v",
+    "rtl/common/plhd_sync2.v",
+    "rtl/slice/plhd_accumulator.v",
+    "rtl/slice/plhd_correlation_sum.v",
+    "rtl/slice/plhd_correlator.v",
+    "rtl/slice/plhd_derotator.v",
+    "rtl/slice/plhd_lag_products.v",
+    "rtl/slice/plhd_metric.v",
+    "rtl/slice/plhd_slice.v",
+    "rtl/slice/plhd_slice_input.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "plhd_tb",
+    "files": [
+      "rtl/top/plhd_apb_regs.v",
+      "rtl/top/plhd_bist_ctrl.v",
+      "rtl/top/plhd_broadcast.v",
+      "rtl/top/plhd_combiner.v",
+      "rtl/top/plhd_config_sync.v",
+      "rtl/top/plhd_copy_derotator.v",
+      "rtl/top/plhd_cordic.v",
+      "rtl/top/plhd_detector.v",
+      "rtl/top/plhd_fht.v",
+      "rtl/top/plhd_history.v",
+      "rtl/top/plhd_picker.v",
+      "rtl/top/plhd_report.v",
+      "rtl/top/plhd_reset_sync.v",
+      "rtl/top/plhd_return.v",
+      "rtl/top/plhd_search_ctrl.v",
+      "rtl/top/plhd_soft_combiner.v",
+      "rtl/top/plhd_status_sync.v",
+      "rtl/top/plhd_tap.v",
+      "rtl/plhd.v",
+      "tb/plhd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/plhd_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/plhd_slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
