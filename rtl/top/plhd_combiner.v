@@ -3,6 +3,7 @@ module plhd_combiner (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        search_abort,
+    input  wire        test_scan_mode,
     input  wire        sym_valid,
     input  wire [11:0] symbol_count,
     input  wire [12:0] history_depth,
@@ -63,6 +64,7 @@ reg  [11:0] queue_symbol;
 
 reg         busy;
 reg  [7:0]  job_cycle;
+wire [23:0] job_cycle_next;
 reg         run_detected;
 reg  [9:0]  run_pos;
 reg  [1:0]  run_slice;
@@ -86,17 +88,27 @@ wire        take_hold;
 wire        take_new;
 
 // Copy admission
-reg  [12:0] admit_base;
+wire        admit_load;
+wire [12:0] admit_base;
+wire [11:0] admit_limit;
+wire        admit_now;
 reg  [12:0] admit_depth;
-reg  [21:0] period_triple;
-reg  [22:0] distance0;
-reg  [22:0] distance1;
-reg  [22:0] distance2;
-reg  [22:0] distance3;
+reg  [22:0] distance;
+wire [23:0] distance_step;
+reg  [11:0] first_symbol;
 reg  [47:0] copy_first;
 reg  [3:0]  admitted;
 wire [11:0] arrived;
 wire [2:0]  copies;
+
+wire        queue_clk;
+wire        run_clk;
+wire        hold_clk;
+wire        estimate_clk;
+wire        admit_clk;
+wire        scale_clk;
+wire        step_clk;
+wire        lane_clk;
 
 // Read sequencer
 reg  [2:0]  reader_state;
@@ -138,6 +150,7 @@ reg  [1:0]  plan_shift;
 reg  [23:0] plan_phase;
 
 wire        issue;
+wire        step_load;
 wire        step_done;
 wire        step_pls;
 wire [7:0]  position0;
@@ -151,6 +164,24 @@ wire [23:0] phase1;
 wire [23:0] phase2;
 wire [23:0] phase3;
 integer     index;
+
+// Add two words and a carry by ripple carry
+// The phase and distance sums have room in their cycle, and a ripple adder takes about half the
+// cells of the prefix adder that the flow makes of a plain sum.
+function [23:0] ripple_add;
+    input [23:0] a;
+    input [23:0] b;
+    input        carry_in;
+    reg          carry;
+    integer      bit_index;
+    begin
+        carry = carry_in;
+        for (bit_index = 0; bit_index < 24; bit_index = bit_index + 1) begin
+            ripple_add[bit_index] = a[bit_index] ^ b[bit_index] ^ carry;
+            carry = (a[bit_index] & b[bit_index]) | (carry & (a[bit_index] ^ b[bit_index]));
+        end
+    end
+endfunction
 
 // Start a job when the previous one has ended, queued jobs first
 assign job_ends = busy & (~run_detected | (job_cycle == JOB_LAST));
@@ -170,14 +201,19 @@ always @(posedge clk) begin
         queue_valid <= (queue_valid & ~take_queue) | (job_valid & ~take_event);
 end
 
-always @(posedge clk) begin
-    if (job_valid && !take_event) begin
-        queue_detected <= job_detected;
-        queue_pos <= job_pos;
-        queue_slice <= job_slice;
-        queue_energy <= job_energy;
-        queue_symbol <= job_symbol;
-    end
+plhd_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (job_valid & ~take_event),
+    .test_enable (test_scan_mode),
+    .gated_clk   (queue_clk)
+);
+
+always @(posedge queue_clk) begin
+    queue_detected <= job_detected;
+    queue_pos <= job_pos;
+    queue_slice <= job_slice;
+    queue_energy <= job_energy;
+    queue_symbol <= job_symbol;
 end
 
 always @(posedge clk) begin
@@ -191,21 +227,28 @@ always @(posedge clk) begin
         busy <= 1'b0;
 end
 
+assign job_cycle_next = ripple_add({16'd0, job_cycle}, 24'd0, 1'b1);
+
 always @(posedge clk) begin
     if (job_start)
         job_cycle <= 8'd0;
     else if (busy)
-        job_cycle <= job_cycle + 8'd1;
+        job_cycle <= job_cycle_next[7:0];
 end
 
-always @(posedge clk) begin
-    if (job_start) begin
-        run_detected <= start_detected;
-        run_pos <= queue_valid ? queue_pos : job_pos;
-        run_slice <= queue_valid ? queue_slice : job_slice;
-        run_energy <= queue_valid ? queue_energy : job_energy;
-        run_symbol <= queue_valid ? queue_symbol : job_symbol;
-    end
+plhd_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (job_start),
+    .test_enable (test_scan_mode),
+    .gated_clk   (run_clk)
+);
+
+always @(posedge run_clk) begin
+    run_detected <= start_detected;
+    run_pos <= queue_valid ? queue_pos : job_pos;
+    run_slice <= queue_valid ? queue_slice : job_slice;
+    run_energy <= queue_valid ? queue_energy : job_energy;
+    run_symbol <= queue_valid ? queue_symbol : job_symbol;
 end
 
 // Give each detection job the oldest estimate not yet taken
@@ -225,9 +268,15 @@ always @(posedge clk) begin
         hold_valid <= 1'b0;
 end
 
-always @(posedge clk) begin
-    if (est_valid && !take_new)
-        hold_est <= est;
+plhd_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (est_valid & ~take_new),
+    .test_enable (test_scan_mode),
+    .gated_clk   (hold_clk)
+);
+
+always @(posedge hold_clk) begin
+    hold_est <= est;
 end
 
 always @(posedge clk) begin
@@ -239,60 +288,74 @@ always @(posedge clk) begin
         run_est_known <= 1'b1;
 end
 
-always @(posedge clk) begin
-    if (take_hold)
-        run_est <= hold_est;
-    else if (take_new)
-        run_est <= est;
+plhd_clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (take_hold | take_new),
+    .test_enable (test_scan_mode),
+    .gated_clk   (estimate_clk)
+);
+
+always @(posedge estimate_clk) begin
+    run_est <= take_hold ? hold_est : est;
 end
 
-// Measure the distance back to each copy in the job's first cycle
-// Symbols counted before the first cycle include the one now in the input register.
+// Measure the distance back to each copy, one copy a cycle
+// Symbols counted before the first cycle include the one now in the input register. Job cycle 0
+// takes the distance and first symbol of copy 0, and cycle j + 1 admits copy j and steps to the
+// next copy, one period further back. The results shift in from the top, so after cycle 4 copy j
+// sits in position j (cycle 0 shifts in a value that is shifted out again).
 assign arrived = symbol_count + {11'd0, sym_valid};
+assign admit_load = busy & (job_cycle == 8'd0);
+assign admit_base = {1'b0, arrived - run_symbol} + {1'b0, HEADER_SPAN};
 
-always @(posedge clk) begin
-    if (busy && job_cycle == 8'd0) begin
-        admit_base <= {1'b0, arrived - run_symbol} + {1'b0, HEADER_SPAN};
+assign distance_step = ripple_add({1'b0, distance}, {4'd0, cfg_period}, 1'b0);
+
+plhd_clock_gate u_admit_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (busy & (job_cycle <= 8'd4))),
+    .test_enable (test_scan_mode),
+    .gated_clk   (admit_clk)
+);
+
+always @(posedge admit_clk) begin
+    if (admit_load) begin
         admit_depth <= (history_depth == DEPTH_FULL) ? DEPTH_FULL : history_depth + {12'd0, sym_valid};
-        period_triple <= {2'd0, cfg_period} + {1'd0, cfg_period, 1'd0};
+        distance <= {10'd0, admit_base};
+        first_symbol <= run_symbol - HEADER_SPAN;
+    end else begin
+        distance <= distance_step[22:0];
+        first_symbol <= first_symbol - cfg_period[11:0];
     end
-end
-
-always @(posedge clk) begin
-    if (busy && job_cycle == 8'd1) begin
-        distance0 <= {10'd0, admit_base};
-        distance1 <= {10'd0, admit_base} + {3'd0, cfg_period};
-        distance2 <= {10'd0, admit_base} + {2'd0, cfg_period, 1'd0};
-        distance3 <= {10'd0, admit_base} + {1'd0, period_triple};
-        copy_first[11:0] <= run_symbol - HEADER_SPAN;
-        copy_first[23:12] <= run_symbol - HEADER_SPAN - cfg_period[11:0];
-        copy_first[35:24] <= run_symbol - HEADER_SPAN - {cfg_period[10:0], 1'b0};
-        copy_first[47:36] <= run_symbol - HEADER_SPAN - period_triple[11:0];
-    end
+    copy_first <= {first_symbol, copy_first[47:12]};
 end
 
 // Admit a copy written since the origin whose last read comes before the writes reach it
-// With 32-cycle slots and an 8-cycle margin, copy j needs distance <= 4088 - 32 (4 - j).
-always @(posedge clk) begin
+// With 32-cycle slots and an 8-cycle margin, copy j needs distance <= 4088 - 32 (4 - j), which is
+// 3928 + 32 times its admission cycle.
+assign admit_limit = 12'd3928 + {4'd0, job_cycle[2:0], 5'd0};
+assign admit_now = (distance <= {10'd0, admit_depth}) & (distance <= {11'd0, admit_limit});
+
+always @(posedge admit_clk) begin
     if (!rst_n)
         admitted <= 4'd0;
-    else if (busy && job_cycle == 8'd2) begin
-        admitted[0] <= (distance0 <= {10'd0, admit_depth}) & (distance0 <= 23'd3960);
-        admitted[1] <= (distance1 <= {10'd0, admit_depth}) & (distance1 <= 23'd3992);
-        admitted[2] <= (distance2 <= {10'd0, admit_depth}) & (distance2 <= 23'd4024);
-        admitted[3] <= (distance3 <= {10'd0, admit_depth}) & (distance3 <= 23'd4056);
-    end
+    else
+        admitted <= {admit_now, admitted[3:1]};
 end
 
 assign copies = {2'd0, admitted[0]} + {2'd0, admitted[1]} + {2'd0, admitted[2]} + {2'd0, admitted[3]};
 
 // Scale the estimate for the phase steps
-always @(posedge clk) begin
-    if (reader_state == READ_SCALE) begin
-        est_times3 <= run_est + {run_est[22:0], 1'b0};
-        est_times24 <= {run_est[19:0], 4'd0} + {run_est[20:0], 3'd0};
-        est_times28 <= {run_est[18:0], 5'd0} - {run_est[21:0], 2'd0};
-    end
+plhd_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (reader_state == READ_SCALE),
+    .test_enable (test_scan_mode),
+    .gated_clk   (scale_clk)
+);
+
+always @(posedge scale_clk) begin
+    est_times3 <= ripple_add(run_est, {run_est[22:0], 1'b0}, 1'b0);
+    est_times24 <= ripple_add({run_est[19:0], 4'd0}, {run_est[20:0], 3'd0}, 1'b0);
+    est_times28 <= ripple_add({run_est[18:0], 5'd0}, ~{run_est[21:0], 2'd0}, 1'b1);
 end
 
 // Step through the SOF of every admitted copy, oldest first, then through their PLS symbols
@@ -364,7 +427,7 @@ always @(posedge clk) begin
     else begin
         case (reader_state)
             READ_IDLE: begin
-                if (busy && run_detected && run_est_known && !reader_started && job_cycle >= 8'd3 && copies != 3'd0)
+                if (busy && run_detected && run_est_known && !reader_started && job_cycle >= 8'd5 && copies != 3'd0)
                     reader_state <= READ_SCALE;
             end
             READ_SCALE: reader_state <= READ_CHOOSE;
@@ -390,10 +453,19 @@ end
 
 // Move through the words of a step, then take the planned next step
 // Two idle cycles between the last SOF read and the first PLS read let the weight of the copy settle.
-always @(posedge clk) begin
+assign step_load = (reader_state == READ_LOAD) | step_done;
+
+plhd_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      ((reader_state == READ_SCALE) | step_load | issue),
+    .test_enable (test_scan_mode),
+    .gated_clk   (step_clk)
+);
+
+always @(posedge step_clk) begin
     if (reader_state == READ_SCALE) begin
         no_step <= 1'b1;
-    end else if (reader_state == READ_LOAD || step_done) begin
+    end else if (step_load) begin
         no_step <= 1'b0;
         step_index <= plan_step;
         word_index <= plan_start;
@@ -403,10 +475,10 @@ always @(posedge clk) begin
         step_phase <= plan_phase;
         step_first <= 1'b1;
         step_opening <= plan_step[2] & (no_step | ~step_index[2]);
-    end else if (issue) begin
+    end else begin
         word_index <= word_index + 5'd1;
         step_address <= step_address + 10'd1;
-        step_phase <= step_phase + {run_est[21:0], 2'd0};
+        step_phase <= ripple_add(step_phase, {run_est[21:0], 2'd0}, 1'b0);
         step_first <= 1'b0;
     end
 end
@@ -424,9 +496,9 @@ end
 assign step_pls = step_index[2];
 assign position0 = {1'b0, word_index, 2'd0} - {6'd0, step_shift} - (step_pls ? 8'd26 : 8'd0);
 assign lane_limit = step_pls ? 8'd63 : 8'd25;
-assign phase1 = step_phase + run_est;
-assign phase2 = step_phase + {run_est[22:0], 1'b0};
-assign phase3 = step_phase + est_times3;
+assign phase1 = ripple_add(step_phase, run_est, 1'b0);
+assign phase2 = ripple_add(step_phase, {run_est[22:0], 1'b0}, 1'b0);
+assign phase3 = ripple_add(step_phase, est_times3, 1'b0);
 
 assign lane_position1 = position0 + 8'd1;
 assign lane_position2 = position0 + 8'd2;
@@ -458,19 +530,24 @@ always @(posedge clk) begin
         lane_valid <= issue & ~search_abort;
 end
 
-always @(posedge clk) begin
-    if (issue) begin
-        lane_pls <= step_pls;
-        lane_copy <= ~step_index[1:0];
-        lane_first <= step_first;
-        lane_last <= (word_index == word_end);
-        lane_opening <= step_opening;
-        lane_final <= (word_index == word_end) & ~plan_found;
-        lane_position <= position0;
-        lane_mask <= mask;
-        lane_signs <= signs;
-        lane_phase <= {phase3[23:16], phase2[23:16], phase1[23:16], step_phase[23:16]};
-    end
+plhd_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (test_scan_mode),
+    .gated_clk   (lane_clk)
+);
+
+always @(posedge lane_clk) begin
+    lane_pls <= step_pls;
+    lane_copy <= ~step_index[1:0];
+    lane_first <= step_first;
+    lane_last <= (word_index == word_end);
+    lane_opening <= step_opening;
+    lane_final <= (word_index == word_end) & ~plan_found;
+    lane_position <= position0;
+    lane_mask <= mask;
+    lane_signs <= signs;
+    lane_phase <= {phase3[23:16], phase2[23:16], phase1[23:16], step_phase[23:16]};
 end
 
 // Drive the report in the job's last cycle, or at once for a search without a detection

@@ -1,18 +1,19 @@
 // Header copy derotation
 module plhd_copy_derotator (
-    input  wire        clk,
-    input  wire        rst_n,
-    input  wire        search_abort,
-    input  wire        lane_valid,
-    input  wire [22:0] lane_tags,
-    input  wire [3:0]  lane_mask,
-    input  wire [31:0] lane_phase,
-    input  wire [63:0] read_data,
-    output wire [1:0]  next_copy,
-    output reg         u_valid,
-    output reg  [22:0] u_tags,
-    output reg  [3:0]  u_mask,
-    output wire [71:0] u_data
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         search_abort,
+    input  wire         lane_valid,
+    input  wire [22:0]  lane_tags,
+    input  wire [3:0]   lane_mask,
+    input  wire [31:0]  lane_phase,
+    input  wire [63:0]  read_data,
+    output wire [1:0]   next_copy,
+    output wire         next_odd,
+    output reg          u_valid,
+    output reg  [22:0]  u_tags,
+    output reg  [3:0]   u_mask,
+    output wire [119:0] u_data
 );
 
 reg        table_valid;
@@ -97,6 +98,24 @@ function [6:0] quarter_sine;
     end
 endfunction
 
+// Add two words and a carry by ripple carry
+// The sums after the products have room in their cycle, and a ripple adder takes about half the
+// cells of the prefix adder that the flow makes of a plain sum.
+function [15:0] ripple_add;
+    input [15:0] a;
+    input [15:0] b;
+    input        carry_in;
+    reg          carry;
+    integer      bit_index;
+    begin
+        carry = carry_in;
+        for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
+            ripple_add[bit_index] = a[bit_index] ^ b[bit_index] ^ carry;
+            carry = (a[bit_index] & b[bit_index]) | (carry & (a[bit_index] ^ b[bit_index]));
+        end
+    end
+endfunction
+
 // Look up the table for each lane, multiply, then sum
 always @(posedge clk) begin
     if (!rst_n)
@@ -123,6 +142,7 @@ always @(posedge clk) begin
 end
 
 assign next_copy = product_tags[10:9];
+assign next_odd = product_tags[15];
 
 always @(posedge clk) begin
     if (!rst_n)
@@ -154,8 +174,15 @@ generate
         reg  signed [15:0] i_sine;
         wire        [15:0] rotated_i;
         wire        [15:0] rotated_q;
-        reg         [8:0]  derotated_i;
-        reg         [8:0]  derotated_q;
+        wire        [8:0]  part_i;
+        wire        [8:0]  part_q;
+        wire               odd_m;
+        wire        [15:0] sum;
+        wire        [15:0] difference;
+        reg         [8:0]  pair_x;
+        reg         [8:0]  pair_y;
+        reg         [5:0]  low_i;
+        reg         [5:0]  low_q;
 
         // Fold the angle into the first quadrant
         assign angle = lane_phase[8*lane +: 8];
@@ -181,15 +208,25 @@ generate
             i_sine <= symbol_i * sine;
         end
 
-        assign rotated_i = i_cosine + q_sine;
-        assign rotated_q = q_cosine - i_sine;
+        assign rotated_i = ripple_add(i_cosine, q_sine, 1'b0);
+        assign rotated_q = ripple_add(q_cosine, ~i_sine, 1'b1);
+        assign part_i = rotated_i[15:7];
+        assign part_q = rotated_q[15:7];
+
+        // Pair the parts for the weighting, u_q + u_i first for odd m and u_q - u_i first for even m
+        // Both sums stay within 9 bits, as |u_i| + |u_q| <= 255 over every symbol and table entry.
+        assign odd_m = product_tags[15+2*lane];
+        assign sum = ripple_add({7'd0, part_q}, {7'd0, part_i}, 1'b0);
+        assign difference = ripple_add({7'd0, part_q}, {7'd0, ~part_i}, 1'b1);
 
         always @(posedge clk) begin
-            derotated_i <= rotated_i[15:7];
-            derotated_q <= rotated_q[15:7];
+            pair_x <= odd_m ? sum[8:0] : difference[8:0];
+            pair_y <= odd_m ? difference[8:0] : sum[8:0];
+            low_i <= part_i[5:0];
+            low_q <= part_q[5:0];
         end
 
-        assign u_data[18*lane +: 18] = {derotated_q, derotated_i};
+        assign u_data[30*lane +: 30] = {low_q, low_i, pair_y, pair_x};
     end
 endgenerate
 

@@ -89,13 +89,14 @@ wire [7:0]   lane_signs;
 wire [31:0]  lane_phase;
 
 wire [1:0]   next_copy;
+wire         next_odd;
 wire         u_valid;
 wire [22:0]  u_tags;
 wire [3:0]   u_mask;
-wire [71:0]  u_data;
+wire [119:0] u_data;
 
-wire         lambda_ready;
-wire [959:0] lambda;
+wire         totals_ready;
+wire [959:0] totals;
 wire [6:0]   fht_code;
 wire [11:0]  fht_margin;
 
@@ -123,6 +124,7 @@ plhd_history u_history (
     .read_valid          (read_valid),
     .read_word           (read_word),
     .read_data           (read_data),
+    .test_scan_mode      (test_scan_mode),
     .test_bist_mode      (history_bist_mode),
     .bist_cmd_valid      (bist_cmd_valid),
     .bist_cmd_write      (bist_cmd_write),
@@ -155,6 +157,7 @@ plhd_picker u_picker (
     .rst_n            (rst_n),
     .sym_valid        (sym_valid),
     .search_abort     (search_abort),
+    .test_scan_mode   (test_scan_mode),
     .cfg_threshold    (cfg_threshold),
     .word_valid       (word_valid),
     .word_pos         (word_pos),
@@ -192,6 +195,7 @@ plhd_combiner u_combiner (
     .clk             (clk),
     .rst_n           (rst_n),
     .search_abort    (search_abort),
+    .test_scan_mode  (test_scan_mode),
     .sym_valid       (sym_valid),
     .symbol_count    (symbol_count[11:0]),
     .history_depth   (history_depth),
@@ -236,6 +240,7 @@ plhd_copy_derotator u_derotator (
     .lane_phase   (lane_phase),
     .read_data    (read_data),
     .next_copy    (next_copy),
+    .next_odd     (next_odd),
     .u_valid      (u_valid),
     .u_tags       (u_tags),
     .u_mask       (u_mask),
@@ -243,32 +248,36 @@ plhd_copy_derotator u_derotator (
 );
 
 plhd_soft_combiner u_soft (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .search_abort (search_abort),
-    .next_copy    (next_copy),
-    .u_valid      (u_valid),
-    .u_tags       (u_tags),
-    .u_mask       (u_mask),
-    .u_data       (u_data),
-    .lambda_ready (lambda_ready),
-    .lambda       (lambda)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .search_abort   (search_abort),
+    .test_scan_mode (test_scan_mode),
+    .next_copy      (next_copy),
+    .next_odd       (next_odd),
+    .u_valid        (u_valid),
+    .u_tags         (u_tags),
+    .u_mask         (u_mask),
+    .u_data         (u_data),
+    .totals_ready   (totals_ready),
+    .totals         (totals)
 );
 
 plhd_fht u_fht (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .search_abort (search_abort),
-    .start        (lambda_ready),
-    .lambda       (lambda),
-    .code         (fht_code),
-    .margin       (fht_margin)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .search_abort   (search_abort),
+    .test_scan_mode (test_scan_mode),
+    .start          (totals_ready),
+    .totals         (totals),
+    .code           (fht_code),
+    .margin         (fht_margin)
 );
 
 plhd_report u_report (
     .clk             (clk),
     .rst_n           (rst_n),
     .search_abort    (search_abort),
+    .test_scan_mode  (test_scan_mode),
     .est_in_valid    (estimate_valid),
     .est_in          (estimate),
     .report_load     (report_load),

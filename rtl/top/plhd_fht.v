@@ -1,61 +1,56 @@
 // PLS decoder
 module plhd_fht (
-    input  wire         clk,
-    input  wire         rst_n,
-    input  wire         search_abort,
-    input  wire         start,
-    input  wire [959:0] lambda,
-    output reg  [6:0]   code,
-    output reg  [11:0]  margin
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          search_abort,
+    input  wire          test_scan_mode,
+    input  wire          start,
+    input  wire [959:0]  totals,
+    output reg  [6:0]    code,
+    output reg  [11:0]   margin
 );
 
 reg          running;
-reg  [3:0]   walsh_index;
+reg  [3:0]   step;
 
-reg          partial_valid;
-reg  [3:0]   partial_index;
-wire [271:0] partial_next;
-reg  [271:0] partial;
+wire [67:0]  column_next;
+reg          column_valid;
+reg  [3:0]   column_step;
+reg  [67:0]  columns;
 
-reg          half_valid;
-reg  [3:0]   half_index;
-wire [75:0]  half_next;
-reg  [75:0]  half;
-
-reg          full_valid;
-reg  [3:0]   full_index;
-reg  [19:0]  even_low;
-reg  [19:0]  even_high;
-reg  [19:0]  odd_low;
-reg  [19:0]  odd_high;
-
+wire [75:0]  output_next;
 reg          output_valid;
-reg  [3:0]   output_index;
-reg  [83:0]  outputs;
+reg  [3:0]   output_step;
+reg  [75:0]  outputs;
 
+wire [99:0]  key_next;
 reg          key_valid;
-wire [107:0] key_next;
-reg  [107:0] keys;
+reg  [99:0]  keys;
 
 reg          pair_valid;
-reg  [107:0] pairs;
+reg  [99:0]  pairs;
 wire         first_over_second;
 wire         third_over_fourth;
 
 reg          merge_valid;
-reg  [26:0]  merge_top;
-reg  [26:0]  merge_second;
-wire [26:0]  pair_a_top;
-wire [26:0]  pair_a_second;
-wire [26:0]  pair_b_top;
-wire [26:0]  pair_b_second;
+reg  [24:0]  merge_top;
+reg  [24:0]  merge_second;
+wire [24:0]  pair_a_top;
+wire [24:0]  pair_a_second;
+wire [24:0]  pair_b_top;
+wire [24:0]  pair_b_second;
 
-reg  [26:0]  best;
-reg  [26:0]  runner;
+wire         best_clk;
+wire         code_clk;
+reg  [24:0]  best;
+reg  [24:0]  runner;
 reg          finish;
-wire [20:0]  gap;
+wire [17:0]  gap;
 
-// Step through t = 0..15, each step giving t and t + 16 of both hypotheses
+// Step through {s, v} = 0..15, each step giving four outputs of the 64-point transform
+// The totals already hold the transform over the chunk index bits 3:2 (s). A step sums the four
+// quads (chunk index bits 1:0) under the signs of v, then the four lanes under all four sign
+// patterns, which gives outputs 16 s + 4 v + 0..3. Output u is F_h(t) with h = u[0], t = u >> 1.
 always @(posedge clk) begin
     if (!rst_n)
         running <= 1'b0;
@@ -63,141 +58,132 @@ always @(posedge clk) begin
         running <= 1'b0;
     else if (start)
         running <= 1'b1;
-    else if (walsh_index == 4'd15)
+    else if (step == 4'd15)
         running <= 1'b0;
 end
 
 always @(posedge clk) begin
     if (start)
-        walsh_index <= 4'd0;
+        step <= 4'd0;
     else if (running)
-        walsh_index <= walsh_index + 4'd1;
+        step <= step + 4'd1;
 end
 
-// Sum the 16 inputs of each quarter transform in groups of four
-// The quarters take the even soft bits 0..30 and 32..62 and the odd soft bits 1..31 and 33..63.
-// An input with odd parity of i & t enters as its complement, and the missing ones are added later.
-genvar tree;
-genvar group;
+// Sum the quads of each lane, a negated entry entering as its complement plus one
+// For v > 0 exactly two of the four quads are negated. The sums stay within 4 * 13520, so 17 bits.
+genvar lane;
 generate
-    for (tree = 0; tree < 4; tree = tree + 1) begin : g_tree
-        for (group = 0; group < 4; group = group + 1) begin : g_group
-            wire [16:0] term0;
-            wire [16:0] term1;
-            wire [16:0] term2;
-            wire [16:0] term3;
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_column
+        wire [16:0] term0;
+        wire [16:0] term1;
+        wire [16:0] term2;
+        wire [16:0] term3;
 
-            assign term0 = fht_term(lambda, tree, 4*group, walsh_index);
-            assign term1 = fht_term(lambda, tree, 4*group+1, walsh_index);
-            assign term2 = fht_term(lambda, tree, 4*group+2, walsh_index);
-            assign term3 = fht_term(lambda, tree, 4*group+3, walsh_index);
-            assign partial_next[68*tree+17*group +: 17] = term0 + term1 + term2 + term3;
-        end
+        assign term0 = quad_entry(totals[239:0], step[3:2], lane);
+        assign term1 = quad_entry(totals[479:240], step[3:2], lane) ^ {17{step[0]}};
+        assign term2 = quad_entry(totals[719:480], step[3:2], lane) ^ {17{step[1]}};
+        assign term3 = quad_entry(totals[959:720], step[3:2], lane) ^ {17{step[0] ^ step[1]}};
+        assign column_next[17*lane +: 17] = term0 + term1 + term2 + term3 + {15'd0, (step[1:0] != 2'd0), 1'b0};
     end
 endgenerate
 
-// Input i of a quarter transform at step t, sign-extended and complemented when negative
-function [16:0] fht_term;
-    input [959:0] values;
-    input integer quarter;
-    input integer item;
-    input [3:0]   step;
+// Entry (s, l) of a quad, sign-extended
+function [16:0] quad_entry;
+    input [239:0] quad;
+    input [1:0]   sign_row;
+    input integer entry_lane;
     reg   [14:0]  value;
-    reg           negative;
     begin
-        value = values[15*(2*item + 32*(quarter/2) + (quarter%2)) +: 15];
-        negative = ^(item[3:0] & step);
-        fht_term = {{2{value[14]}}, value} ^ {17{negative}};
+        case (sign_row)
+            2'd0: value = quad[15*entry_lane +: 15];
+            2'd1: value = quad[15*(4+entry_lane) +: 15];
+            2'd2: value = quad[15*(8+entry_lane) +: 15];
+            default: value = quad[15*(12+entry_lane) +: 15];
+        endcase
+        quad_entry = {{2{value[14]}}, value};
     end
 endfunction
 
 always @(posedge clk) begin
     if (!rst_n)
-        partial_valid <= 1'b0;
+        column_valid <= 1'b0;
     else
-        partial_valid <= running & ~search_abort;
+        column_valid <= running & ~search_abort;
 end
 
 always @(posedge clk) begin
-    partial <= partial_next;
-    partial_index <= walsh_index;
+    columns <= column_next;
+    column_step <= step;
 end
 
-// Finish each quarter transform
-// For t > 0, eight of the sixteen inputs were complemented, so 8 is added back.
-generate
-    for (tree = 0; tree < 4; tree = tree + 1) begin : g_half
-        wire [18:0] group0;
-        wire [18:0] group1;
-        wire [18:0] group2;
-        wire [18:0] group3;
+// Add two words and a carry by ripple carry
+// The lane sums and magnitudes have room in their cycle, and a ripple adder takes about half the
+// cells of the prefix adder that the flow makes of a plain sum.
+function [19:0] ripple_add;
+    input [19:0] a;
+    input [19:0] b;
+    input        carry_in;
+    reg          carry;
+    integer      bit_index;
+    begin
+        carry = carry_in;
+        for (bit_index = 0; bit_index < 20; bit_index = bit_index + 1) begin
+            ripple_add[bit_index] = a[bit_index] ^ b[bit_index] ^ carry;
+            carry = (a[bit_index] & b[bit_index]) | (carry & (a[bit_index] ^ b[bit_index]));
+        end
+    end
+endfunction
 
-        assign group0 = {{2{partial[68*tree+16]}}, partial[68*tree +: 17]};
-        assign group1 = {{2{partial[68*tree+33]}}, partial[68*tree+17 +: 17]};
-        assign group2 = {{2{partial[68*tree+50]}}, partial[68*tree+34 +: 17]};
-        assign group3 = {{2{partial[68*tree+67]}}, partial[68*tree+51 +: 17]};
-        assign half_next[19*tree +: 19] = group0 + group1 + group2 + group3 + ((partial_index != 4'd0) ? 19'd8 : 19'd0);
+// Sum the lanes under the four sign patterns, within 19 bits
+// Each negated lane enters as its complement, with its one as the carry into its adder.
+generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_output
+        wire [19:0] term0;
+        wire [19:0] term1;
+        wire [19:0] term2;
+        wire [19:0] term3;
+        wire [19:0] low_pair;
+        wire [19:0] high_pair;
+        wire [19:0] total;
+
+        assign term0 = {{3{columns[16]}}, columns[16:0]};
+        assign term1 = {{3{columns[33]}}, columns[33:17]} ^ {20{lane % 2 == 1}};
+        assign term2 = {{3{columns[50]}}, columns[50:34]} ^ {20{lane / 2 == 1}};
+        assign term3 = {{3{columns[67]}}, columns[67:51]} ^ {20{(lane % 2) != (lane / 2)}};
+        assign low_pair = ripple_add(term0, term1, lane % 2 == 1);
+        assign high_pair = ripple_add(term2, term3, lane / 2 == 1);
+        assign total = ripple_add(low_pair, high_pair, (lane % 2) != (lane / 2));
+        assign output_next[19*lane +: 19] = total[18:0];
     end
 endgenerate
 
 always @(posedge clk) begin
     if (!rst_n)
-        half_valid <= 1'b0;
-    else
-        half_valid <= partial_valid & ~search_abort;
-end
-
-always @(posedge clk) begin
-    half <= half_next;
-    half_index <= partial_index;
-end
-
-// Join the quarters into the two 32-point transforms at t and t + 16
-always @(posedge clk) begin
-    if (!rst_n)
-        full_valid <= 1'b0;
-    else
-        full_valid <= half_valid & ~search_abort;
-end
-
-always @(posedge clk) begin
-    even_low <= {half[18], half[18:0]} + {half[56], half[56:38]};
-    even_high <= {half[18], half[18:0]} - {half[56], half[56:38]};
-    odd_low <= {half[37], half[37:19]} + {half[75], half[75:57]};
-    odd_high <= {half[37], half[37:19]} - {half[75], half[75:57]};
-    full_index <= half_index;
-end
-
-// Form F(h, t) = A(t) +- B(t) for both hypotheses of b7
-always @(posedge clk) begin
-    if (!rst_n)
         output_valid <= 1'b0;
     else
-        output_valid <= full_valid & ~search_abort;
+        output_valid <= column_valid & ~search_abort;
 end
 
 always @(posedge clk) begin
-    outputs[20:0] <= {even_low[19], even_low} + {odd_low[19], odd_low};
-    outputs[41:21] <= {even_low[19], even_low} - {odd_low[19], odd_low};
-    outputs[62:42] <= {even_high[19], even_high} + {odd_high[19], odd_high};
-    outputs[83:63] <= {even_high[19], even_high} - {odd_high[19], odd_high};
-    output_index <= full_index;
+    outputs <= output_next;
+    output_step <= column_step;
 end
 
 // Key each output by magnitude, then lower h, then lower t
-// A key is {sign, |F|, not h, not t}. Every key differs, so the largest is the decision.
+// A key is {sign, |F|, not h, not t}. |F| stays below 2^18 and every key differs, so the largest
+// is the decision.
 generate
-    for (group = 0; group < 4; group = group + 1) begin : g_key
-        wire [20:0] value;
-        wire [20:0] size;
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_key
+        wire [18:0] value;
+        wire [19:0] size;
         wire        hypothesis;
         wire        high;
 
-        assign value = outputs[21*group +: 21];
-        assign size = value[20] ? 21'd0 - value : value;
-        assign hypothesis = ((group % 2) == 1);
-        assign high = ((group / 2) == 1);
-        assign key_next[27*group +: 27] = {value[20], size[19:0], ~hypothesis, ~high, ~output_index};
+        assign value = outputs[19*lane +: 19];
+        assign size = ripple_add({1'b0, value ^ {19{value[18]}}}, 20'd0, value[18]);
+        assign hypothesis = (lane % 2 == 1);
+        assign high = (lane / 2 == 1);
+        assign key_next[25*lane +: 25] = {value[18], size[17:0], ~hypothesis, ~output_step, ~high};
     end
 endgenerate
 
@@ -213,8 +199,8 @@ always @(posedge clk) begin
 end
 
 // Order each pair of candidates
-assign first_over_second = (keys[25:0] > keys[52:27]);
-assign third_over_fourth = (keys[79:54] > keys[106:81]);
+assign first_over_second = key_above(keys[24:0], keys[49:25]);
+assign third_over_fourth = key_above(keys[74:50], keys[99:75]);
 
 always @(posedge clk) begin
     if (!rst_n)
@@ -224,17 +210,17 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    pairs[26:0] <= first_over_second ? keys[26:0] : keys[53:27];
-    pairs[53:27] <= first_over_second ? keys[53:27] : keys[26:0];
-    pairs[80:54] <= third_over_fourth ? keys[80:54] : keys[107:81];
-    pairs[107:81] <= third_over_fourth ? keys[107:81] : keys[80:54];
+    pairs[24:0] <= first_over_second ? keys[24:0] : keys[49:25];
+    pairs[49:25] <= first_over_second ? keys[49:25] : keys[24:0];
+    pairs[74:50] <= third_over_fourth ? keys[74:50] : keys[99:75];
+    pairs[99:75] <= third_over_fourth ? keys[99:75] : keys[74:50];
 end
 
 // Merge the two ordered pairs into the top two
-assign pair_a_top = pairs[26:0];
-assign pair_a_second = pairs[53:27];
-assign pair_b_top = pairs[80:54];
-assign pair_b_second = pairs[107:81];
+assign pair_a_top = pairs[24:0];
+assign pair_a_second = pairs[49:25];
+assign pair_b_top = pairs[74:50];
+assign pair_b_second = pairs[99:75];
 
 always @(posedge clk) begin
     if (!rst_n)
@@ -254,19 +240,26 @@ always @(posedge clk) begin
 end
 
 function key_above;
-    input [26:0] left;
-    input [26:0] right;
+    input [24:0] left;
+    input [24:0] right;
     begin
-        key_above = (left[25:0] > right[25:0]);
+        key_above = (left[23:0] > right[23:0]);
     end
 endfunction
 
 // Keep the top two over all steps
-always @(posedge clk) begin
+plhd_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (start | merge_valid),
+    .test_enable (test_scan_mode),
+    .gated_clk   (best_clk)
+);
+
+always @(posedge best_clk) begin
     if (start) begin
-        best <= 27'd0;
-        runner <= 27'd0;
-    end else if (merge_valid) begin
+        best <= 25'd0;
+        runner <= 25'd0;
+    end else begin
         if (key_above(merge_top, best)) begin
             best <= merge_top;
             runner <= key_above(best, merge_second) ? best : merge_second;
@@ -277,6 +270,8 @@ always @(posedge clk) begin
 end
 
 // Decode the winner once the last step has merged
+// The key's low bits are not t = {s, v, high} and b1 is t[0]. The gap stays below 2^18, so the
+// margin never reaches its limit of 4095.
 always @(posedge clk) begin
     if (!rst_n)
         finish <= 1'b0;
@@ -284,13 +279,18 @@ always @(posedge clk) begin
         finish <= merge_valid & ~pair_valid & ~search_abort;
 end
 
-assign gap = {1'b0, best[25:6]} - {1'b0, runner[25:6]};
+assign gap = best[23:6] - runner[23:6];
 
-always @(posedge clk) begin
-    if (finish) begin
-        code <= {~best[0], ~best[1], ~best[2], ~best[3], ~best[4], best[26], ~best[5]};
-        margin <= (gap[20:18] != 3'd0) ? 12'hFFF : gap[17:6];
-    end
+plhd_clock_gate u_code_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (test_scan_mode),
+    .gated_clk   (code_clk)
+);
+
+always @(posedge code_clk) begin
+    code <= {~best[0], ~best[1], ~best[2], ~best[3], ~best[4], best[24], ~best[5]};
+    margin <= gap[17:6];
 end
 
 endmodule

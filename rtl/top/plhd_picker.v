@@ -4,6 +4,7 @@ module plhd_picker (
     input  wire        rst_n,
     input  wire        sym_valid,
     input  wire        search_abort,
+    input  wire        test_scan_mode,
     input  wire [23:0] cfg_threshold,
     input  wire        word_valid,
     input  wire [9:0]  word_pos,
@@ -33,11 +34,10 @@ wire [23:0] energy1;
 wire [23:0] energy2;
 wire [23:0] energy3;
 wire        holds01;
-wire        holds02;
-wire        holds03;
-wire        holds12;
-wire        holds13;
 wire        holds23;
+wire [23:0] energy01;
+wire [23:0] energy23;
+wire        holds_low;
 reg  [1:0]  winner;
 
 reg         peak_valid;
@@ -70,6 +70,28 @@ wire        refine_done;
 wire        window_end;
 wire [22:0] wide_i;
 wire [22:0] wide_q;
+wire        refine_load;
+wire        job_load;
+wire        history_clk;
+wire        refine_clk;
+wire        job_clk;
+wire        detect_clk;
+
+// Add one by ripple carry
+// The counter has room in its cycle, and a ripple incrementer takes fewer cells than the prefix
+// adder that the flow makes of a plain sum.
+function [11:0] ripple_increment;
+    input [11:0] value;
+    reg          carry;
+    integer      bit_index;
+    begin
+        carry = 1'b1;
+        for (bit_index = 0; bit_index < 12; bit_index = bit_index + 1) begin
+            ripple_increment[bit_index] = value[bit_index] ^ carry;
+            carry = value[bit_index] & carry;
+        end
+    end
+endfunction
 
 // Number each slice word by its symbol
 // The words trail the input register by 16 cycles, so a second counter of the delayed valids gives
@@ -85,7 +107,7 @@ always @(posedge clk) begin
     if (!rst_n)
         word_symbol <= 12'd0;
     else if (valid_delay[15])
-        word_symbol <= word_symbol + 12'd1;
+        word_symbol <= ripple_increment(word_symbol);
 end
 
 // Drop words of symbols taken before an abort
@@ -101,26 +123,22 @@ end
 assign word_live = (stale_count == 5'd0);
 
 // Pick the slice with the largest energy, the lower index on a tie
+// Pairs are decided first, then their winners, which keeps the lower index on every tie.
 assign energy0 = word_energy[23:0];
 assign energy1 = word_energy[47:24];
 assign energy2 = word_energy[71:48];
 assign energy3 = word_energy[95:72];
 assign holds01 = (energy0 >= energy1);
-assign holds02 = (energy0 >= energy2);
-assign holds03 = (energy0 >= energy3);
-assign holds12 = (energy1 >= energy2);
-assign holds13 = (energy1 >= energy3);
 assign holds23 = (energy2 >= energy3);
+assign energy01 = holds01 ? energy0 : energy1;
+assign energy23 = holds23 ? energy2 : energy3;
+assign holds_low = (energy01 >= energy23);
 
 always @(*) begin
-    if (holds01 && holds02 && holds03)
-        winner = 2'd0;
-    else if (!holds01 && holds12 && holds13)
-        winner = 2'd1;
-    else if (!holds02 && !holds12 && holds23)
-        winner = 2'd2;
+    if (holds_low)
+        winner = {1'b0, ~holds01};
     else
-        winner = 2'd3;
+        winner = {1'b1, ~holds23};
 end
 
 always @(posedge clk) begin
@@ -148,11 +166,16 @@ assign beats_second = (peak_pos[9:1] == 9'd0) | (peak_energy > second_energy);
 assign found_earlier = found & ~first_pos;
 assign hit = peak_valid & above & beats_previous & beats_second & ~found_earlier;
 
-always @(posedge clk) begin
-    if (peak_valid) begin
-        second_energy <= previous_energy;
-        previous_energy <= peak_energy;
-    end
+plhd_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (peak_valid),
+    .test_enable (test_scan_mode),
+    .gated_clk   (history_clk)
+);
+
+always @(posedge history_clk) begin
+    second_energy <= previous_energy;
+    previous_energy <= peak_energy;
 end
 
 always @(posedge clk) begin
@@ -188,13 +211,20 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
-    if (hit || (peak_valid && refine_pending && peak_better)) begin
-        refined_pos <= peak_pos;
-        refined_slice <= peak_slice;
-        refined_energy <= peak_energy;
-        refined_symbol <= peak_symbol;
-    end
+assign refine_load = hit | (peak_valid & refine_pending & peak_better);
+
+plhd_clock_gate u_refine_gate (
+    .clk         (clk),
+    .enable      (refine_load),
+    .test_enable (test_scan_mode),
+    .gated_clk   (refine_clk)
+);
+
+always @(posedge refine_clk) begin
+    refined_pos <= peak_pos;
+    refined_slice <= peak_slice;
+    refined_energy <= peak_energy;
+    refined_symbol <= peak_symbol;
 end
 
 // Hand the job to the combiner
@@ -205,7 +235,16 @@ always @(posedge clk) begin
         job_valid <= ~search_abort & ((hit & last_pos) | refine_done | window_end);
 end
 
-always @(posedge clk) begin
+assign job_load = (hit & last_pos) | refine_done | window_end;
+
+plhd_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_load),
+    .test_enable (test_scan_mode),
+    .gated_clk   (job_clk)
+);
+
+always @(posedge job_clk) begin
     if ((hit && last_pos) || (refine_done && peak_better)) begin
         job_detected <= 1'b1;
         job_pos <= peak_pos;
@@ -218,7 +257,7 @@ always @(posedge clk) begin
         job_slice <= refined_slice;
         job_energy <= refined_energy;
         job_symbol <= refined_symbol;
-    end else if (window_end) begin
+    end else begin
         job_detected <= 1'b0;
         job_pos <= 10'd0;
         job_slice <= 2'd0;
@@ -238,13 +277,18 @@ always @(posedge clk) begin
         detect_valid <= hit & ~search_abort;
 end
 
-always @(posedge clk) begin
-    if (hit) begin
-        detect_slice <= peak_slice;
-        detect_half_turn <= peak_sum_i[19];
-        detect_x <= peak_sum_i[19] ? 23'd0 - wide_i : wide_i;
-        detect_y <= peak_sum_i[19] ? 23'd0 - wide_q : wide_q;
-    end
+plhd_clock_gate u_detect_gate (
+    .clk         (clk),
+    .enable      (hit),
+    .test_enable (test_scan_mode),
+    .gated_clk   (detect_clk)
+);
+
+always @(posedge detect_clk) begin
+    detect_slice <= peak_slice;
+    detect_half_turn <= peak_sum_i[19];
+    detect_x <= peak_sum_i[19] ? 23'd0 - wide_i : wide_i;
+    detect_y <= peak_sum_i[19] ? 23'd0 - wide_q : wide_q;
 end
 
 endmodule

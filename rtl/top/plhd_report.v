@@ -3,6 +3,7 @@ module plhd_report (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        search_abort,
+    input  wire        test_scan_mode,
     input  wire        est_in_valid,
     input  wire [23:0] est_in,
     input  wire        report_load,
@@ -24,6 +25,24 @@ wire        est_send;
 wire        report_send;
 wire        decoded;
 wire [63:0] report_word;
+wire        est_clk;
+wire        report_clk;
+
+// Add one by ripple carry
+// The counter has room in its cycle, and a ripple incrementer takes fewer cells than the prefix
+// adder that the flow makes of a plain sum.
+function [31:0] ripple_increment;
+    input [31:0] value;
+    reg          carry;
+    integer      bit_index;
+    begin
+        carry = 1'b1;
+        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin
+            ripple_increment[bit_index] = value[bit_index] ^ carry;
+            carry = value[bit_index] & carry;
+        end
+    end
+endfunction
 
 // Send the estimate from the output register, which also holds the last one
 assign est_send = est_in_valid & ~search_abort;
@@ -35,10 +54,17 @@ always @(posedge clk) begin
         est_valid <= est_send;
 end
 
-always @(posedge clk) begin
+plhd_clock_gate u_est_gate (
+    .clk         (clk),
+    .enable      (est_send | ~rst_n),
+    .test_enable (test_scan_mode),
+    .gated_clk   (est_clk)
+);
+
+always @(posedge est_clk) begin
     if (!rst_n)
         est_data <= 24'd0;
-    else if (est_send)
+    else
         est_data <= est_in;
 end
 
@@ -54,19 +80,26 @@ always @(posedge clk) begin
         rpt_valid <= report_send;
 end
 
-always @(posedge clk) begin
+plhd_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (report_send | ~rst_n),
+    .test_enable (test_scan_mode),
+    .gated_clk   (report_clk)
+);
+
+always @(posedge report_clk) begin
     if (!rst_n)
         rpt_data <= 64'd0;
-    else if (report_send)
+    else
         rpt_data <= report_word;
 end
 
 // Count ended searches, one per report sent
-always @(posedge clk) begin
+always @(posedge report_clk) begin
     if (!rst_n)
         search_count <= 32'd0;
-    else if (report_send)
-        search_count <= search_count + 32'd1;
+    else
+        search_count <= ripple_increment(search_count);
 end
 
 endmodule

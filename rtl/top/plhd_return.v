@@ -21,6 +21,8 @@ reg [79:0] near_sum_i;
 reg [79:0] near_sum_q;
 
 // Take the words at the slice pins
+// The data registers load every cycle, as nothing reads them without the valid. The slices hold
+// their outputs between words, so they do not toggle.
 always @(posedge clk) begin
     if (!rst_n)
         near_valid <= 1'b0;
@@ -29,12 +31,10 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (acc_valid) begin
-        near_pos <= acc_pos;
-        near_energy <= acc_energy;
-        near_sum_i <= acc_sum_i;
-        near_sum_q <= acc_sum_q;
-    end
+    near_pos <= acc_pos;
+    near_energy <= acc_energy;
+    near_sum_i <= acc_sum_i;
+    near_sum_q <= acc_sum_q;
 end
 
 // Carry them to the picker
