@@ -1,0 +1,118 @@
+# PLHD build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+NUM_CORES ?= 4
+BUILD ?= build
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+export TMPDIR := /tmp
+export NUM_CORES
+
+SLICE := $(BUILD)/plhd_slice
+TOP := $(BUILD)/plhd
+MODES := func bist shift capture
+
+SLICE_RTL := $(sort $(filter-out rtl/common/fakeram_256x64.v,$(wildcard rtl/common/*.v))) $(sort $(wildcard rtl/slice/*.v))
+TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.v)) rtl/plhd.v
+
+# Content stamps
+# A stamp holds the checksums of a stage's sources. It is rewritten only when they change, so a stage reruns when
+# a source's content changes, and not when a checkout merely touches it.
+stamp = $(shell mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new 2>&1; if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi)$(1)
+
+# Run a stage in OpenROAD with its level's settings
+openroad_stage = LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SLICE_DIR=$(SLICE) TOP_LAYER=$(2) \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(3) 2>&1 | tee $(BUILD)/$(1)/$(4).log
+
+.PHONY: all place ci-flow check-floorplan check-floorplan-top clean \
+	slice-synth slice-floorplan slice-pdn slice-gplace slice-place slice-views slice-image \
+	top-synth top-floorplan top-pdn top-gplace top-place top-image
+
+all: place
+
+place: slice-place slice-image top-place top-image
+
+# Slice stages
+slice-synth: $(SLICE)/synth.v
+slice-floorplan: $(SLICE)/floorplan.odb
+slice-pdn: $(SLICE)/pdn.odb
+slice-gplace: $(SLICE)/global.odb
+slice-place: $(SLICE)/placed.odb
+slice-views: $(SLICE)/views/plhd_slice.lef
+slice-image: $(SLICE)/placed.png
+
+$(SLICE)/synth.v: $(call stamp,$(SLICE)/synth.sources,flow/synth.tcl flow/clock_gate_map.v $(SLICE_RTL))
+	LEVEL=plhd_slice OUT_DIR=$(SLICE) PERIOD_PS=909 BLACKBOXES= RTL_FILES="$(SLICE_RTL)" \
+		$(YOSYS) -c flow/synth.tcl 2>&1 | tee $(SLICE)/synth.log > /dev/null
+	tail -n 3 $(SLICE)/synth_cells.txt
+
+$(SLICE)/floorplan.odb: $(SLICE)/synth.v $(call stamp,$(SLICE)/floorplan.sources,flow/setup.tcl flow/slice_floorplan.tcl)
+	$(call openroad_stage,plhd_slice,M6,flow/slice_floorplan.tcl,floorplan)
+
+$(SLICE)/pdn.odb: $(SLICE)/floorplan.odb $(call stamp,$(SLICE)/pdn.sources,flow/setup.tcl flow/slice_pdn.tcl)
+	$(call openroad_stage,plhd_slice,M6,flow/slice_pdn.tcl,pdn)
+
+$(SLICE)/global.odb: $(SLICE)/pdn.odb $(call stamp,$(SLICE)/global.sources,flow/setup.tcl flow/global_place.tcl flow/scan.tcl constraints/plhd_slice/func.sdc)
+	$(call openroad_stage,plhd_slice,M6,flow/global_place.tcl,global_place)
+
+$(SLICE)/placed.odb: $(SLICE)/global.odb $(call stamp,$(SLICE)/placed.sources,flow/setup.tcl flow/place.tcl constraints/plhd_slice/func.sdc)
+	$(call openroad_stage,plhd_slice,M6,flow/place.tcl,place)
+
+# Each corner's timing model is written in a session of its own, so that no view takes another corner's delays.
+$(SLICE)/views/plhd_slice.lef: $(SLICE)/placed.odb $(call stamp,$(SLICE)/views.sources,flow/setup.tcl flow/views.tcl constraints/plhd_slice/func.sdc)
+	for corner in FF TT SS; do \
+		CORNER=$$corner $(call openroad_stage,plhd_slice,M6,flow/views.tcl,views_$$corner) || exit 1; \
+	done
+
+$(SLICE)/placed.png: $(SLICE)/placed.odb flow/image.py
+	LEVEL=plhd_slice OUT_DIR=$(SLICE) $(KLAYOUT) -zz -r flow/image.py 2>&1 | tee $(SLICE)/image.log
+
+# Top stages
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-pdn: $(TOP)/pdn.odb
+top-gplace: $(TOP)/global.odb
+top-place: $(TOP)/placed.odb
+top-image: $(TOP)/placed.png
+
+$(TOP)/synth.v: $(call stamp,$(TOP)/synth.sources,flow/synth.tcl flow/clock_gate_map.v $(TOP_RTL))
+	LEVEL=plhd OUT_DIR=$(TOP) PERIOD_PS=909 BLACKBOXES=plhd_slice RTL_FILES="$(TOP_RTL)" \
+		$(YOSYS) -c flow/synth.tcl 2>&1 | tee $(TOP)/synth.log > /dev/null
+	tail -n 3 $(TOP)/synth_cells.txt
+
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(SLICE)/views/plhd_slice.lef $(call stamp,$(TOP)/floorplan.sources,flow/setup.tcl flow/top_floorplan.tcl)
+	$(call openroad_stage,plhd,M7,flow/top_floorplan.tcl,floorplan)
+
+$(TOP)/pdn.odb: $(TOP)/floorplan.odb $(call stamp,$(TOP)/pdn.sources,flow/setup.tcl flow/top_pdn.tcl)
+	$(call openroad_stage,plhd,M7,flow/top_pdn.tcl,pdn)
+
+$(TOP)/global.odb: $(TOP)/pdn.odb $(SLICE)/scan_chains.txt $(call stamp,$(TOP)/global.sources,flow/setup.tcl flow/global_place.tcl flow/scan.tcl constraints/plhd/func.sdc)
+	$(call openroad_stage,plhd,M7,flow/global_place.tcl,global_place)
+
+$(TOP)/placed.odb: $(TOP)/global.odb $(call stamp,$(TOP)/placed.sources,flow/setup.tcl flow/place.tcl constraints/plhd/func.sdc)
+	$(call openroad_stage,plhd,M7,flow/place.tcl,place)
+
+$(TOP)/placed.png: $(TOP)/placed.odb flow/image.py
+	LEVEL=plhd OUT_DIR=$(TOP) SLICE_DIR=$(SLICE) $(KLAYOUT) -zz -r flow/image.py 2>&1 | tee $(TOP)/image.log
+
+# Slice flow with the checks at global placement
+# The placed database is built too, since the early sign-off and the floorplan check read it.
+ci-flow: $(SLICE)/global.odb $(SLICE)/placed.odb
+	for mode in $(MODES); do \
+		MODE=$$mode $(call openroad_stage,plhd_slice,M6,flow/ci_check.tcl,ci_check_$$mode) || exit 1; \
+	done
+
+# Floorplan and scan targets of each placed level
+check-floorplan: $(SLICE)/placed.odb
+	LEVEL=plhd_slice BUILD=$(BUILD) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(SLICE)/check_floorplan.log
+
+check-floorplan-top: $(TOP)/placed.odb
+	LEVEL=plhd BUILD=$(BUILD) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log
+
+clean:
+	rm -rf $(SLICE) $(TOP)

@@ -1,0 +1,52 @@
+# Libraries, design and settings shared by the OpenROAD stages
+
+set level $::env(LEVEL)
+set out $::env(OUT_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(NUM_CORES)
+puts "setup: $level, $::env(NUM_CORES) threads, results in $out"
+
+# Read the technology, cells and macros
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+if {$level eq "plhd"} {
+  read_lef $::env(SLICE_DIR)/views/plhd_slice.lef
+}
+
+# Read one corner's timing, the slow one unless a stage names another
+# The kit's SIMPLE libraries have a timing group on an output pin, which OpenSTA reports on every read. Where the
+# kit ships two releases of a library (SIMPLE RVT at FF), the later one is read.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+suppress_message STA 1212
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] end]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+if {$level eq "plhd"} {
+  read_liberty $::env(SLICE_DIR)/views/plhd_slice_[dict get {SS slow TT typical FF fast} $corner].lib
+}
+
+# Load the design
+# Each stage sets input to the netlist or database it starts from.
+if {[file extension $input] eq ".odb"} {
+  read_db $input
+} else {
+  read_verilog $input
+  link_design $level
+}
+puts "setup: loaded $input"
+
+# Keep out the weakest cells, flops without a scan twin and clock gates
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+
+# Hold SLVT back until timing repair asks for it
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# Set wire parasitics
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5

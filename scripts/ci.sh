@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+names_failed=()
+
+# Run one step and count it
+step() {
+    local name="$1"
+    shift
+    echo "ci: ---- $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        names_failed+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# Accept SIGNOFF PARTIAL, OPEN or PASS from a partial sign-off run
+verdict() {
+    local log="$1"
+    shift
+    "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    local last
+    last=$(grep -E '^SIGNOFF ' "$log" | tail -n 1)
+    echo "ci: verdict '$last' (exit $status)"
+    [ "$status" -eq 0 ] && [[ "$last" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
+}
+
+mkdir -p build/ci
+
+step "design lists" python3 scripts/design_files.py --check
+step "model tests" python3 -m unittest discover -s model -p 'test_*.py'
+step "lock, design and bench" verdict build/ci/function.log signoff run signoff/plhd.toml --only lock,design,bench,mutants
+step "slice flow to global placement" make ci-flow
+step "slice early sign-off" verdict build/ci/early_slice.log signoff run signoff/plhd_slice.toml --early build/plhd_slice/placed.odb
+step "top synthesis" make top-synth
+step "top early sign-off" verdict build/ci/early_top.log signoff run signoff/plhd.toml --early build/plhd/synth.v
+step "floorplan and scan targets" make check-floorplan
+
+echo "ci: failed steps: ${names_failed[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
