@@ -542,25 +542,30 @@ synthesis, counting only the halo sides that fall inside the core.
 Size planning
 ~~~~~~~~~~~~~
 
-=====================  ==========  =================  ====================================================
-Part                   Plan        Trial synthesis    Basis
-=====================  ==========  =================  ====================================================
-Slice (each of 4)      27,000      29,877             NUM_LAGS = 3: the lag-1 product delay line, lags 2
-                                                      and 3 from the delayed copy of z, the adder trees,
-                                                      metric, NCO and read-modify-write
-Top own logic          18,000      about 58,300       Detector (input register, history, picker, CORDIC,
-                                                      combiner, FHT, report) about 52,700, and control
-                                                      (APB, crossings, TAP, BIST controller, search
-                                                      control, spine pipelines) about 5,600
-Total                  126,000     about 177,800      With 20 macros
-=====================  ==========  =================  ====================================================
+=====================  ==========  ==========  ===========  ============================================
+Part                   Plan        Trial       Flow         Basis
+=====================  ==========  ==========  ===========  ============================================
+Slice (each of 4)      27,000      29,877      42,329       NUM_LAGS = 3: the lag-1 product delay line,
+                                                            lags 2 and 3 from the delayed copy of z, the
+                                                            adder trees, metric, NCO and read-modify-write
+Top own logic          18,000      58,300      42,687       Detector (input register, history, picker,
+                                                            CORDIC, combiner, FHT, report) and control
+                                                            (APB, crossings, TAP, BIST controller, search
+                                                            control, spine pipelines)
+Total                  126,000     177,800     212,003      With 20 macros
+=====================  ==========  ==========  ===========  ============================================
 
 The plan's figures were estimated before the RTL was written. The trial figures come from Yosys's
-own synthesis of the RTL, flattened and mapped by ABC to the ASAP7 RVT cells of the slow corner,
-without scan insertion or the flow's settings. The slice gave 29,877 cells at ``NUM_LAGS`` = 3,
-34,964 at 4, 39,678 at 5 and 44,289 at 6, about 4,700 cells a lag, so ``NUM_LAGS`` is set to 3. It
-moves the slice size most and leaves the throughput unchanged. The trial figures are estimates as
-well. The flow's own synthesis gives higher counts, and its figures in ``runs/`` replace them.
+own synthesis of the first RTL, flattened and mapped by ABC to the ASAP7 RVT cells of the slow
+corner. The slice gave 29,877 cells at ``NUM_LAGS`` = 3, 34,964 at 4, 39,678 at 5 and 44,289 at 6,
+about 4,700 cells a lag, so ``NUM_LAGS`` is set to 3, the value nearest the plan. It moves the slice
+size most and leaves the throughput unchanged. The flow figures are the cells of ``synth.v`` from
+the flow's own synthesis (``make slice-synth top-synth``), which maps for delay at 909 ps with LVT
+and RVT cells and adds an inverter after many flip-flops because the scan-capable flip-flops have
+only an inverted output. The top's figure is after the detector was restructured to share its
+multipliers and its transform over the 192-cycle job (run R5 in ``runs/runs.rst``). The slice stays
+about 57% over the plan's estimate and the top's own logic about 137% over it. Neither is padded or
+cut to meet the estimate.
 
 Budgets
 -------

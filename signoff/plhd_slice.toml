@@ -58,3 +58,11 @@ input_ns = [0.0, 6.0]
 name = ["acc_*", "bist_pass*", "scan_out*"]
 modes = ["shift", "capture"]
 output_ns = [0.0, 6.0]
+
+# The floorplan and scan target check fails on a turned bank and a pin off the south edge
+[[fault]]
+name = "turned_bank"
+build = "openroad -no_init -no_splash -exit tests/faults/turn_bank.tcl"
+command = "env LEVEL=plhd_slice BUILD=build openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAILED"
+needs = ["build/plhd_slice/placed.odb", "build/plhd_slice/floorplan.odb", "build/plhd_slice/scan_chains.txt"]
