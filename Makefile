@@ -29,7 +29,7 @@ stamp = $(shell mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new 2>&1; if cmp -
 openroad_stage = LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SLICE_DIR=$(SLICE) TOP_LAYER=$(2) \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(3) 2>&1 | tee $(BUILD)/$(1)/$(4).log
 
-.PHONY: all place ci-flow check-floorplan check-floorplan-top clean \
+.PHONY: all place ci ci-flow check-floorplan check-floorplan-top clean \
 	slice-synth slice-floorplan slice-pdn slice-gplace slice-place slice-views slice-image \
 	top-synth top-floorplan top-pdn top-gplace top-place top-image
 
@@ -113,6 +113,10 @@ check-floorplan: $(SLICE)/placed.odb
 
 check-floorplan-top: $(TOP)/placed.odb
 	LEVEL=plhd BUILD=$(BUILD) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log
+
+# Landing checks, the project's test command
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(SLICE) $(TOP)

@@ -87,7 +87,8 @@
       "+test=resets",
       "+test=apb",
       "+test=bist",
-      "+test=tap_parked"
+      "+test=tap_parked",
+      "+test=full_scale"
     ],
     "timescale": "1ns/1ps"
   },

@@ -39,12 +39,29 @@ mkdir -p build/ci
 
 step "design lists" python3 scripts/design_files.py --check
 step "model tests" python3 -m unittest discover -s model -p 'test_*.py'
-step "lock, design and bench" verdict build/ci/function.log signoff run signoff/plhd.toml --only lock,design,bench,mutants
-step "slice flow to global placement" make ci-flow
-step "slice early sign-off" verdict build/ci/early_slice.log signoff run signoff/plhd_slice.toml --early build/plhd_slice/placed.odb
-step "top synthesis" make top-synth
-step "top early sign-off" verdict build/ci/early_top.log signoff run signoff/plhd.toml --early build/plhd/synth.v
-step "floorplan and scan targets" make check-floorplan
+# Run the bench and mutants on 8 threads beside the flow on 4
+echo "ci: ---- lock, design, bench and mutants (in the background)"
+function_start=$SECONDS
+verdict build/ci/function.log signoff run signoff/plhd.toml --only lock,design,bench,mutants -j 8 > build/ci/function.out 2>&1 &
+function_pid=$!
+
+step "slice flow to global placement" make ci-flow NUM_CORES=4
+step "slice early sign-off" verdict build/ci/early_slice.log signoff run signoff/plhd_slice.toml --early build/plhd_slice/placed.odb -j 4
+step "top synthesis" make top-synth NUM_CORES=4
+step "top early sign-off" verdict build/ci/early_top.log signoff run signoff/plhd.toml --early build/plhd/synth.v -j 4
+step "floorplan and scan targets" make check-floorplan NUM_CORES=4
+
+# Collect the bench and mutants
+echo "ci: ---- lock, design, bench and mutants"
+if wait "$function_pid"; then
+    passed=$((passed + 1))
+    echo "ci: lock, design, bench and mutants passed in $((SECONDS - function_start)) s"
+else
+    failed=$((failed + 1))
+    names_failed+=("lock, design, bench and mutants")
+    echo "ci: lock, design, bench and mutants FAILED in $((SECONDS - function_start)) s"
+fi
+cat build/ci/function.out
 
 echo "ci: failed steps: ${names_failed[*]:-none}"
 echo "$passed passed, $failed failed"

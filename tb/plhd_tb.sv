@@ -1026,6 +1026,73 @@ module plhd_tb;
   endtask
 
 
+  // Strong headers in every band take the peak energies to saturation or close to it. Then
+  // symbols with the search off take the symbol counter past 2^18.
+  localparam int LONG_COUNT = 262200;
+
+  task automatic test_full_scale();
+    logic [31:0] symbols;
+    int extra;
+    power_up(1'b1);
+    load_case("full_scale");
+    configure_case();
+    play_case();
+    apb_read_settled(SYMBOLS, symbols);
+    if (symbols !== 32'(case_valid_count))
+      fail($sformatf("SYMBOLS reads %0d after the case of %0d symbols", symbols, case_valid_count));
+
+    note("search off, symbol counter past 2^18");
+    apb_write(CTRL, 32'h2);
+    wait_status(STATUS_BUSY | STATUS_CONFIGURED | STATUS_ERROR, STATUS_CONFIGURED, 20, "commit with enable 0");
+    extra = LONG_COUNT - int'(symbols);
+    @(core_fall);
+    schedule_fill(cycle + 2, extra, 16'h7F81);
+    wait_core_cycles(1000);
+    snapshot_spacing();
+    wait_core_cycles(extra);
+    apb_read_settled(SYMBOLS, symbols);
+    if (symbols !== 32'(LONG_COUNT))
+      fail($sformatf("SYMBOLS reads %0d, expected %0d", symbols, LONG_COUNT));
+    else
+      note($sformatf("SYMBOLS reads %0d", symbols));
+    apb_expect(SEARCHES, 32'(case_report_count), "SEARCHES with the search off");
+  endtask
+
+  // Back-to-back reads of SYMBOLS during a stream at one symbol per cycle. A new snapshot comes
+  // every 6 APB cycles, so a read that sees a new value has moved on by 5 APB cycles or more.
+  localparam int SNAPSHOT_READS = 40;
+
+  task automatic snapshot_spacing();
+    logic [31:0] previous;
+    logic [31:0] data;
+    int step;
+    int changes;
+    int smallest;
+    note("snapshot spacing");
+    changes = 0;
+    smallest = 1 << 30;
+    apb_read(SYMBOLS, previous);
+    for (int i = 0; i < SNAPSHOT_READS; i++) begin
+      apb_read(SYMBOLS, data);
+      step = int'(data - previous);
+      if (step < 0)
+        fail($sformatf("SYMBOLS went back from %0d to %0d", previous, data));
+      if (step > 0) begin
+        changes = changes + 1;
+        if (step < smallest)
+          smallest = step;
+      end
+      previous = data;
+    end
+    if (changes < SNAPSHOT_READS / 4)
+      fail($sformatf("SYMBOLS changed in %0d of %0d reads", changes, SNAPSHOT_READS));
+    else if (real'(smallest) < 5.0 * APB_PERIOD_NS / clk_period_ns)
+      fail($sformatf("SYMBOLS moved by %0d symbols between snapshots, less than 5 APB cycles", smallest));
+    else
+      note($sformatf("SYMBOLS changed in %0d of %0d reads, by %0d symbols or more", changes, SNAPSHOT_READS,
+                     smallest));
+  endtask
+
   task automatic set_testmode(input logic [1:0] value, input logic [1:0] previous);
     logic [63:0] captured;
     tap_instruction(IR_TESTMODE);
@@ -1284,6 +1351,64 @@ module plhd_tb;
     configure_case();
     play_case();
     apb_expect(BIST, {10'h0, 2'b01, ALL_PASS}, "BIST register after the search");
+    bist_missed_writes();
+  endtask
+
+  // Start a run with scan mode also set, which holds every collar in function, and clear scan
+  // mode early in the march. The words that the march did not write must read as fails from
+  // all 20 macros, and a second run must clear them again.
+  task automatic bist_missed_writes();
+    logic [63:0] status;
+    logic [31:0] register;
+    bit done;
+    note("BIST run started in scan mode");
+    set_testmode(2'b11, 2'b00);
+    tap_instruction(IR_BISTCTRL);
+    tap_expect_dr(64'h1, 1, 64'h0, "BISTCTRL in scan and BIST mode");
+    set_testmode(2'b10, 2'b11);
+    tap_instruction(IR_BISTSTAT);
+    done = 1'b0;
+    for (int poll = 0; poll < 40 && !done; poll++) begin
+      tap_scan_dr(64'h0, 22, status);
+      if (status[20] === 1'b1) begin
+        done = 1'b1;
+        if (status[21:0] !== 22'h10_0000)
+          fail($sformatf("BISTSTAT 0x%06x after missed writes, expected done 1 and a fail from every macro",
+                         status[21:0]));
+        else
+          note("every macro fails after missed writes");
+      end
+    end
+    if (!done)
+      fail("BIST with missed writes did not finish");
+    apb_read_settled(BIST, register);
+    if (register !== 32'h0010_0000)
+      fail($sformatf("BIST register 0x%08x after missed writes, expected done 1 and no pass", register));
+
+    // Run again in BIST mode alone: the sticky fails are cleared at the start
+    note("BIST run after a failed run");
+    tap_instruction(IR_BISTCTRL);
+    tap_expect_dr(64'h1, 1, 64'h0, "BISTCTRL after a failed run");
+    tap_instruction(IR_BISTSTAT);
+    done = 1'b0;
+    for (int poll = 0; poll < 40 && !done; poll++) begin
+      tap_scan_dr(64'h0, 22, status);
+      if (status[20] === 1'b1) begin
+        done = 1'b1;
+        if (status[21:0] !== {2'b01, ALL_PASS})
+          fail($sformatf("BISTSTAT 0x%06x after a clean run, expected pass from all 20 macros", status[21:0]));
+      end
+    end
+    if (!done)
+      fail("BIST after a failed run did not finish");
+    apb_read_settled(BIST, register);
+    if (register !== {10'h0, 2'b01, ALL_PASS})
+      fail($sformatf("BIST register 0x%08x after a clean run, expected pass from all 20 macros", register));
+    set_testmode(2'b00, 2'b10);
+    core_reset(8);
+    apb_read_settled(BIST, register);
+    if (register !== 32'h0)
+      fail($sformatf("BIST register 0x%08x after core reset, expected 0", register));
   endtask
 
   task automatic test_tap_parked();
@@ -1519,6 +1644,8 @@ module plhd_tb;
       test_bist();
     else if (test_name == "tap_parked")
       test_tap_parked();
+    else if (test_name == "full_scale")
+      test_full_scale();
     else
       fail($sformatf("unknown test %s", test_name));
     print_figures();
@@ -1529,11 +1656,11 @@ module plhd_tb;
     $finish;
   end
 
-  // Watchdog on simulated time, about four times the longest run
+  // Watchdog on simulated time, about 1.5 times the longest run
   initial begin
     real limit_ns;
     #(1.0);
-    limit_ns = 300000.0 * clk_period_ns;
+    limit_ns = 400000.0 * clk_period_ns;
     #(limit_ns);
     $display("BENCH FAIL %s: watchdog after %0.0f ns", test_name, limit_ns);
     $finish;
