@@ -14,9 +14,34 @@ each level are the next work (see Status).
 
 ## Status
 
-Figures from commit `FIGURE_COMMIT`, runs named in [runs/runs.rst](runs/runs.rst).
+Each figure names the commit and run that made it. The checks that CI runs on every landing are in `scripts/ci.sh`.
 
-STATUS_TABLE
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, placed (ideal clock, 5% OCV, 27 ps uncertainty) | WNS no worse than -45 ps at placement, 0 at sign-off | slice -0.02 ps, top -0.02 ps | R3b, R6 at 264b9ae |
+| Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | bench `+test=workload` at a3ccc5b |
+| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | bench, all runs at a3ccc5b |
+| Bench runs | every run passes | 11 of 11 | `signoff run --only lock,design,bench,mutants` at a3ccc5b |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | same run |
+| `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
+| Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,329 | R1, at 264b9ae |
+| Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 42,687 | R5, at 264b9ae |
+| Slice starting utilization | 54% | 53.8% | R7 (`make check-floorplan`) |
+| Slice chains | four, within 5% of the longest | 1,462 to 1,463 flops | R7 |
+| Top's own chains | no longer than a slice chain | four of 1,461 | R6 |
+| Channels between slices | at most 12 um | 11.18 um | R6 |
+| SLVT share | at most 32% of cells | 0% at both levels | R3b, R6 |
+| Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
+| PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
+| Hold buffers | under 8% of cell area (slice), 10% (top) | not measured: no clock tree yet | |
+| Static IR drop | 0.5% slice, 1.9% top | not measured: no routing yet | |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | not run: the flow ends at placement | |
+
+The run names refer to [runs/runs.rst](runs/runs.rst). Timing at placement uses placement-estimated
+wires and an ideal clock, and the top is timed with the slices' views from their placed database, so
+these figures are not sign-off figures. Timing that rests on the SRAM macros uses their typical-only
+Liberty with a 10% derate and is an estimate. The one open item of the specification is listed in
+`signoff/pending`.
 
 ## Use
 
