@@ -51,7 +51,7 @@ Liberty with a 10% derate and is an estimate. The one open item of the specifica
 | `make place` | Both levels from RTL to placement, slice first |
 | `tb/run.sh [TEST ...]` | The testbench in Verilator, all runs or those named |
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
-| `make check-floorplan` | Holds both placed levels and the flow settings to the floorplan and scan targets |
+| `make check-floorplan`, `make check-floorplan-top` | Hold the placed slice and top, and the flow settings, to the floorplan and scan targets |
 
 The repository needs these installed tools: `signoff` (the sign-off command of this machine, which
 judges every level), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3
