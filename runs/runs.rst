@@ -156,3 +156,11 @@ and mutants ran on 8 threads beside the flow on 4::
 The mutant draw caught 29 of 30 mutants over all modules and 18 of 20 in control logic. The three
 survivors (a BIST address bit in one slice, the end-of-BIST pulse one cycle early, the status copy
 condition) change nothing that the specification fixes at the ports to the cycle.
+
+R9: coverage
+------------
+
+``signoff run signoff/plhd.toml --only lock,design,coverage -j 8`` at commit cda61c4 (141 s)
+passed with 99.4% of the RTL's lines and 99.0% of its branches reached by the eleven bench runs
+(bar 90%), with 14 points in constant functions or in code that parameters switch off left out.
+The landing checks run coverage with the bench and mutants from the next commit on.

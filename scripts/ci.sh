@@ -39,10 +39,10 @@ mkdir -p build/ci
 
 step "design lists" python3 scripts/design_files.py --check
 step "model tests" python3 -m unittest discover -s model -p 'test_*.py'
-# Run the bench and mutants on 8 threads beside the flow on 4
-echo "ci: ---- lock, design, bench and mutants (in the background)"
+# Run the bench, coverage and mutants on 8 threads beside the flow on 4
+echo "ci: ---- lock, design, bench, coverage and mutants (in the background)"
 function_start=$SECONDS
-verdict build/ci/function.log signoff run signoff/plhd.toml --only lock,design,bench,mutants -j 8 > build/ci/function.out 2>&1 &
+verdict build/ci/function.log signoff run signoff/plhd.toml --only lock,design,bench,coverage,mutants -j 8 > build/ci/function.out 2>&1 &
 function_pid=$!
 
 step "slice flow to global placement" make ci-flow NUM_CORES=4
@@ -51,15 +51,15 @@ step "top synthesis" make top-synth NUM_CORES=4
 step "top early sign-off" verdict build/ci/early_top.log signoff run signoff/plhd.toml --early build/plhd/synth.v -j 4
 step "floorplan and scan targets" make check-floorplan NUM_CORES=4
 
-# Collect the bench and mutants
-echo "ci: ---- lock, design, bench and mutants"
+# Collect the bench, coverage and mutants
+echo "ci: ---- lock, design, bench, coverage and mutants"
 if wait "$function_pid"; then
     passed=$((passed + 1))
-    echo "ci: lock, design, bench and mutants passed in $((SECONDS - function_start)) s"
+    echo "ci: lock, design, bench, coverage and mutants passed in $((SECONDS - function_start)) s"
 else
     failed=$((failed + 1))
-    names_failed+=("lock, design, bench and mutants")
-    echo "ci: lock, design, bench and mutants FAILED in $((SECONDS - function_start)) s"
+    names_failed+=("lock, design, bench, coverage and mutants")
+    echo "ci: lock, design, bench, coverage and mutants FAILED in $((SECONDS - function_start)) s"
 fi
 cat build/ci/function.out
 

@@ -23,6 +23,7 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | bench, all runs at a3ccc5b |
 | Bench runs | every run passes | 11 of 11 | `signoff run --only lock,design,bench,mutants` at a3ccc5b |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | same run |
+| RTL coverage | 90% of lines and of branches | 99.4% of lines, 99.0% of branches | R9, `signoff run --only coverage` at cda61c4 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
 | Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,329 | R1, at 264b9ae |
 | Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 42,687 | R5, at 264b9ae |
