@@ -69,7 +69,7 @@ $(SLICE)/views/plhd_slice.lef: $(SLICE)/placed.odb $(call stamp,$(SLICE)/views.s
 		CORNER=$$corner $(call openroad_stage,plhd_slice,M6,flow/views.tcl,views_$$corner) || exit 1; \
 	done
 
-$(SLICE)/placed.png: $(SLICE)/placed.odb flow/image.py
+$(SLICE)/placed.png: $(SLICE)/placed.odb $(call stamp,$(SLICE)/image.sources,flow/image.py)
 	LEVEL=plhd_slice OUT_DIR=$(SLICE) $(KLAYOUT) -zz -r flow/image.py 2>&1 | tee $(SLICE)/image.log
 
 # Top stages
@@ -97,7 +97,7 @@ $(TOP)/global.odb: $(TOP)/pdn.odb $(SLICE)/scan_chains.txt $(call stamp,$(TOP)/g
 $(TOP)/placed.odb: $(TOP)/global.odb $(call stamp,$(TOP)/placed.sources,flow/setup.tcl flow/place.tcl constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/place.tcl,place)
 
-$(TOP)/placed.png: $(TOP)/placed.odb flow/image.py
+$(TOP)/placed.png: $(TOP)/placed.odb $(call stamp,$(TOP)/image.sources,flow/image.py)
 	LEVEL=plhd OUT_DIR=$(TOP) SLICE_DIR=$(SLICE) $(KLAYOUT) -zz -r flow/image.py 2>&1 | tee $(TOP)/image.log
 
 # Slice flow with the checks at global placement

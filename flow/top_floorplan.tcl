@@ -138,8 +138,9 @@ foreach row [$block getRows] {
 puts "floorplan: $row_count row segments"
 
 # Put the symbols on the west edge and the rest on the south edge
-# The symbol pins face the input register under the history macros. On the south edge the APB, TAP, estimate,
-# report and the top's own scan pins lie under the west column, and each row slice's scan pins lie under it.
+# The symbol pins lie on the west edge below the history macros, beside the input register. On the south edge the
+# APB, TAP, estimate, report and the top's own scan pins lie under the west column, and the scan pins of each slice
+# in the row lie under that slice.
 set west_pins [concat clk rst_n sym_tvalid [lmap port [get_ports sym_tdata*] {get_full_name $port}]]
 set west_pins [lsort -dictionary $west_pins]
 set west_step [expr {($macro_bottom - 2 * $margin) / ([llength $west_pins] + 1)}]
@@ -151,6 +152,7 @@ foreach pin [linsert [lsearch -all -inline -not -exact $west_pins clk] [expr {[l
   incr index
 }
 
+# Return the ports that match each pattern, in the patterns' order
 proc ordered_ports {patterns} {
   set found {}
   foreach pattern $patterns {
@@ -163,6 +165,7 @@ proc ordered_ports {patterns} {
   return $found
 }
 
+# Spread pins evenly on M5 tracks along the south edge between two x positions
 proc place_south {pins left right} {
   set step [expr {($right - $left) / [llength $pins]}]
   set index 0

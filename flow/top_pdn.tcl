@@ -15,7 +15,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the top's own cell grid and the mesh above it
 # M5 and M6 feed the top's rows as in the slices. M7 straps every 10.8 um join M6 below and M8 above, and M8 and
-# M9 form the mesh under the 50 um bumps, with straps 25 um apart so that each bump lands on one of its net.
+# M9 form the mesh under the 50 um bumps, with straps 25 um apart so that a bump of either net finds a strap of
+# its own net beneath it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -9,14 +9,13 @@ so no hold figure exists, and nothing is routed, so overflow and DRC counts do n
 =====  ==========  =============  ===============  ========  ==========  ========  =========  =====  ==================
 Run    Commit      Level          Stage reached    WNS (ps)  TNS (ps)    Hold      Overflow   DRC    Area
 =====  ==========  =============  ===============  ========  ==========  ========  =========  =====  ==================
-R3a    (working)   plhd_slice     placement        -139      not kept    none      none       none   45,614 cells, 71%
+R3a    (working)   plhd_slice     placement        -139      -8,574      none      none       none   45,614 cells, 71%
 R3b    264b9ae     plhd_slice     placement        -0.02     -0.02       none      none       none   43,714 cells, 65%
 R6     264b9ae     plhd           placement        -0.02     -0.02       none      none       none   43,903 cells, 45%
 =====  ==========  =============  ===============  ========  ==========  ========  =========  =====  ==================
 
 Area is placed cells (taps included, no macros) and the utilization that the placer reports.
-"none" means that the stage that gives the figure has not run. R3a's log was overwritten by a later
-run before its total negative slack was taken down.
+"none" means that the stage that gives the figure has not run.
 
 R1: slice size against NUM_LAGS
 -------------------------------
@@ -67,13 +66,18 @@ the slice's metric 160 ps short already at synthesis, so the synthesis script no
 with area recovery and sizing (``map -B 0.9``, ``stime``, ``buffer``, ``upsize``, ``dnsize``), with
 Kogge-Stone carry look-ahead for the adders, at about 6% more area. With that script and three lags,
 R3b from commit 264b9ae met the period at placement with no SLVT cell. The two runs differ in both
-the lag count and the script, so this record does not split the gain between them.
+the lag count and the script, so this record does not split the gain between them. The mapping
+change alone took the slice from -158 ps to +64 ps at synthesis. The worst paths at R3b are the
+metric's select and square stage (``u_metric.stage2_pair_positive`` to ``u_metric.re_top_square[14]``,
+26 stages) and the energy add into the accumulator (+0.6 ps); at the top it is the picker's compare
+and select. They will lose tens of picoseconds to the clock tree and routing, so they are the
+stages to cut if the next pass needs margin.
 
 =========================  ========  ======
 Figure                     R3a       R3b
 =========================  ========  ======
 WNS (ps)                   -139      -0.02
-TNS (ps)                   not kept  -0.02
+TNS (ps)                   -8,574    -0.02
 Placed cells               45,614    43,714
 Utilization after placing  71%       65%
 Starting utilization       53.5%     53.8%
@@ -124,7 +128,8 @@ hold 1,461 elements each (one lockup latch), against 1,462 in a slice chain. Tim
     tns max -0.02
     placement: 43903 cells, 0 SLVT (0.0%), rows 17.9% filled
 
-The floorplan and scan target check passes on both levels. The slack comes from the slices' timing
+A trial global route of both placed levels, outside the committed flow, reported no overflow; the
+flow itself does not route yet. The floorplan and scan target check passes on both levels. The slack comes from the slices' timing
 views written from their placed database, so the paths inside a slice are not in it. Flat timing
 across the levels has not been run. The picture is ``runs/placed.png``, the slice's
 ``runs/slice_placed.png``.

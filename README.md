@@ -7,7 +7,7 @@ coarse frequency loop and a report with the header's position and PLS code to th
 synchronizer. It is four identical hardened slices under an L-shaped top, with 20 SRAM macros, scan,
 memory BIST and an IEEE 1149.1 TAP.
 
-![Placed top and slice](runs/placed.png)
+![Placed top with its four slices (grey blocks) and the LDPC keep-out (red)](runs/placed.png)
 
 **Not signed off.** The flow ends at placement. Clock trees, routing, GDS and the sign-off run of
 each level are the next work (see Status).
@@ -19,11 +19,11 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, placed (ideal clock, 5% OCV, 27 ps uncertainty) | WNS no worse than -45 ps at placement, 0 at sign-off | slice -0.02 ps, top -0.02 ps | R3b, R6 at 264b9ae |
-| Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | bench `+test=workload` at a3ccc5b |
-| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | bench, all runs at a3ccc5b |
-| Bench runs | every run passes | 11 of 11 | `signoff run --only lock,design,bench,mutants` at a3ccc5b |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | same run |
-| RTL coverage | 90% of lines and of branches | 99.4% of lines, 99.0% of branches | R9, `signoff run --only coverage` at cda61c4 |
+| Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` at a3ccc5b |
+| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R8, all runs at a3ccc5b |
+| Bench runs | every run passes | 11 of 11 | R8, clean-clone CI at a3ccc5b |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | R8 |
+| RTL coverage | 90% of lines and of branches | 99.4% of lines, 99.0% of branches | R9 at cda61c4 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
 | Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,329 | R1, at 264b9ae |
 | Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 42,687 | R5, at 264b9ae |
