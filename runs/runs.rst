@@ -169,3 +169,27 @@ R9: coverage
 passed with 99.4% of the RTL's lines and 99.0% of its branches reached by the eleven bench runs
 (bar 90%), with 14 points in constant functions or in code that parameters switch off left out.
 The landing checks run coverage with the bench and mutants from the next commit on.
+
+R10: the flow's own checks on bad inputs
+----------------------------------------
+
+``make ci-flow`` runs ``flow/ci_check.tcl`` on the globally placed slice in all four modes. Each of
+its checks was run once on a damaged copy and failed:
+
+========================================  ============================================================
+Damage                                    Result
+========================================  ============================================================
+A false path to a port that does not      failed on STA-0366 (a constraint that matches nothing)
+exist, added to the slice SDC
+``acc_*`` left out of the output delays   failed with 75 unconstrained endpoints
+Bank 0 moved 5 um up                      failed as outside the core, and check_power_grid failed
+                                          (PSM-0069)
+Bank 1 moved onto bank 0                  failed as an overlap
+One flop's VDD disconnected               failed as an unconnected supply
+========================================  ============================================================
+
+An early database whose placement buffers had no supply nets failed the supply check on its own, so
+``global_connect`` now runs after placement and stitching. In shift and capture modes the check
+counts unconstrained endpoints without failing on them: with the clock gates' test enable held
+high, OpenSTA passes no rising edge through an ICG and about 8,400 endpoints look unclocked, while
+the sign-off command times them.
