@@ -158,7 +158,9 @@ and mutants ran on 8 threads beside the flow on 4::
     ci: failed steps: none
     8 passed, 0 failed
 
-The mutant draw caught 29 of 30 mutants over all modules and 18 of 20 in control logic. The three
+The same command on commit e36bb22, which adds coverage to the background step, passed 8 of 8 steps
+in 986 s (bench 154 s, coverage 164 s, mutants 434 s), and on commit 519635f in 993 s. The mutant draw caught 29 of 30 mutants over
+all modules and 18 of 20 in control logic. The three
 survivors (a BIST address bit in one slice, the end-of-BIST pulse one cycle early, the status copy
 condition) change nothing that the specification fixes at the ports to the cycle.
 
