@@ -73,9 +73,6 @@ wire [22:0] wide_q;
 wire        refine_load;
 wire        job_load;
 wire        history_clk;
-wire        refine_clk;
-wire        job_clk;
-wire        detect_clk;
 
 // Add one by ripple carry
 // The counter has room in its cycle, and a ripple incrementer takes fewer cells than the prefix
@@ -213,18 +210,15 @@ end
 
 assign refine_load = hit | (peak_valid & refine_pending & peak_better);
 
-plhd_clock_gate u_refine_gate (
-    .clk         (clk),
-    .enable      (refine_load),
-    .test_enable (test_scan_mode),
-    .gated_clk   (refine_clk)
-);
-
-always @(posedge refine_clk) begin
-    refined_pos <= peak_pos;
-    refined_slice <= peak_slice;
-    refined_energy <= peak_energy;
-    refined_symbol <= peak_symbol;
+// Load the refined position by enable, not by a clock gate
+// refine_load comes from the energy comparisons late in the cycle, too late for a clock gate's setup time.
+always @(posedge clk) begin
+    if (refine_load) begin
+        refined_pos <= peak_pos;
+        refined_slice <= peak_slice;
+        refined_energy <= peak_energy;
+        refined_symbol <= peak_symbol;
+    end
 end
 
 // Hand the job to the combiner
@@ -237,32 +231,28 @@ end
 
 assign job_load = (hit & last_pos) | refine_done | window_end;
 
-plhd_clock_gate u_job_gate (
-    .clk         (clk),
-    .enable      (job_load),
-    .test_enable (test_scan_mode),
-    .gated_clk   (job_clk)
-);
-
-always @(posedge job_clk) begin
-    if ((hit && last_pos) || (refine_done && peak_better)) begin
-        job_detected <= 1'b1;
-        job_pos <= peak_pos;
-        job_slice <= peak_slice;
-        job_energy <= peak_energy;
-        job_symbol <= peak_symbol;
-    end else if (refine_done) begin
-        job_detected <= 1'b1;
-        job_pos <= refined_pos;
-        job_slice <= refined_slice;
-        job_energy <= refined_energy;
-        job_symbol <= refined_symbol;
-    end else begin
-        job_detected <= 1'b0;
-        job_pos <= 10'd0;
-        job_slice <= 2'd0;
-        job_energy <= 24'd0;
-        job_symbol <= peak_symbol;
+// Load the job by enable, for the same reason as the refined position
+always @(posedge clk) begin
+    if (job_load) begin
+        if ((hit && last_pos) || (refine_done && peak_better)) begin
+            job_detected <= 1'b1;
+            job_pos <= peak_pos;
+            job_slice <= peak_slice;
+            job_energy <= peak_energy;
+            job_symbol <= peak_symbol;
+        end else if (refine_done) begin
+            job_detected <= 1'b1;
+            job_pos <= refined_pos;
+            job_slice <= refined_slice;
+            job_energy <= refined_energy;
+            job_symbol <= refined_symbol;
+        end else begin
+            job_detected <= 1'b0;
+            job_pos <= 10'd0;
+            job_slice <= 2'd0;
+            job_energy <= 24'd0;
+            job_symbol <= peak_symbol;
+        end
     end
 end
 
@@ -277,18 +267,14 @@ always @(posedge clk) begin
         detect_valid <= hit & ~search_abort;
 end
 
-plhd_clock_gate u_detect_gate (
-    .clk         (clk),
-    .enable      (hit),
-    .test_enable (test_scan_mode),
-    .gated_clk   (detect_clk)
-);
-
-always @(posedge detect_clk) begin
-    detect_slice <= peak_slice;
-    detect_half_turn <= peak_sum_i[19];
-    detect_x <= peak_sum_i[19] ? 23'd0 - wide_i : wide_i;
-    detect_y <= peak_sum_i[19] ? 23'd0 - wide_q : wide_q;
+// Load the detection by enable, for the same reason as the refined position
+always @(posedge clk) begin
+    if (hit) begin
+        detect_slice <= peak_slice;
+        detect_half_turn <= peak_sum_i[19];
+        detect_x <= peak_sum_i[19] ? 23'd0 - wide_i : wide_i;
+        detect_y <= peak_sum_i[19] ? 23'd0 - wide_q : wide_q;
+    end
 end
 
 endmodule
