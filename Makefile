@@ -30,12 +30,17 @@ openroad_stage = LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SLICE_DIR=$(SLICE) TOP_LAYER=$
 	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(3) 2>&1 | tee $(BUILD)/$(1)/$(4).log
 
 .PHONY: all place ci ci-flow check-floorplan check-floorplan-top clean \
-	slice-synth slice-floorplan slice-pdn slice-gplace slice-place slice-views slice-image \
-	top-synth top-floorplan top-pdn top-gplace top-place top-image
+	slice-synth slice-floorplan slice-pdn slice-gplace slice-place slice-cts slice-groute slice-route slice-eco \
+	slice-final slice-views slice-image \
+	top-synth top-floorplan top-pdn top-gplace top-place top-cts top-groute top-route top-eco top-final top-views \
+	top-image gds signoff
 
 all: place
 
 place: slice-place slice-image top-place top-image
+
+# Both levels to GDS with their views
+gds: slice-views top-final top-views $(SLICE)/final.png $(TOP)/final.png
 
 # Slice stages
 slice-synth: $(SLICE)/synth.v
@@ -63,14 +68,40 @@ $(SLICE)/global.odb: $(SLICE)/pdn.odb $(call stamp,$(SLICE)/global.sources,flow/
 $(SLICE)/placed.odb: $(SLICE)/global.odb $(call stamp,$(SLICE)/placed.sources,flow/setup.tcl flow/place.tcl constraints/plhd_slice/func.sdc)
 	$(call openroad_stage,plhd_slice,M6,flow/place.tcl,place)
 
+slice-cts: $(SLICE)/cts.odb
+slice-groute: $(SLICE)/grouted.odb
+slice-route: $(SLICE)/routed.odb
+slice-eco: $(SLICE)/eco.odb
+slice-final: $(SLICE)/final.gds
+
+$(SLICE)/cts.odb: $(SLICE)/placed.odb $(call stamp,$(SLICE)/cts.sources,flow/setup.tcl flow/cts.tcl constraints/plhd_slice/func.sdc)
+	$(call openroad_stage,plhd_slice,M6,flow/cts.tcl,cts)
+
+$(SLICE)/grouted.odb: $(SLICE)/cts.odb $(call stamp,$(SLICE)/groute.sources,flow/setup.tcl flow/global_route.tcl constraints/plhd_slice/func.sdc)
+	$(call openroad_stage,plhd_slice,M6,flow/global_route.tcl,global_route)
+
+$(SLICE)/routed.odb: $(SLICE)/grouted.odb $(call stamp,$(SLICE)/route.sources,flow/setup.tcl flow/detail_route.tcl)
+	$(call openroad_stage,plhd_slice,M6,flow/detail_route.tcl,detail_route)
+
+$(SLICE)/eco.odb: $(SLICE)/routed.odb $(call stamp,$(SLICE)/eco.sources,flow/setup.tcl flow/eco.tcl constraints/plhd_slice/func.sdc)
+	$(call openroad_stage,plhd_slice,M6,flow/eco.tcl,eco)
+
+$(SLICE)/final.gds: $(SLICE)/eco.odb $(call stamp,$(SLICE)/final.sources,flow/setup.tcl flow/finish.tcl flow/stream.py constraints/plhd_slice/func.sdc)
+	$(call openroad_stage,plhd_slice,M6,flow/finish.tcl,finish)
+	LEVEL=plhd_slice OUT_DIR=$(SLICE) $(KLAYOUT) -zz -r flow/stream.py 2>&1 | tee $(SLICE)/stream.log
+	grep -q '^stream: wrote' $(SLICE)/stream.log
+
 # Each corner's timing model is written in a session of its own, so that no view takes another corner's delays.
-$(SLICE)/views/plhd_slice.lef: $(SLICE)/placed.odb $(call stamp,$(SLICE)/views.sources,flow/setup.tcl flow/views.tcl constraints/plhd_slice/func.sdc)
+$(SLICE)/views/plhd_slice.lef: $(SLICE)/final.gds $(call stamp,$(SLICE)/views.sources,flow/setup.tcl flow/views.tcl constraints/plhd_slice/func.sdc)
 	for corner in FF TT SS; do \
 		CORNER=$$corner $(call openroad_stage,plhd_slice,M6,flow/views.tcl,views_$$corner) || exit 1; \
 	done
 
 $(SLICE)/placed.png: $(SLICE)/placed.odb $(call stamp,$(SLICE)/image.sources,flow/image.py)
 	LEVEL=plhd_slice OUT_DIR=$(SLICE) $(KLAYOUT) -zz -r flow/image.py 2>&1 | tee $(SLICE)/image.log
+
+$(SLICE)/final.png: $(SLICE)/final.gds $(call stamp,$(SLICE)/final_image.sources,flow/image.py)
+	LEVEL=plhd_slice OUT_DIR=$(SLICE) STAGE=final $(KLAYOUT) -zz -r flow/image.py 2>&1 | tee $(SLICE)/final_image.log
 
 # Top stages
 top-synth: $(TOP)/synth.v
@@ -97,8 +128,40 @@ $(TOP)/global.odb: $(TOP)/pdn.odb $(SLICE)/scan_chains.txt $(call stamp,$(TOP)/g
 $(TOP)/placed.odb: $(TOP)/global.odb $(call stamp,$(TOP)/placed.sources,flow/setup.tcl flow/place.tcl constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/place.tcl,place)
 
+top-cts: $(TOP)/cts.odb
+top-groute: $(TOP)/grouted.odb
+top-route: $(TOP)/routed.odb
+top-eco: $(TOP)/eco.odb
+top-final: $(TOP)/final.gds
+top-views: $(TOP)/views/plhd.lef
+
+$(TOP)/cts.odb: $(TOP)/placed.odb $(call stamp,$(TOP)/cts.sources,flow/setup.tcl flow/cts.tcl constraints/plhd/func.sdc)
+	$(call openroad_stage,plhd,M7,flow/cts.tcl,cts)
+
+$(TOP)/grouted.odb: $(TOP)/cts.odb $(call stamp,$(TOP)/groute.sources,flow/setup.tcl flow/global_route.tcl constraints/plhd/func.sdc)
+	$(call openroad_stage,plhd,M7,flow/global_route.tcl,global_route)
+
+$(TOP)/routed.odb: $(TOP)/grouted.odb $(call stamp,$(TOP)/route.sources,flow/setup.tcl flow/detail_route.tcl)
+	$(call openroad_stage,plhd,M7,flow/detail_route.tcl,detail_route)
+
+$(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,$(TOP)/eco.sources,flow/setup.tcl flow/eco.tcl constraints/plhd/func.sdc)
+	$(call openroad_stage,plhd,M7,flow/eco.tcl,eco)
+
+$(TOP)/final.gds: $(TOP)/eco.odb $(SLICE)/final.gds $(call stamp,$(TOP)/final.sources,flow/setup.tcl flow/finish.tcl flow/stream.py constraints/plhd/func.sdc)
+	$(call openroad_stage,plhd,M7,flow/finish.tcl,finish)
+	LEVEL=plhd OUT_DIR=$(TOP) SLICE_DIR=$(SLICE) $(KLAYOUT) -zz -r flow/stream.py 2>&1 | tee $(TOP)/stream.log
+	grep -q '^stream: wrote' $(TOP)/stream.log
+
+$(TOP)/views/plhd.lef: $(TOP)/final.gds $(call stamp,$(TOP)/views.sources,flow/setup.tcl flow/views.tcl constraints/plhd/func.sdc)
+	for corner in FF TT SS; do \
+		CORNER=$$corner $(call openroad_stage,plhd,M7,flow/views.tcl,views_$$corner) || exit 1; \
+	done
+
 $(TOP)/placed.png: $(TOP)/placed.odb $(call stamp,$(TOP)/image.sources,flow/image.py)
 	LEVEL=plhd OUT_DIR=$(TOP) SLICE_DIR=$(SLICE) $(KLAYOUT) -zz -r flow/image.py 2>&1 | tee $(TOP)/image.log
+
+$(TOP)/final.png: $(TOP)/final.gds $(call stamp,$(TOP)/final_image.sources,flow/image.py)
+	LEVEL=plhd OUT_DIR=$(TOP) SLICE_DIR=$(SLICE) STAGE=final $(KLAYOUT) -zz -r flow/image.py 2>&1 | tee $(TOP)/final_image.log
 
 # Slice flow with the checks at global placement
 # The placed database is built too, since the early sign-off and the floorplan check read it.
@@ -113,6 +176,10 @@ check-floorplan: $(SLICE)/placed.odb
 
 check-floorplan-top: $(TOP)/placed.odb
 	LEVEL=plhd BUILD=$(BUILD) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log
+
+# Both levels to GDS, then sign-off and the own checks
+signoff: gds
+	bash scripts/signoff.sh
 
 # Landing checks, the project's test command
 ci:

@@ -57,7 +57,17 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bands",
+      "+test=gaps",
+      "+test=edges",
+      "+test=periods",
+      "+test=back_to_back",
+      "+test=resets",
+      "+test=apb",
+      "+test=bist",
+      "+test=tap_parked",
+      "+test=full_scale"
     ],
     "timescale": "1ns/1ps"
   },

@@ -425,6 +425,30 @@ refusal of RO, core reads and the refusal of commits all use this view. BIST run
 after done rises, so a reader that synchronizes the two bits apart never sees both low at the end of
 a run. The BIST register and BISTSTAT show running as running and not done.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level's ``clk`` tree is built by the tree builder from low-threshold buffers (BUFx12 at the
+root, BUFx4 to BUFx8 below), with M5 wire parasitics for the estimate. Three steps around the
+builder make the tree fit the design:
+
+* The SRAM clock pins are taken off the clock net before the build and afterwards each is connected
+  to the leaf net whose driver is nearest to it. Only leaves that reach the clock port through
+  buffers alone qualify, so no SRAM sits behind a clock gate, and each SRAM is clocked with the
+  collar and datapath registers at its pins.
+* The builder balances the pins of clock gates and slices, not the registers behind them. Each gated
+  branch and each slice is therefore delayed, by BUFx4 cells ahead of its clock pin, to the mean
+  arrival at SS of the ungated registers. A slice counts with its insertion delay, the mean of the
+  minimum and maximum clock tree path in its slow view.
+* Hold is repaired at SS and FF with ``scan_en`` free, so that shift paths get their hold buffers
+  too. Sign-off's shift mode times them with ``scan_en`` high.
+
+A clock gate's enable must arrive a setup time (about 110 ps for ICGx1 at SS) before the gate's
+clock, which runs ahead of its registers by the depth of its branch. An enable that comes from deep
+logic late in the cycle therefore loads its registers through a plain enable instead. The picker's
+refined position, job and detection registers are loaded this way, because their enables come from
+the three 24-bit energy comparisons.
+
 Memories
 --------
 

@@ -1,13 +1,14 @@
-# Placement picture
+# Layout picture
 import os
 
 import pya
 
 level = os.environ["LEVEL"]
 out = os.environ["OUT_DIR"]
+stage = os.environ.get("STAGE", "placed")
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
 
-# Read the placed DEF with the kit's LEFs, drawing each cell's outline
+# Read the stage's DEF with the kit's LEFs, drawing each cell's outline
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 lefs = [platform + "/lef/asap7_tech_1x_201209.lef"]
@@ -22,10 +23,13 @@ config.cell_outline_layer = "OUTLINE"
 config.produce_placement_blockages = True
 config.placement_blockage_layer = "BLOCKAGE"
 
-# Show only outlines: standard cells grey, macros and slices alike, blockages red
+# Show outlines, blockages and, once routed, the upper metals
 view = pya.LayoutView()
-view.load_layout(os.path.abspath(out + "/placed.def"), options, True)
+view.load_layout(os.path.abspath(out + "/" + stage + ".def"), options, True)
 colors = {"OUTLINE": (0x606060, 0xb0b0b0), "BLOCKAGE": (0x802020, 0xff4040)}
+if stage == "final":
+    colors.update({"M4": (0x2060c0, 0x2060c0), "M5": (0x20a040, 0x20a040), "M6": (0xc08020, 0xc08020),
+                   "M7": (0xa030a0, 0xa030a0)})
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current().dup()
@@ -38,6 +42,6 @@ while not layer.at_end():
     layer.next()
 view.max_hier()
 view.zoom_fit()
-path = out + "/placed.png"
+path = out + "/" + stage + ".png"
 view.save_image(path, 1200, 600 if level == "plhd_slice" else 400)
 print("image: wrote " + path)

@@ -16,19 +16,26 @@ if {$level eq "plhd"} {
   read_lef $::env(SLICE_DIR)/views/plhd_slice.lef
 }
 
-# Read one corner's timing, the slow one unless a stage names another
+# Read the timing of one corner, or of several where a stage names them
 # The kit's SIMPLE libraries have a timing group on an output pin, which OpenSTA reports on every read. Where the
 # kit ships two releases of a library (SIMPLE RVT at FF), the later one is read.
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]}]
+set corner [lindex $corners 0]
 suppress_message STA 1212
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] end]
-  }
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-if {$level eq "plhd"} {
-  read_liberty $::env(SLICE_DIR)/views/plhd_slice_[dict get {SS slow TT typical FF fast} $corner].lib
+foreach name $corners {
+  set option [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$option [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${name}_nldm_*.lib*]] end]
+    }
+  }
+  read_liberty {*}$option $platform/lib/NLDM/fakeram_256x64.lib
+  if {$level eq "plhd"} {
+    read_liberty {*}$option $::env(SLICE_DIR)/views/plhd_slice_[dict get {SS slow TT typical FF fast} $name].lib
+  }
 }
 
 # Load the design

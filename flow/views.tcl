@@ -1,33 +1,48 @@
-# Slice views for the top
-set input $::env(OUT_DIR)/placed.odb
+# Views of a routed level for the level above and for hand-off
+set input $::env(OUT_DIR)/final.odb
 source flow/setup.tcl
-read_sdc constraints/$level/func.sdc
-estimate_parasitics -placement
 file mkdir $out/views
 
 # Write the abstract with the slow corner
-# Every layer that the slice uses is blocked over its whole area, so the top routes over it on M7 only.
+# Every layer that the level uses is blocked over its whole area, so a slice leaves the top only M7 above it.
+set layers [lrange {M1 M2 M3 M4 M5 M6 M7} 0 [string index $::env(TOP_LAYER) 1]-1]
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/views/plhd_slice.lef
-  set file [open $out/views/plhd_slice.lef]
+  write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
+  set file [open $out/views/$level.lef]
   set obstructions [regexp -inline {  OBS\n.*?  END\n} [read $file]]
   close $file
-  foreach layer {M1 M2 M3 M4 M5 M6} {
+  foreach layer $layers {
     if {![string match "*LAYER $layer ;*" $obstructions]} {
       error "views: the abstract does not block $layer"
     }
   }
-  puts "views: wrote $out/views/plhd_slice.lef"
+  puts "views: wrote $out/views/$level.lef"
 }
 
-# Write the corner's timing model from the placed slice
-# The placed slice has no clock tree yet, and its bare clock net would give the model a clock pin of 950 fF and
-# over a nanosecond of insertion delay. A tree is built here in memory only, so that the model carries a built
-# tree's insertion delay and pin load. Wires are estimated until the slice is routed, so the top's timing against
-# this model is an estimate.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} -sink_clustering_enable
+# Read the constraints without the input drivers
+# write_timing_model would count the clock port's driving cell into every arc, so the views are written from a copy
+# of the functional constraints without set_driving_cell.
+set file [open constraints/$level/func.sdc]
+set lines [split [read $file] \n]
+close $file
+set file [open $out/views/func_without_drivers_$corner.sdc w]
+puts $file [join [lsearch -all -inline -not -glob $lines set_driving_cell*] \n]
+close $file
+set ::clock_tree_built 1
+read_sdc $out/views/func_without_drivers_$corner.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_spef $out/final.spef
+
+# Write the corner's timing model from the routed level
 set role [dict get {SS slow TT typical FF fast} $corner]
-write_timing_model -library_name plhd_slice_$role -cell_name plhd_slice $out/views/plhd_slice_$role.lib
-puts "views: wrote $out/views/plhd_slice_$role.lib"
+write_timing_model -library_name ${level}_$role -cell_name $level $out/views/${level}_$role.lib
+puts "views: wrote $out/views/${level}_$role.lib"
+
+# Write the hand-off netlist, parasitics and constraints with the slow corner
+if {$corner eq "SS"} {
+  foreach {from to} [list $out/final.v $level.v $out/final.spef $level.spef constraints/$level/func.sdc $level.sdc \
+                      $out/final.gds $level.gds] {
+    file copy -force $from $out/views/$to
+  }
+  puts "views: copied the netlist, parasitics, constraints and GDS to $out/views"
+}

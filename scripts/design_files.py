@@ -62,7 +62,7 @@ block = {
     "reset": {"port": "rst_n", "active": "low", "sync": True},
     "bench": {"top": "plhd_tb", "files": [name for name in top_files if name not in slice_files] + bench_files,
               "inc": [], "data": ["tests/cases"], "seconds": 40, "instance": "dut.u_slice0",
-              "plusargs": ["+test=workload"], "timescale": "1ns/1ps"},
+              "plusargs": runs, "timescale": "1ns/1ps"},
     "spec": "doc/specification.rst",
     "model": "model/plhd_model.py",
     "macros": ["fakeram_256x64"],

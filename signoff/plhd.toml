@@ -1,5 +1,5 @@
 # PLHD top sign-off
-include = "signoff/plhd.limits.toml"
+include = ["signoff/plhd.limits.toml", "signoff/plhd.bumps.toml"]
 design = "designs/plhd.json"
 patience = 4
 

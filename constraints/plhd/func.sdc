@@ -69,12 +69,10 @@ set_output_delay {*}$core_clock -max 455 [get_ports {est_* rpt_*}]
 set_output_delay {*}$core_clock -min 0 [get_ports {est_* rpt_*}]
 
 # Scan ports
-# scan_en is held low in this mode, so the scan ports carry no data and have no budget. A bound of one core period
-# keeps their paths timed, and the zero port delays only give the bounds their start and end.
+# scan_en is held low in this mode, so the scan ports carry no data and have no budget of their own. Zero port
+# delays against the mean clock arrival keep their paths timed within one core period.
 set_input_delay {*}$core_clock 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock 0 [get_ports scan_out*]
-set_max_delay 909 -from [get_ports scan_in*]
-set_max_delay 909 -to [get_ports scan_out*]
 
 # APB
 set_input_delay {*}$apb_clock -max 2000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
