@@ -1,0 +1,147 @@
+#!/usr/bin/env bash
+# Gate-level simulations of the final netlists
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mode=${1:-}
+levels=${2:-slice top}
+slice_netlist=${SLICE_NETLIST:-build/plhd_slice/final.v}
+top_netlist=${TOP_NETLIST:-build/plhd/final.v}
+slice_chains=${SLICE_CHAINS:-build/plhd_slice/scan_chains.txt}
+top_chains=${TOP_CHAINS:-build/plhd/scan_chains.txt}
+out=${GATE_DIR:-build/gate}
+seed=${SEED:-1}
+
+finish() {
+    echo "gate_sim $mode: $1"
+    [ "$1" = PASS ]
+    exit
+}
+
+if [ "$mode" != scan ] && [ "$mode" != bist ]; then
+    echo "usage: scripts/gate_sim.sh scan [slice|top] | bist"
+    finish FAIL
+fi
+
+# Check the tools and inputs
+for tool in verilator tclsh; do
+    if ! command -v "$tool" > /dev/null; then
+        echo "gate_sim: $tool not found"
+        finish FAIL
+    fi
+done
+needed=("$slice_netlist")
+[ "$mode" = bist ] || [[ " $levels " == *" top "* ]] && needed+=("$top_netlist")
+[ "$mode" = scan ] && needed+=("$slice_chains")
+[ "$mode" = scan ] && [[ " $levels " == *" top "* ]] && needed+=("$top_chains")
+for file in "${needed[@]}"; do
+    if [ ! -s "$file" ]; then
+        echo "gate_sim: $file not found"
+        finish FAIL
+    fi
+done
+
+# Generate the cell models
+mkdir -p "$out/models"
+if ! MODEL_FILE="$out/models/cells.v" tclsh tb/gate/cell_models.tcl; then
+    echo "gate_sim: cell models not written"
+    finish FAIL
+fi
+
+# Build a bench with Verilator: name, top module, files
+# DFG and C++ optimization are off. They took over half of the top's build time, and the runs stay short without them.
+build() {
+    local name=$1
+    local top=$2
+    shift 2
+    local start=$SECONDS
+    mkdir -p "$out/$name"
+    echo "gate_sim: building $name from $*"
+    if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -fno-dfg --x-assign unique --x-initial unique \
+        -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --output-split 5000 \
+        --top-module "$top" -Mdir "$out/$name/obj" -o "$top" "$@" > "$out/$name/build.log" 2>&1; then
+        grep -m 10 '%Error' "$out/$name/build.log"
+        echo "gate_sim: $name build failed, see $out/$name/build.log"
+        return 1
+    fi
+    echo "gate_sim: $name built in $((SECONDS - start)) s"
+}
+
+# Run a built bench from a random start: name, top module, plusargs
+run() {
+    local name=$1
+    local top=$2
+    shift 2
+    local start=$SECONDS
+    echo "gate_sim: running $name $*"
+    timeout 600 "$out/$name/obj/$top" "$@" +verilator+rand+reset+2 "+verilator+seed+$seed" > "$out/$name/run.log" 2>&1
+    local status=$?
+    echo "gate_sim: $name ran in $((SECONDS - start)) s with exit status $status, log in $out/$name/run.log"
+}
+
+# Print a run's own lines, ahead of the simulator's closing report
+bench_lines() {
+    sed -n '/^- .*: Verilog \$finish/q;/^- S i m u l a t i o n/q;p' "$1"
+}
+
+macro_model=rtl/common/fakeram_256x64.v
+models=$out/models/cells.v
+result=PASS
+
+if [ "$mode" = scan ]; then
+    for level in $levels; do
+        name=scan_$level
+        mkdir -p "$out/$name"
+        if [ "$level" = slice ]; then
+            tables=("$slice_chains")
+            netlists=("$slice_netlist")
+        elif [ "$level" = top ]; then
+            tables=("$top_chains" "$slice_chains")
+            netlists=("$top_netlist" "$slice_netlist")
+        else
+            echo "gate_sim: unknown level $level"
+            finish FAIL
+        fi
+        echo "gate_sim: ---- scan flush of $level, chains from ${tables[*]}"
+        if ! tclsh tb/gate/chain_table.tcl "$out/$name/chains.txt" "${tables[@]}"; then
+            echo "gate_sim: chain description of $level not read"
+            result=FAIL
+            continue
+        fi
+        if ! build "$name" "scan_${level}_tb" tb/gate/scan_${level}_tb.sv tb/gate/scan_flush.sv tb/gate/tap_driver.sv \
+            "$models" "$macro_model" "${netlists[@]}"; then
+            result=FAIL
+            continue
+        fi
+        run "$name" "scan_${level}_tb" "+chains=$out/$name/chains.txt"
+        bench_lines "$out/$name/run.log" | grep '^scan: '
+        last=$(bench_lines "$out/$name/run.log" | tail -n 1)
+        echo "gate_sim: $level: $last"
+        [ "$last" = "SCAN PASS" ] || result=FAIL
+    done
+fi
+
+if [ "$mode" = bist ]; then
+    name=bist
+    echo "gate_sim: ---- BIST through the TAP on $top_netlist with slices from $slice_netlist"
+    if build "$name" plhd_tb tb/plhd_tb.sv "$models" "$macro_model" "$top_netlist" "$slice_netlist"; then
+        run "$name" plhd_tb +test=bist +period_ns=0.909
+        bench_lines "$out/$name/run.log" | grep -E 'BIST|BENCH FAIL' | head -n 20
+        last=$(bench_lines "$out/$name/run.log" | tail -n 1)
+        echo "gate_sim: bench: $last"
+
+        # The bench prints BISTSTAT when a full run ends, which must read pass from all 20 macros
+        if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$out/$name/run.log"; then
+            result=FAIL
+        elif ! grep -q 'BISTSTAT 0x1fffff after' "$out/$name/run.log"; then
+            echo "gate_sim: no BISTSTAT with done and all 20 pass bits in the log"
+            result=FAIL
+        else
+            echo "gate_sim: BISTSTAT read done with a pass from all 20 macros"
+        fi
+    else
+        result=FAIL
+    fi
+fi
+
+finish $result
