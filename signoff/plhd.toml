@@ -36,6 +36,89 @@ sdc = ["constraints/plhd/capture.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the placement stage"
+
+# The BIST run through the TAP fails on a history macro with a stuck read bit
+[[fault]]
+name = "stuck_history_bit"
+build = "tclsh tests/faults/scan_bist_stuck_bit.tcl build/plhd/final.v"
+command = "bash scripts/gate_sim.sh bist"
+says = "gate_sim bist: FAIL"
+needs = ["build/plhd/final.v", "build/plhd_slice/final.v"]
+
+# The four-state run fails on an estimate valid without reset
+[[fault]]
+name = "unreset_estimate_valid"
+patch = "tests/faults/xcheck_unreset_valid.patch"
+command = "bash scripts/xcheck.sh rtl"
+says = "xcheck: FAIL"
+
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches, open while their clock is low, join scan chains across clocks and into the slices"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+         "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned and at most 24 bits wide, so the address's byte bits and the top data byte are ignored"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.bist_ack", "u_bist_ctrl.done", "u_bist_ctrl.running", "u_config_sync.ack", "u_config_sync.request",
+        "u_status_sync.ack", "u_status_sync.request", "u_tap.bist_request"]
+reason = "requests and acknowledges of the four-phase handshakes, and BIST done and running, each enter a plhd_sync2"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.first_stage"]
+reason = "the core reset is synchronized for assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.u_sync.first_stage"]
+reason = "the APB reset is synchronized for assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.registered.reset_stage_n"]
+reason = "the core's reset enters a plhd_sync2 on the APB side, used only to clear both handshakes"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+to = ["u_tap.instruction", "u_tap.state", "u_tap.tdo_enable", "u_tap.test_mode"]
+reason = "IEEE 1149.1 resets the TAP controller, instruction and test-mode registers directly and asynchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["u_bist_ctrl.pass"]
+to = ["u_tap.data_shift"]
+reason = "the pass bits stand still from the end of a run until the next start, and are read only while done is set"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.held_*"]
+to = ["u_status_sync.apb_*"]
+reason = "the status copy is held still from request to acknowledge and loaded after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.held_*"]
+to = ["u_config_sync.cfg_*"]
+reason = "the committed copy is held still from request to acknowledge and loaded after the synchronized request"
+
+# The target check fails on a top with too many hold buffers
+[[fault]]
+name = "targets_hold_top"
+build = "env LEVEL=plhd openroad -no_init -no_splash -exit tests/faults/targets_hold.tcl"
+command = "env LEVEL=plhd openroad -no_init -no_splash -exit scripts/check_targets.tcl"
+says = "not under 10%"
+needs = ["build/plhd/final.odb", "build/plhd/scan_chains.txt", "build/plhd_slice/scan_chains.txt"]

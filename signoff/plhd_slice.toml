@@ -66,3 +66,33 @@ build = "openroad -no_init -no_splash -exit tests/faults/turn_bank.tcl"
 command = "env LEVEL=plhd_slice BUILD=build openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
 says = "FAILED"
 needs = ["build/plhd_slice/placed.odb", "build/plhd_slice/floorplan.odb", "build/plhd_slice/scan_chains.txt"]
+
+# The scan flush fails on a chain that skips a flop
+[[fault]]
+name = "skipped_scan_flop"
+build = "tclsh tests/faults/scan_skip_flop.tcl build/plhd_slice/final.v build/plhd_slice/scan_chains.txt"
+command = "bash scripts/gate_sim.sh scan slice"
+says = "gate_sim scan: FAIL"
+needs = ["build/plhd_slice/final.v", "build/plhd_slice/scan_chains.txt"]
+
+# The cell, hold-buffer and chain target check fails on too much SLVT, too many hold buffers and a short chain
+[[fault]]
+name = "targets_slvt"
+build = "openroad -no_init -no_splash -exit tests/faults/targets_slvt.tcl"
+command = "env LEVEL=plhd_slice openroad -no_init -no_splash -exit scripts/check_targets.tcl"
+says = "over 32%"
+needs = ["build/plhd_slice/final.odb", "build/plhd_slice/scan_chains.txt"]
+
+[[fault]]
+name = "targets_hold"
+build = "openroad -no_init -no_splash -exit tests/faults/targets_hold.tcl"
+command = "env LEVEL=plhd_slice openroad -no_init -no_splash -exit scripts/check_targets.tcl"
+says = "not under 8%"
+needs = ["build/plhd_slice/final.odb", "build/plhd_slice/scan_chains.txt"]
+
+[[fault]]
+name = "targets_chain"
+build = "openroad -no_init -no_splash -exit tests/faults/targets_chain.tcl"
+command = "env LEVEL=plhd_slice openroad -no_init -no_splash -exit scripts/check_targets.tcl"
+says = "over 5%"
+needs = ["build/plhd_slice/final.odb", "build/plhd_slice/scan_chains.txt"]
