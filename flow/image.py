@@ -28,16 +28,16 @@ view = pya.LayoutView()
 view.load_layout(os.path.abspath(out + "/" + stage + ".def"), options, True)
 colors = {"OUTLINE": (0x606060, 0xb0b0b0), "BLOCKAGE": (0x802020, 0xff4040)}
 if stage == "final":
-    colors.update({"M4": (0x2060c0, 0x2060c0), "M5": (0x20a040, 0x20a040), "M6": (0xc08020, 0xc08020),
-                   "M7": (0xa030a0, 0xa030a0)})
+    colors = {"OUTLINE": (0x000000, 0x808080), "BLOCKAGE": (0x802020, 0xff4040), "M3": (0x2060c0, 0x2060c0),
+              "M4": (0x20a040, 0x20a040), "M6": (0xc08020, 0xc08020), "M7": (0xa030a0, 0xa030a0)}
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current().dup()
-    name = node.source_name
+    name = node.source_name.split(" ")[0]
     node.visible = name in colors
     if name in colors:
         node.fill_color, node.frame_color = colors[name]
-        node.dither_pattern = 0
+        node.dither_pattern = 1 if stage == "final" and name == "OUTLINE" else 0
     view.set_layer_properties(layer, node)
     layer.next()
 view.max_hier()

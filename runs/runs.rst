@@ -12,10 +12,20 @@ Run    Commit      Level          Stage reached    WNS (ps)  TNS (ps)    Hold   
 R3a    (working)   plhd_slice     placement        -139      -8,574      none      none       none   45,614 cells, 71%
 R3b    264b9ae     plhd_slice     placement        -0.02     -0.02       none      none       none   43,714 cells, 65%
 R6     264b9ae     plhd           placement        -0.02     -0.02       none      none       none   43,903 cells, 45%
+R11    (working)   plhd_slice     detailed route   -0.68     -0.91       +10.2     0          0      9,155 um2, 68%
+R13    (working)   plhd_slice     sign-off         +17.9     0           +4.5      0          0      6,292 um2 cells
+R14    50256bb     plhd_slice     sign-off         +16.4     0           -10.9     0          0      6,338 um2 cells
+R15    (working)   plhd           ECO              -13.1     -71         -35.4     0          0      6,844 um2 cells
+R16    (working)   plhd           sign-off         +0.5      0           -587      0          0      6,844 um2 cells
+R18    29db500     plhd_slice     sign-off (PASS)  +17.4     0           +7.7      0          0      6,352 um2 cells
 =====  ==========  =============  ===============  ========  ==========  ========  =========  =====  ==================
 
-Area is placed cells (taps included, no macros) and the utilization that the placer reports.
-"none" means that the stage that gives the figure has not run.
+Area is placed cells (taps included, no macros) and the utilization that the placer reports, and
+from R13 on the sign-off run's cell area (no fill, decap or tap). Slack up to R11 is the flow's own;
+from R13 it is the sign-off run's worst over all modes at SS and FF with extracted wires, except R15,
+which is the flow's own finish report. DRC is the router's count; sign-off's DRC deck passed at R13,
+R14, R16 and R18. "none" means that the stage that gives the figure has not run. "(working)" marks
+a run from the working tree between two commits, as its record says.
 
 R1: slice size against NUM_LAGS
 -------------------------------
@@ -195,3 +205,241 @@ An early database whose placement buffers had no supply nets failed the supply c
 counts unconstrained endpoints without failing on them: with the clock gates' test enable held
 high, OpenSTA passes no rising edge through an ICG and about 8,400 endpoints look unclocked, while
 the sign-off command times them.
+
+R11: first slice clock tree and route
+-------------------------------------
+
+The slice's placed database of R3b's settings went through ``flow/cts.tcl``, ``flow/global_route.tcl``
+and ``flow/detail_route.tcl`` on 8 threads, before commit 50256bb. The tree builder put the six
+clock gates on a macro tree and the 1,820 ungated registers on an H-tree with clusters of 24 sinks
+within 40 um. Skew after the tree was 200 ps (122 to 323 ps) and hold repair added 1,730 buffers
+(2.6% of the area). Global route had no overflow at 18.8% of the resources. The routed wires cost
+50 ps of setup against the placement estimate::
+
+    worst slack max -50.46          (after global route, before repair)
+    u_metric.stage2_pair_positive$_DFF_P_/D   -16.5   (repair without SLVT)
+    worst slack max -0.68           (repair with SLVT)
+
+The global route stage had put SLVT back under don't-use, which the tree stage had already freed.
+It now frees SLVT from the start. Detailed route left 6,916, 210 and then 0 violations after three
+iterations (25 minutes), and the stage then stopped on its fill::
+
+    [ERROR DPL-0050] No fillers found for LVTN.
+
+Fill after routing now lists the filler cells of all three flavours, and the stage saves the routed
+database before the fill. An earlier attempt stopped on DRT-0509, since ``detailed_route`` no longer
+takes routing layers. The first version also hung two banks on a gated leaf of the products' history
+clock, which the tree step now excludes by tracing each leaf back to the clock port.
+
+R12: the top's first clock trees
+--------------------------------
+
+Trees built on a development top (placed with slice views from a placed slice, outside ``make``)
+showed two faults of the stock tree. The builder balanced the slices' clock pins against the
+registers by their insertion delay (257 to 326 ps at SS in that view) with a chain of twelve delay
+buffers, 300 ps, at the root of the register tree, but left the 29 clock gates on the macro tree
+with the slices' pins, so every gated branch came out early. The register latencies spread from
+408 to 997 ps (569 ps of skew), and without the slices' insertion delay from 306 to 967 ps. The
+clock gates of the picker failed their gating check by up to 338 ps::
+
+    clone_1_u_detector.u_picker.u_detect_gate/ENA (ICGx1_ASAP7_75t_R)  1465.5  1804.2  -338.6 (VIOLATED)
+
+Their enables come from the three 24-bit energy comparisons, the gate's clock ran 200 ps ahead of
+the launching register, and ICGx1 wants 112 ps of setup. Commit e50c59c loads those registers by
+plain enables. ``flow/cts.tcl`` now delays each gated branch and each slice to the ungated
+registers' mean arrival at SS, with BUFx4 cells ahead of the gate's or the slice's clock pin.
+
+R13: the slice to GDS and its first sign-off run
+------------------------------------------------
+
+The slice of R11's settings, routed again with all filler flavours, reached GDS: no routing
+violation, no ECO needed (setup +16.1 ps, hold +4.5 ps on extracted wires at SS and FF), and the
+stream held 157 cell types. ``signoff run signoff/plhd_slice.toml -j 6`` (commit 50256bb's
+stages before its last three changes) passed 25 checks, DRC among them (on 36 of the die's 153
+windows), LVS, equivalence, crossings, gate simulation, and slack in all four modes at SS and FF
+(setup +17.9 ps, hold +4.5 ps), and failed four::
+
+    FAIL  ir           drop/VDD: 0.65957 % (at most 0.5), 4.62 mV at clkbuf_leaf_11_clk_regs (57.132, 45.63)
+    FAIL  clocks       slew/func/TT: 83.527 ps (at most 60), u_metric.re_top_square[13]$_DFF_P_/CLK; 34 of 5849 pins over
+    FAIL  mutants      all: 73.333 % (at least 85), 22 of 30 caught; control: 45 % (at least 70), 9 of 20 caught
+    ERROR record       runs/signoff.csv has no row for plhd_slice
+
+The banks' clock pins, 44 and 57 um from their leaf drivers, read 113 and 106 ps of slew. The
+slice's bench listed only the workload run, so BIST, reset and TAP mutants in the slice survived.
+Fixes, in commit 50256bb: M5 straps every 2.7 um instead of 5.4, clusters of 16 sinks within 30 um,
+a BUFx4 beside each bank's clock pin, and all eleven runs in the slice's bench. With all runs the
+slice's mutants passed both bars (``--only design,bench,mutants``, 234 s), with four survivors.
+
+R14: the slice with the fixes of R13
+------------------------------------
+
+``make slice-views`` with commit 50256bb's stages on 6 threads, in a separate build folder that then
+replaced ``build/plhd_slice``. The tree needed 5 and then 1 balancing buffers for the six gated
+branches (ungated mean 276 ps at SS), and the banks' leaves lay 15 to 44 um from their clock pins,
+each now through its own BUFx4. Global route met setup (+0.04 ps, hold +10.2 ps), detailed route
+ended with no violation, and no ECO was needed on the functional view (setup +16.4 ps, hold
++2.4 ps). Sign-off (``-j 6 --record``, 776 s) passed 27 checks, IR drop (0.26%) and clock slew
+among them, and failed one::
+
+    FAIL  slack        hold/bist/FF: -0.010852 ns (at least 0), u_accumulator.bank[1].u_sram.test_valid$_SDFF_PN0_/QN
+                       to u_accumulator.bank[3].u_sram.u_ram/ce_in; 3 of 12000 endpoints miss, by 0.02388 ns in all
+
+Synthesis had merged the four collars' equal command registers into one, which drives all four
+banks, and the flow repaired hold with BIST mode held off, as in function. The ECO stage now frees
+``scan_en`` and BIST mode for hold repair and keeps the functional view for setup.
+
+The first ECO rerouted only the nets on new or moved cells. Its detailed route stopped on a broken
+connection of an untouched net (``checkConnectivity break, net cfg_center[15]``), and at the top
+``repair_timing`` on a database read from disk stopped on RSZ-0074, since it had no global routes.
+A second version routed globally over the existing wires and stopped on GRT-0116 (congestion). The
+ECO now takes up every signal wire, routes globally, repairs, and routes in detail again, which
+costs as much as the first route (about 25 minutes for the slice on 8 threads). With a hold margin
+of 10 ps it added 2 hold buffers and left the same class at -7.2 ps on extracted wires::
+
+    FAIL  slack        hold/bist/FF: -0.007178 ns (at least 0), u_accumulator.bank[0].u_sram.test_addr[0]$_DFF_P_/QN
+                       to u_accumulator.bank[3].u_sram.u_ram/addr_in[0]; 2 of 12000 endpoints miss
+
+The global route's estimate read that bank input 17 ps better than extraction, so the ECO's hold
+margin is now 25 ps.
+
+R15: the top to GDS
+-------------------
+
+The top was placed by ``make top-place`` on the slice views of R13 and taken on by hand, on 8
+threads, through the stages of commit 50256bb (the same scripts that ``make`` runs), because a
+``make`` at that point would have rebuilt the slice first. The slice's insertion delay in its
+routed view is 218 ps at SS. Results:
+
+=====================  ==========  ==========  ========  =========================================
+Stage                  WNS (ps)    TNS (ps)    Hold      Note
+=====================  ==========  ==========  ========  =========================================
+Clock tree             -35.2       -1,113      +14.7     4,055 hold buffers, 4 balancing buffers
+Global route           -92.3       -1,934      +3.9      no overflow, 8.5% of the resources
+Detailed route                                           9,439, 882, 337, 7, 0 violations
+ECO, round 1           -13.1       -71         -35.4     71 hold buffers, 10 ps margin
+=====================  ==========  ==========  ========  =========================================
+
+The worst paths after the tree are the picker's detection (``peak_energy`` to ``detect_y``), where
+the capture register sits 152 ps earlier in the tree than the launch register, and at global route
+scan paths into the APB registers, which the flow's own view times because it leaves ``scan_en``
+free. The register tree spreads over about 150 ps: the tree builder balances the gated branches and
+slices against the ungated mean, but not the ungated leaves among themselves over the 700 um L. The
+hold miss after the ECO is a scan path in the FHT (``merge_second[22]`` to ``runner[19]``, capture
+clock 103 ps later than launch at SS).
+
+R17: the own checks
+-------------------
+
+The checks that the sign-off command does not make ran on the final databases of R14 and R15 (the
+slice's first ECO round, 14:02, and the top's ECO round 1, 14:25), and each was seen to fail on a
+damaged input from ``tests/faults/``:
+
+================================  =========================================  ========================================
+Check                             Result                                     Damaged input
+================================  =========================================  ========================================
+``check_targets.tcl``, slice      pass: SLVT 1.1% (517 of 47,845 cells),     40% SLVT: fails "over 32%"; hold buffers
+                                  hold buffers 4.04% of cell area (3,515),   at 9.8%: fails "not under 8%"; a chain
+                                  chains 1,462 to 1,463 (0.1%), all 5,849    cut by a tenth: fails "over 5%"
+                                  scan flops traced in the database
+``check_targets.tcl``, top        pass: SLVT 1.6% (840 of 52,009), hold      hold buffers at 11.9%: fails
+                                  buffers 6.22% (5,844), own chains 4 of     "not under 10%"
+                                  1,461, 20 chains traced
+``gate_sim.sh scan slice``        pass, 4 chains, 37 s                       one stitch skipping a flop: fails,
+                                                                             191 of 257 bits differ
+``gate_sim.sh scan top``          pass on a development top netlist (clock   the same damage fails on the top too
+                                  tree database) with the slice's final
+                                  netlist; not run on the top's final one
+``gate_sim.sh bist``              pass on the same development top:          a stuck read bit in history macro 1:
+                                  ``BISTSTAT 0x1fffff``, all 20 macros       fails, ``BISTSTAT 0x1dffff``
+``xcheck.sh``                     pass on RTL (12,182 core, 2,216 APB and    ``est_valid`` without reset: fails,
+                                  393 TCK edges); pass on a development      1,598 unknown samples
+                                  netlist in 278 s
+``flat_timing.sh``                FAIL, all 8 sessions (18.6 minutes)        a slow crossing on development inputs
+                                                                             fails "more than its 600 ps"
+================================  =========================================  ========================================
+
+Flat timing found what neither level's own run can see. At SS in func and bist, setup misses by
+24.2 ps on slice 2's ``bist_pass[1]`` return to ``u_bist_ctrl.pass_stage1[9]``, which takes 704 ps
+of the top's 600, and hold misses by 35.4 ps inside the top. At FF, hold misses by 30.2 ps at the
+hop ``u_broadcast.stage2_slice[70]`` to slice 1, because the top's mean insertion delay (612.7 ps at
+SS, 375 ps at FF) is below the slices' (663 to 715 ps at SS, 411 to 464 ps at FF), so data reaches
+up to 65 ps before the slice's mean clock. ``scan_out[3]`` of every slice takes 289 to 292 ps of its
+282. In shift and capture, hold misses by up to 587.5 ps on ``apb_pclk`` to ``clk`` registers,
+which the shift constraints time as related clocks. The flat fault cannot stand as a sign-off
+fault yet, since the clean design fails too.
+
+The hold-buffer count in the database (3,515 in the slice, 5,844 in the top, cells named ``hold``
+and a number) is higher than the sum that the flow's logs report (RSZ-0032), and the cause is not
+known. The check counts what is in the database.
+
+R16: the top's first sign-off run
+---------------------------------
+
+``signoff run signoff/plhd.toml -j 6`` on the top of R15 after its first ECO round (setup -13.1 ps
+and hold -35.4 ps in the flow's own report), streamed with the slice of R14, 2,550 s to DRC. It
+passed 19 checks, among them DRC (on sampled windows), LVS, routing, gate simulation of all runs on
+the final netlist, bench, coverage, mutants, power and setup in every mode (+0.5 ps), and failed 12::
+
+    FAIL  slack        hold/func/SS: -0.035426 ns, u_detector.u_fht.merge_second[22]$_DFF_P_/QN to runner[19]/SI
+                       hold/func/FF: -0.028298 ns, sym_tvalid to u_search_ctrl.window_wait[14]/D; 92 endpoints
+                       hold/shift/SS: -0.58747 ns, u_config_sync.held_window[14]/QN to cfg_window[14]/D; 147 endpoints
+    FAIL  ir           drop/VDD: 3.8716 % (at most 1.9), 27.1 mV at u_detector.u_history.g_bank[0].u_sram.u_ram
+    FAIL  clocks       port_skew/func/SS/clk: 0.10433 ns (at most 0.04545), u_search_ctrl.sym_data[1]
+                       slew/func/TT: 97.91 ps (at most 60), u_detector.u_return.word_sum_q[48]; 8 of 6104 pins over
+    FAIL  electrical   slew/func/SS: 46 pins over; worst u_detector.u_fht.u_best_gate/SE 2.022 ns (at most 0.32)
+    FAIL  rtl          810 of 6279 registers' next states differ from the RTL; 239 of 584 macro inputs
+    FAIL  equiv        16 of 584 macro inputs differ from the synthesised netlist: u_slice3/scan_in[0] ...
+    FAIL  structure    17 latches and 10 unread inputs not listed under [[allow]]
+    FAIL  crossings    354 crossings with no [[crossing]] entry
+    FAIL  sdc          scan_in and scan_out in func and bist: no [[timing.port]] gives input_ns or output_ns
+    FAIL  macros       lef/plhd_slice: 12 differences from the LEF that the layout was made with
+    FAIL  levels       plhd_slice: no run of its own has judged this GDS
+    ERROR record       runs/signoff.csv has no row for plhd
+
+Causes and what followed:
+
+* Hold. The ECO's margin of 10 ps on global-route wires left scan and input paths short on
+  extracted wires, and the shift and capture modes time the ``apb_pclk`` to ``clk`` crossings as
+  related clocks, where the ``apb_pclk`` tree is about 600 ps shorter than the ``clk`` tree. Open.
+* IR drop. The top's own rows keep M5 straps every 5.4 um, which the slice had to halve in R13, and
+  the worst point is a history macro in the north-west. Open.
+* Clocks. The register tree of the top spreads over about 150 ps, and a few leaves over the long
+  leg are slow. Open.
+* Electrical. The clock gates' test enable, ``test_scan_mode``, is under case analysis in the flow,
+  so ``repair_design`` never buffers its net across the die. Open.
+* rtl. Unmatched registers in the combiner and the BIST controller, while equivalence with the
+  synthesized netlist holds and the gate simulation passes every run. Cause not found. Open.
+* equiv. Scan insertion rewires the slices' scan inputs, and ``[[inserted]]`` cannot name a macro's
+  pins (a trial gave "matches no port of the final netlist"). Listed with a reason that starts with
+  ``tool:``; the scan flush of the top stands in.
+* structure, crossings, sdc. The configuration now lists the lockup latches, the unread APB bits
+  with their reasons, every crossing with its scheme and reason, and zero port budgets for the
+  scan ports in func and bist. A partial run (R19) checks them.
+* macros and levels come from building the top by hand on older slice views (R15). A top built by
+  ``make`` on the passing slice removes both.
+
+R18: the slice signs off
+------------------------
+
+The ECO of commit 29db500 (all wires taken up, hold repaired with ``scan_en`` and BIST mode free,
+10 ps of margin and 25 ps more at the SRAM clock pins) on the routed slice of R14 added 190 hold
+buffers and routed clean. ``signoff run signoff/plhd_slice.toml -j 6 --record`` then gave::
+
+    SIGNOFF PASS plhd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, record
+
+=======================  =================  =================
+Figure                   R14                R18
+=======================  =================  =================
+Setup slack, SS          +16.4 ps           +17.4 ps
+Hold slack, worst        -10.9 ps (bist FF) +7.7 ps (FF)
+Clock skew, latency      40 ps, 259 ps      40 ps, 259 ps
+Port skew                                   17 ps
+IR drop                  0.26%              0.26% (1.8 mV)
+Power (workload)         61.5 mW            61.5 mW
+Cell area                6,338 um2          6,352 um2
+Wire length              154,010 um         154,423 um
+Faults caught            2 of 2             5 of 5
+=======================  =================  =================
+
+The figures are recorded in ``runs/signoff.csv``. Timing at the banks rests on their typical-only
+Liberty with a 10% derate, and power and IR drop count each bank at 4 mW, so those are estimates.

@@ -34,9 +34,16 @@ sdc = ["constraints/plhd/shift.sdc"]
 name = "capture"
 sdc = ["constraints/plhd/capture.sdc"]
 
+# The scan ports carry no data in function and BIST, so their SDC holds them to the mean clock arrival
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the placement stage"
 

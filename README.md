@@ -7,42 +7,57 @@ coarse frequency loop and a report with the header's position and PLS code to th
 synchronizer. It is four identical hardened slices under an L-shaped top, with 20 SRAM macros, scan,
 memory BIST and an IEEE 1149.1 TAP.
 
-![Placed top with its four slices (grey blocks) and the LDPC keep-out (red)](runs/placed.png)
+![Routed top: four slices with their M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
 
-**Not signed off.** The flow ends at placement. Clock trees, routing, GDS and the sign-off run of
-each level are the next work (see Status).
+**Not signed off.** Both levels go from RTL to GDS with `make gds`, and `make signoff` runs the
+sign-off command on each level and the project's own checks. The slice's last sign-off run is
+R18 at commit 29db500, SIGNOFF PASS in all four modes; the top's (R16) fails on hold, IR drop, clock skew and slew at its ports, and constraint
+entries (see Status and `signoff/pending`).
+
+**RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded in `runs/runs.rst`.
 
 ## Status
 
-Each figure names the commit and run that made it. The checks that CI runs on every landing are in `scripts/ci.sh`.
+Each figure names the commit and run that made it. The checks that CI runs on every landing are in
+`scripts/ci.sh`; `make signoff` runs `scripts/signoff.sh`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed (ideal clock, 5% OCV, 27 ps uncertainty) | WNS no worse than -45 ps at placement, 0 at sign-off | slice -0.02 ps, top -0.02 ps | R3b, R6 at 264b9ae |
-| Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` at a3ccc5b |
-| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R8, all runs at a3ccc5b |
-| Bench runs | every run passes | 11 of 11 | R8, clean-clone CI at a3ccc5b |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | R8 |
-| RTL coverage | 90% of lines and of branches | 99.4% of lines, 99.0% of branches | R9 at cda61c4 |
+| Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +17.4 ps (setup slack at SS; +123 ps at FF) | R18 at 29db500 |
+| Hold at FF and SS, slice, all four modes | 0 | +7.7 ps (FF), +25.3 ps (SS) | R18 |
+| Core clock at SS, top | WNS 0 at sign-off | +0.5 ps at sign-off in every mode (the flow's own report read -13.1 ps) | R16 (working tree before 29db500) |
+| Hold, top | 0 | -35.4 ps in func and bist (scan paths), -587 ps in shift and capture (apb_pclk to clk) | R16 |
+| Flat timing across the levels | 0 | setup -24.2 ps, hold -35.4 ps (func, SS) | R17 (`scripts/flat_timing.sh`) |
+| Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
+| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R14, R16 |
+| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 (bench, gatesim) | R14, R16 |
+| Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | pass at both levels | R14, R16 |
+| RTL coverage | 90% of lines and of branches | pass (99.4%, 99.0% at R9) | R14, R16 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
-| Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,329 | R1, at 264b9ae |
-| Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 42,687 | R5, at 264b9ae |
+| Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,325 | R14 |
+| Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 43,320 | R15 |
 | Slice starting utilization | 54% | 53.8% | R7 (`make check-floorplan`) |
-| Slice chains | four, within 5% of the longest | 1,462 to 1,463 flops | R7 |
-| Top's own chains | no longer than a slice chain | four of 1,461 | R6 |
+| Slice chains | four, within 5% of the longest | 1,462 to 1,463, traced in the final database | R17 (`scripts/check_targets.tcl`) |
+| Top's own chains | no longer than a slice chain | four of 1,461 | R17 |
 | Channels between slices | at most 12 um | 11.18 um | R6 |
-| SLVT share | at most 32% of cells | 0% at both levels | R3b, R6 |
+| SLVT share | at most 32% of cells | slice 1.1%, top 1.6% | R17 |
+| Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.0%, top 6.2% | R17 |
+| Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.26% (1.8 mV), top 3.87% (VDD) | R18, R16 |
+| Routing | no violation, no overflow | 0 violations and no overflow at both levels | R14, R15 |
+| Scan shift simulation, every chain | pass | slice 4 chains pass; top on its final netlist not run yet | R17 |
+| BIST through the TAP, final netlists | pass from all 20 macros | pass on a development top netlist; final not run yet | R17 |
+| Four-state simulation | no unknown control output after reset | pass on RTL | R17 |
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
-| Hold buffers | under 8% of cell area (slice), 10% (top) | not measured: no clock tree yet | |
-| Static IR drop | 0.5% slice, 1.9% top | not measured: no routing yet | |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | not run: the flow ends at placement | |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS, top SIGNOFF FAIL | R18, R16 |
 
-The run names refer to [runs/runs.rst](runs/runs.rst). Timing at placement uses placement-estimated
-wires and an ideal clock, and the top is timed with the slices' views from their placed database, so
-these figures are not sign-off figures. Timing that rests on the SRAM macros uses their typical-only
-Liberty with a 10% derate and is an estimate. The one open item of the specification is listed in
-`signoff/pending`.
+The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
+their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
+count each macro at the specification's figure. Every miss stands in `signoff/pending` with its
+figure. The top's database of R15 and R16 was built on the slice views of R13 and streamed with the
+slice of R14, by hand rather than by `make`, so the top's `macros` check reads a LEF that differs
+from the one its layout was made with, and its `levels` check needs the slice's pass.
 
 ## Use
 
