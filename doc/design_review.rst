@@ -18,9 +18,9 @@ R1    Detection waited for positions p+1 and p+2, so with one     high      Dete
 R2    A board holding ``tap_trst_n`` low with TCK stopped left    high      TAP controller, instruction register and test-mode  ``+test=tap_parked``, the four-state Icarus run,
       the TAP and test modes at their power-up state, so BIST               register reset asynchronously by ``tap_trst_n``     gate-level BIST simulation from all-ones
       mode could hold the banks and no search ran
-R3    Registered ``test_`` inputs put scan mode on a chain, so    high      ``test_`` inputs static and unregistered. No TCK    Scan shift simulation through every chain on the
-      shifting dropped the clock-gate test enable. A chain                  flop on a chain. Lockup latches between domains     final netlists with a 0011 flush pattern
-      through TCK flops lost every other bit                                and at slice boundaries
+R3    Registered ``test_`` inputs put scan mode on a chain, so    high      ``test_`` inputs static and unregistered. No TCK    ``scripts/gate_sim.sh scan``: a flush through
+      shifting dropped the clock-gate test enable. A chain                  flop on a chain. Lockup latches between domains     every chain, with a marker and an irregular
+      through TCK flops lost every other bit                                and at slice boundaries                             sequence (runs R17)
 R4    With P = 1,300 the oldest copy was overwritten before the   medium    A copy is admitted only when it lies after the      ``+test=periods`` (copies 4, 4, 3, 2, 1),
       combiner read it, and after BIST March patterns were                  history origin and its last read comes before the   ``+test=bist`` and ``+test=apb`` (copies 1, 2, 3
       combined as copies                                                    write pointer reaches it. Oldest copy read first    after BIST and after a commit of a new P)
@@ -28,16 +28,16 @@ R5    A toggle-based commit, reset on one side only, committed    medium    Four
       stale staged values after a core reset alone (W + 1,024 >             still. Core reset alone leaves the core             traffic after an odd and an even number of
       P, so no search ran)                                                  unconfigured. APB reset alone keeps its copy        commits, and an access in the first cycle after
                                                                                                                                 each release
-R6    The kit's SRAM model ORs a write into the old word, so      medium    The project's own model of ``fakeram_256x64``,      ``+test=bist`` on RTL (pass from all 20). Not yet
-      March C- failed on all 20 macros and a first-pass write of            used in every simulation                            run: the final-netlist BIST run and a run with a
-      an unknown word stayed unknown                                                                                            stuck bit that must fail one macro alone
+R6    The kit's SRAM model ORs a write into the old word, so      medium    The project's own model of ``fakeram_256x64``,      ``+test=bist`` on RTL and final netlists (pass
+      March C- failed on all 20 macros and a first-pass write of            used in every simulation                            from all 20); ``scripts/gate_sim.sh bist`` with
+      an unknown word stayed unknown                                                                                            one stuck read bit fails that macro alone (R17)
 R7    TDO launched on the falling edge had no time left under a   low       TDO's output delay is taken from the falling edge,  Sign-off timing of the top in all four modes
       10 ns output delay taken from the rising edge                         with the reason in the constraints
 R8    A pair sign chosen anew on each pass turned the kept        low       The energy uses the better sign per pass, the kept  ``+test=workload``: estimate at Es/N0 = -10 dB
       lag-1 sum backwards on about a third of the passes at                 lag-1 sum is the SOF part alone                     checked against the model
       -10 dB
-R9    Two cycles for the metric did not close at SS               low       Three cycles for the metric, SLVT planned on the    Placed timing at SS in the milestone runs,
-                                                                            metric and CORDIC paths                             recorded in ``runs/``
+R9    Two cycles for the metric did not close at SS               low       Three cycles for the metric, SLVT planned on the    The slice's sign-off at SS (R18: +17.4 ps, 1.1%
+                                                                            metric and CORDIC paths                             SLVT)
 ====  ==========================================================  ========  ==================================================  ==================================================
 
 Changes

@@ -34,12 +34,12 @@ sdc = ["constraints/plhd/shift.sdc"]
 name = "capture"
 sdc = ["constraints/plhd/capture.sdc"]
 
-# The scan ports carry no data in function and BIST, so their SDC holds them to the mean clock arrival
+# The scan ports carry no data in function and BIST, so their SDC gives them 10 ps against the mean clock arrival
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 0.01]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -113,7 +113,7 @@ reason = "the pass bits stand still from the end of a run until the next start, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_status_sync.held_*"]
-to = ["u_status_sync.apb_*"]
+to = ["u_status_sync.apb_*", "u_status_sync.core_in_reset"]
 reason = "the status copy is held still from request to acknowledge and loaded after the synchronized request"
 
 [[crossing]]

@@ -69,10 +69,12 @@ set_output_delay {*}$core_clock -max 455 [get_ports {est_* rpt_*}]
 set_output_delay {*}$core_clock -min 0 [get_ports {est_* rpt_*}]
 
 # Scan ports
-# scan_en is held low in this mode, so the scan ports carry no data and have no budget of their own. Zero port
-# delays against the mean clock arrival keep their paths timed within one core period.
-set_input_delay {*}$core_clock 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock 0 [get_ports scan_out*]
+# scan_en is held low in this mode, so the scan ports carry no data and have no budget of their own. Port delays
+# of 10 ps against the mean clock arrival keep their paths timed within one core period.
+set_input_delay {*}$core_clock -max 10 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 10 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # APB
 set_input_delay {*}$apb_clock -max 2000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
