@@ -443,3 +443,28 @@ Faults caught            2 of 2             5 of 5
 
 The figures are recorded in ``runs/signoff.csv``. Timing at the banks rests on their typical-only
 Liberty with a 10% derate, and power and IR drop count each bank at 4 mW, so those are estimates.
+
+R19: the top's configuration, and the levels check
+--------------------------------------------------
+
+The top of R15, streamed again with the slice of R18, in
+``signoff run signoff/plhd.toml --only structure,crossings,equiv,sdc,levels,macros -j 6`` with
+the configuration after R16:
+
+=============  ==========================================================================
+Check          Result
+=============  ==========================================================================
+structure      pass, 17 lockup latches and 10 unread APB bits listed with their reasons
+macros         pass, 11 of 11
+levels         pass: the slice's own run R18 judged the GDS that the top holds
+crossings      11 of 14: one crossing left unlisted, the status copy's core-in-reset bit
+               (``u_status_sync.held_core_ready`` to ``core_in_reset``); now listed
+sdc            36 of 40: zero port delays on the scan ports in func and bist are not a
+               budget ("max above 0"); the SDC now gives them 10 ps, and the top's early run
+               passes sdc with 40 of 40
+equiv          error: ``[[inserted]]`` cannot name the slices' scan inputs ("matches no port
+               of the final netlist"); the entry was taken out and the item is listed as a
+               fault of the command
+=============  ==========================================================================
+
+The crossings and sdc fixes have run only in the early check, not in a whole run of the top.

@@ -11,8 +11,9 @@ memory BIST and an IEEE 1149.1 TAP.
 
 **Not signed off.** Both levels go from RTL to GDS with `make gds`, and `make signoff` runs the
 sign-off command on each level and the project's own checks. The slice's last sign-off run is
-R18 at commit 29db500, SIGNOFF PASS in all four modes; the top's (R16) fails on hold, IR drop, clock skew and slew at its ports, and constraint
-entries (see Status and `signoff/pending`).
+R18 at commit 29db500, SIGNOFF PASS in all four modes. The top's (R16) fails on hold, IR drop,
+clock skew and slew at its ports, the slew of its test-enable net and the comparison with the RTL
+(see Status and `signoff/pending`).
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`.
@@ -55,9 +56,15 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
 count each macro at the specification's figure. Every miss stands in `signoff/pending` with its
-figure. The top's database of R15 and R16 was built on the slice views of R13 and streamed with the
-slice of R14, by hand rather than by `make`, so the top's `macros` check reads a LEF that differs
-from the one its layout was made with, and its `levels` check needs the slice's pass.
+figure. The top's database of R15 and R16 was built on the slice views of R13, by hand rather than by
+`make`, and streamed again with the passing slice of R18 for the partial run R19, in which the
+top's `levels`, `macros` and `structure` checks pass. `make signoff` has not yet run from a clean
+checkout.
+
+One item is open because of the sign-off command itself: its equivalence check compares the slices'
+scan inputs at the top, which scan insertion rewires, and `[[inserted]]` cannot name a macro's pins.
+The row `plhd:equiv:macros` in `signoff/pending` says so, and the top's scan flush
+(`scripts/gate_sim.sh scan top`) stands in for it.
 
 ## Use
 
@@ -65,12 +72,18 @@ from the one its layout was made with, and its `levels` check needs the slice's 
 |---|---|
 | `make ci` | The landing checks (the test command; `.ci/run` calls it) |
 | `make place` | Both levels from RTL to placement, slice first |
+| `make gds` | Both levels to GDS, with the slice's views for the top and for hand-off (LEF, Liberty per corner, netlist, SPEF, SDC, GDS in `build/LEVEL/views/`) |
+| `make signoff` | `make gds`, then `signoff run` on the slice and the top and the own checks (`scripts/signoff.sh`) |
+| `scripts/gate_sim.sh scan`, `scripts/gate_sim.sh bist` | Scan flush of every chain, and BIST through the TAP, on the final netlists |
+| `scripts/xcheck.sh` | Four-state run in Icarus: no control output unknown after reset |
+| `scripts/flat_timing.sh` | Both levels' final netlists and parasitics timed together, every mode at SS and FF |
+| `LEVEL=plhd_slice openroad -exit scripts/check_targets.tcl` | SLVT share, hold-buffer area and chains of a routed level |
 | `tb/run.sh [TEST ...]` | The testbench in Verilator, all runs or those named |
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make check-floorplan`, `make check-floorplan-top` | Hold the placed slice and top, and the flow settings, to the floorplan and scan targets |
 
 The repository needs these installed tools: `signoff` (the sign-off command of this machine, which
-judges every level), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3
+judges every level; the project writes no check that it makes), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3
 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. Results
 go to `build/`, which is not committed.
 
