@@ -468,3 +468,22 @@ equiv          error: ``[[inserted]]`` cannot name the slices' scan inputs ("mat
 =============  ==========================================================================
 
 The crossings and sdc fixes have run only in the early check, not in a whole run of the top.
+
+R20: scan flush and BIST on the final netlists
+----------------------------------------------
+
+``scripts/gate_sim.sh scan top`` and ``scripts/gate_sim.sh bist`` on the top's final netlist of R15
+with four copies of the slice's final netlist of R18, in Verilator from a random start (seed 1)::
+
+    scan: 20 chains described, the longest of 1475 flops
+    scan: TESTMODE reads 01, scan mode set
+    scan: u_slice0.chain0 on scan_out[0], length 1474, not inverting: pass
+    ...
+    scan: chain3 on scan_out[19], length 1461, inverting: pass
+    gate_sim scan: PASS
+    bench: bist: BISTSTAT 0x1fffff after 10 polls
+    gate_sim bist: PASS
+
+All 20 chains shift the flush pattern with no lost or added bit (builds of 110 and 161 s, runs of
+1 and 19 s). The simulations have no delays, so they say nothing about hold in shift mode, which
+sign-off's shift mode times.

@@ -46,8 +46,8 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.0%, top 6.2% | R17 |
 | Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.26% (1.8 mV), top 3.87% (VDD) | R18, R16 |
 | Routing | no violation, no overflow | 0 violations and no overflow at both levels | R14, R15 |
-| Scan shift simulation, every chain | pass | slice 4 chains pass; top on its final netlist not run yet | R17 |
-| BIST through the TAP, final netlists | pass from all 20 macros | pass on a development top netlist; final not run yet | R17 |
+| Scan shift simulation, every chain | pass | pass: slice 4 chains, top 20 chains (16 through the slices) | R17, R20 |
+| BIST through the TAP, final netlists | pass from all 20 macros | pass, `BISTSTAT 0x1fffff` | R20 |
 | Four-state simulation | no unknown control output after reset | pass on RTL | R17 |
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
