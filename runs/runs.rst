@@ -487,3 +487,10 @@ with four copies of the slice's final netlist of R18, in Verilator from a random
 All 20 chains shift the flush pattern with no lost or added bit (builds of 110 and 161 s, runs of
 1 and 19 s). The simulations have no delays, so they say nothing about hold in shift mode, which
 sign-off's shift mode times.
+
+``scripts/xcheck.sh`` then ran in Icarus on the RTL and on the same final netlists (the netlist run
+is the shorter one, without BIST) and passed both::
+
+    xcheck: 2231 core, 405 APB and 39 TCK edges checked, 1 estimates, 1 reports
+    xcheck: netlist: XCHECK PASS
+    xcheck: PASS

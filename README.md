@@ -48,7 +48,7 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Routing | no violation, no overflow | 0 violations and no overflow at both levels | R14, R15 |
 | Scan shift simulation, every chain | pass | pass: slice 4 chains, top 20 chains (16 through the slices) | R17, R20 |
 | BIST through the TAP, final netlists | pass from all 20 macros | pass, `BISTSTAT 0x1fffff` | R20 |
-| Four-state simulation | no unknown control output after reset | pass on RTL | R17 |
+| Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R17, R20 |
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
 | Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS, top SIGNOFF FAIL | R18, R16 |
