@@ -494,3 +494,8 @@ is the shorter one, without BIST) and passed both::
     xcheck: 2231 core, 405 APB and 39 TCK edges checked, 1 estimates, 1 reports
     xcheck: netlist: XCHECK PASS
     xcheck: PASS
+
+``flow/views.tcl`` on the top of R15 at SS (the step that ``make gds`` runs for each corner) wrote
+the top's abstract, its slow timing model and the hand-off copies of its netlist, parasitics,
+constraints and GDS in one session. The fast and typical models of the top were not written in this
+pass.
