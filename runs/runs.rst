@@ -13,17 +13,23 @@ R3a    (working)   plhd_slice     placement        -139      -8,574      none   
 R3b    264b9ae     plhd_slice     placement        -0.02     -0.02       none      none       none   43,714 cells, 65%
 R6     264b9ae     plhd           placement        -0.02     -0.02       none      none       none   43,903 cells, 45%
 R11    (working)   plhd_slice     detailed route   -0.68     -0.91       +10.2     0          0      9,155 um2, 68%
+R12    (working)   plhd           clock tree       -52.2     -2,083      +14.6     none       none   none
 R13    (working)   plhd_slice     sign-off         +17.9     0           +4.5      0          0      6,292 um2 cells
 R14    50256bb     plhd_slice     sign-off         +16.4     0           -10.9     0          0      6,338 um2 cells
 R15    (working)   plhd           ECO              -13.1     -71         -35.4     0          0      6,844 um2 cells
 R16    (working)   plhd           sign-off         +0.5      0           -587      0          0      6,844 um2 cells
+R17    (working)   both           own checks       -24.2     none        -587      none       none   none
 R18    29db500     plhd_slice     sign-off (PASS)  +17.4     0           +7.7      0          0      6,352 um2 cells
+R19    (working)   plhd           partial sign-off none      none        none      none       none   none
+R20    073e990     both           gate simulation  none      none        none      none       none   none
 =====  ==========  =============  ===============  ========  ==========  ========  =========  =====  ==================
 
 Area is placed cells (taps included, no macros) and the utilization that the placer reports, and
 from R13 on the sign-off run's cell area (no fill, decap or tap). Slack up to R11 is the flow's own;
 from R13 it is the sign-off run's worst over all modes at SS and FF with extracted wires, except R15,
-which is the flow's own finish report. DRC is the router's count; sign-off's DRC deck passed at R13,
+which is the flow's own finish report, R12, the flow's own report after the tree on a development
+top, and R17, flat timing over both levels. R19 and R20 give no slack: they judge constraints, the
+levels and the gate-level simulations. DRC is the router's count; sign-off's DRC deck passed at R13,
 R14, R16 and R18. "none" means that the stage that gives the figure has not run. "(working)" marks
 a run from the working tree between two commits, as its record says.
 
@@ -247,7 +253,10 @@ clock gates of the picker failed their gating check by up to 338 ps::
 Their enables come from the three 24-bit energy comparisons, the gate's clock ran 200 ps ahead of
 the launching register, and ICGx1 wants 112 ps of setup. Commit e50c59c loads those registers by
 plain enables. ``flow/cts.tcl`` now delays each gated branch and each slice to the ungated
-registers' mean arrival at SS, with BUFx4 cells ahead of the gate's or the slice's clock pin.
+registers' mean arrival at SS, with BUFx4 cells ahead of the gate's or the slice's clock pin. On
+the development top with the picker's change, that tree stage ended at setup -52.2 ps (TNS -2,083
+ps) and hold +14.6 ps, with 4,830 hold buffers; its register latencies lay mostly between 750 and
+900 ps.
 
 R13: the slice to GDS and its first sign-off run
 ------------------------------------------------
@@ -441,7 +450,9 @@ Wire length              154,010 um         154,423 um
 Faults caught            2 of 2             5 of 5
 =======================  =================  =================
 
-The figures are recorded in ``runs/signoff.csv``. Timing at the banks rests on their typical-only
+The ECO's own report after the repair read hold -3.6 ps, since it keeps the extra 25 ps of hold
+uncertainty that it put on the SRAM clock pins for the repair. The figures are recorded in
+``runs/signoff.csv``. Timing at the banks rests on their typical-only
 Liberty with a 10% derate, and power and IR drop count each bank at 4 mW, so those are estimates.
 
 R19: the top's configuration, and the levels check
