@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 BUILD ?= build
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -125,8 +125,9 @@ $(TOP)/pdn.odb: $(TOP)/floorplan.odb $(call stamp,$(TOP)/pdn.sources,flow/setup.
 $(TOP)/global.odb: $(TOP)/pdn.odb $(SLICE)/scan_chains.txt $(call stamp,$(TOP)/global.sources,flow/setup.tcl flow/global_place.tcl flow/scan.tcl constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/global_place.tcl,global_place)
 
-$(TOP)/placed.odb: $(TOP)/global.odb $(call stamp,$(TOP)/placed.sources,flow/setup.tcl flow/place.tcl constraints/plhd/func.sdc)
+$(TOP)/placed.odb: $(TOP)/global.odb $(call stamp,$(TOP)/placed.sources,flow/setup.tcl flow/place.tcl flow/top_place.tcl constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/place.tcl,place)
+	$(call openroad_stage,plhd,M7,flow/top_place.tcl,top_place)
 
 top-cts: $(TOP)/cts.odb
 top-groute: $(TOP)/grouted.odb
@@ -135,8 +136,9 @@ top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.gds
 top-views: $(TOP)/views/plhd.lef
 
-$(TOP)/cts.odb: $(TOP)/placed.odb $(call stamp,$(TOP)/cts.sources,flow/setup.tcl flow/cts.tcl constraints/plhd/func.sdc)
+$(TOP)/cts.odb: $(TOP)/placed.odb $(call stamp,$(TOP)/cts.sources,flow/setup.tcl flow/cts.tcl flow/top_cts.tcl constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/cts.tcl,cts)
+	$(call openroad_stage,plhd,M7,flow/top_cts.tcl,top_cts)
 
 $(TOP)/grouted.odb: $(TOP)/cts.odb $(call stamp,$(TOP)/groute.sources,flow/setup.tcl flow/global_route.tcl constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/global_route.tcl,global_route)
@@ -144,8 +146,9 @@ $(TOP)/grouted.odb: $(TOP)/cts.odb $(call stamp,$(TOP)/groute.sources,flow/setup
 $(TOP)/routed.odb: $(TOP)/grouted.odb $(call stamp,$(TOP)/route.sources,flow/setup.tcl flow/detail_route.tcl)
 	$(call openroad_stage,plhd,M7,flow/detail_route.tcl,detail_route)
 
-$(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,$(TOP)/eco.sources,flow/setup.tcl flow/eco.tcl constraints/plhd/func.sdc)
+$(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,$(TOP)/eco.sources,flow/setup.tcl flow/eco.tcl flow/top_eco.tcl constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/eco.tcl,eco)
+	$(call openroad_stage,plhd,M7,flow/top_eco.tcl,top_eco)
 
 $(TOP)/final.gds: $(TOP)/eco.odb $(SLICE)/final.gds $(call stamp,$(TOP)/final.sources,flow/setup.tcl flow/finish.tcl flow/stream.py constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/finish.tcl,finish)

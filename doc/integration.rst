@@ -41,7 +41,8 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS. Its grid ends in M8 and M9 straps that you feed from
-bumps on a 50 um array, VDD and VSS alternating. The static IR-drop budget of 3% per rail at 1.25
+bumps on a 50 um array, VDD and VSS alternating, each on a 16 um square pad. The straps stand in
+VDD and VSS pairs every 12.5 um, so every pad covers a strap of its own net. The static IR-drop budget of 3% per rail at 1.25
 times full-load power is shared between the levels: 1.9% at the top and 0.5% in a slice at the
 workload's power, so the two levels' drops add to 2.4%, which scales to 3% at 1.25 times that power.
 
@@ -104,3 +105,6 @@ shift with ``scan_en`` high at 100 MHz. ASAP7's scan flop has only an inverting 
 flop inverts the bit it passes on. The chain description files give every element in shift order
 with its inversion, so that the tester's patterns can be formed from them. Lockup latches stand
 wherever a chain passes between ``clk`` and ``apb_pclk`` flops or between top and slice flops.
+Shift with ``clk`` and ``apb_pclk`` pulsed together, and capture with one of them only. The two
+trees differ by about 500 ps, so paths between the domains hold only when each capture pulses a
+single clock.

@@ -489,6 +489,12 @@ flops or between top and slice flops. The TAP, the test-mode register and the re
 are not on the chains, and the slices' ``test_`` inputs are static and not registered, so that
 shifting never changes a test mode and no chain holds a ``tap_tck`` flop.
 
+The tester drives ``clk`` and ``apb_pclk`` together while the chains shift. A capture pulses one of
+the two clocks only, so a path from one domain to the other is launched by the last shift edge and
+captured a tester period later. The ``apb_pclk`` tree is about 500 ps shorter than the ``clk``
+tree, because the top's ``clk`` registers are balanced with the slices' own insertion delay, so a
+capture that pulsed both clocks at once would break hold on those paths.
+
 Scan mode opens every clock gate, so the delay lines and the accumulator pipeline take whatever is
 on their inputs in every cycle. The core's state is therefore undefined after scan mode, even if no
 shift took place, so you must assert ``rst_n`` after leaving scan mode and before the next search.
@@ -544,7 +550,9 @@ two mirrored pairs along the north edge with their pins facing each pair's chann
 correlators lie between the ports and the macros. Long east-west nets (symbol broadcast, result
 return, BIST command bus and scan) run in the spine below the slices, with their pipeline registers
 placed by script. Slices route on M1 to M6 with their power grid on M1, M2, M5 and M6 and pins on M6.
-The top routes on M1 to M7, and its grid is on M8 and M9, fed by bumps on a 50 um array.
+The top routes on M1 to M7, and its grid is on M8 and M9, fed by bumps on a 50 um array. Each bump
+sits on a 16 um square pad over the M9 straps, and the M8 and M9 straps (1.6 um wide) stand in
+VDD and VSS pairs every 12.5 um, so that every pad covers a strap of its own net.
 
 Slice outline
 ~~~~~~~~~~~~~

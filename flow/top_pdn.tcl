@@ -14,17 +14,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the top's own cell grid and the mesh above it
-# M5 and M6 feed the top's rows as in the slices. M7 straps every 10.8 um join M6 below and M8 above, and M8 and
-# M9 form the mesh under the 50 um bumps, with straps 25 um apart so that a bump of either net finds a strap of
-# its own net beneath it.
+# M5 and M6 feed the top's rows as in the slices, with M5 straps 2.7 um apart: at 5.4 um the top's rows dropped
+# 3.9% against its share of 1.9%. M7 straps every 10.8 um join M6 below and M8 above. M8 and M9 form the mesh
+# under the 50 um bumps, a pair of straps every 12.5 um, so that a bump pad of either net covers a strap of its
+# own net.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

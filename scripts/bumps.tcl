@@ -33,36 +33,45 @@ foreach name {VDD VSS} {
   }
 }
 
-# Feed each bump at the nearest strap of its net
+# Feed each bump along the straps of its net under its pad
 # Bumps sit on a 50 um array from half a pitch inside the die's south-west corner, VDD and VSS alternating in both
-# directions. A bump over the LDPC keep-out, where the top has no grid, belongs to the LDPC decoder and is left out.
+# directions, each on a 16 um square pad. Sign-off takes each point as a 1.6 um square, so points stand every 2 um
+# along each strap of the bump's net that lies inside the pad. A bump over the LDPC keep-out, where the top has no
+# grid, belongs to the LDPC decoder and is left out.
+set pad 16.0
+set step 2.0
+set reach [expr {($pad / 2 - 0.8) * $dbu}]
 set columns [expr {int(([$die dx] / double($dbu)) / $pitch)}]
 set rows [expr {int(([$die dy] / double($dbu)) / $pitch)}]
 set points(VDD) {}
 set points(VSS) {}
 set skipped 0
+set bumps 0
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
     set x [expr {round(($column + 0.5) * $pitch * $dbu) + [$die xMin]}]
     set y [expr {round(($row + 0.5) * $pitch * $dbu) + [$die yMin]}]
-    set best ""
+    set found {}
     foreach strap $straps($net) {
       lassign $strap x0 y0 x1 y1
-      if {$y < $y0 || $y > $y1} continue
-      set distance [expr {abs(($x0 + $x1) / 2 - $x)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance [expr {($x0 + $x1) / 2}]]
-      }
+      set middle [expr {($x0 + $x1) / 2}]
+      if {abs($middle - $x) > $reach || $y - $reach < $y0 || $y + $reach > $y1} continue
+      lappend found $middle
     }
-    if {$best eq "" || [lindex $best 0] > $pitch * $dbu / 4} {
+    if {![llength $found]} {
       incr skipped
       continue
     }
-    lappend points($net) [format {["M9", %.3f, %.3f]} [expr {[lindex $best 1] / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr bumps
+    foreach middle [lsort -integer -unique $found] {
+      for {set offset [expr {-$pad / 2 + 1.0}]} {$offset <= $pad / 2 - 1.0} {set offset [expr {$offset + $step}]} {
+        lappend points($net) [format {["M9", %.3f, %.3f]} [expr {$middle / double($dbu)}] [expr {$y / double($dbu) + $offset}]]
+      }
+    }
   }
 }
-puts "bumps: [llength $points(VDD)] VDD and [llength $points(VSS)] VSS feed points, $skipped bumps without a strap"
+puts "bumps: $bumps bumps fed, [llength $points(VDD)] VDD and [llength $points(VSS)] VSS feed points, $skipped bumps without a strap"
 if {![llength $points(VDD)] || ![llength $points(VSS)]} {
   puts "bumps: FAIL a net has no feed point"
   exit 1

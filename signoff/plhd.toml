@@ -42,10 +42,10 @@ input_ns = [0.0, 0.01]
 output_ns = [0.0, 0.01]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "plhd_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added by the placement stage"
+reason = "scan flops, chains and lockup latches are added by the placement stage, which also joins the slices' scan inputs to the top's chains; a slice reads its scan inputs only while scan_en is high"
 
 # The BIST run through the TAP fails on a history macro with a stuck read bit
 [[fault]]
