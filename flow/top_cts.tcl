@@ -140,6 +140,43 @@ dict for {name leaf} $leaves {
 }
 puts "top clock tree: moved $moved_far far sinks and $moved_port port registers"
 
+# Clock the lockup latches ahead of the slices from the slices' own clock nets
+# Such a latch opens on the falling edge, and in function its path to the slice's scan input is timed over half a
+# period. On a register leaf 190 ps after the register mean it missed setup by 63 ps at global route. The net at
+# the slice's clock pin arrives about 300 ps before the register mean, which an early latch can take, since it
+# holds its data from the falling edge until the rising edge after that of the flop ahead of it.
+set moved_latch 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_slice_* [$inst getName]]} continue
+  set slice ""
+  set nets [list [[$inst findITerm Q] getNet]]
+  for {set depth 0} {$depth < 4 && $slice eq "" && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] getName] eq "plhd_slice"} {
+          set slice $load
+        } elseif {[string match BUF* [[$load getMaster] getName]]} {
+          lappend next [[$load findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  if {$slice eq ""} {
+    error "top clock tree: [$inst getName] reaches no slice"
+  }
+  set iterm [$inst findITerm CLK]
+  set current [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect [[$slice findITerm clk] getNet]
+  incr moved_latch
+  puts "top clock tree: [$inst getName] from $current to the clock net of [$slice getName]"
+}
+puts "top clock tree: moved $moved_latch lockup latches"
+
 # Repair hold again on the changed tree
 estimate_parasitics -placement
 report_clock_skew -digits 1
