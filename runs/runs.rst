@@ -22,6 +22,8 @@ R17    (working)   both           own checks       -24.2     none        -587   
 R18    29db500     plhd_slice     sign-off (PASS)  +17.4     0           +7.7      0          0      6,352 um2 cells
 R19    (working)   plhd           partial sign-off none      none        none      none       none   none
 R20    073e990     both           gate simulation  none      none        none      none       none   none
+R21    8c17ac0     plhd           sign-off         -22.3     -83.5       -18.8     0          0      6,896 um2 cells
+R22    (working)   plhd_slice     sign-off         -32.5     -53.3       +5.0      0          0      6,470 um2 cells
 =====  ==========  =============  ===============  ========  ==========  ========  =========  =====  ==================
 
 Area is placed cells (taps included, no macros) and the utilization that the placer reports, and
@@ -510,3 +512,132 @@ is the shorter one, without BIST) and passed both::
 the top's abstract, its slow timing model and the hand-off copies of its netlist, parasitics,
 constraints and GDS in one session. The fast and typical models of the top were not written in this
 pass.
+
+R21: the top built by make on the passing slice
+-----------------------------------------------
+
+``make top-views`` at commit 8c17ac0 built the top from its floorplan on the slice of R18 (8
+threads), and ``signoff run signoff/plhd.toml -j 6 --record`` judged it. The commit adds, for the
+top only: M5 straps every 2.7 um and M8/M9 pairs every 12.5 um with bump feed points along a 16 um
+pad (``flow/top_pdn.tcl``, ``scripts/bumps.tcl``), a repair of the test-mode register's nets
+(``flow/top_place.tcl``), corrections of the clock tree (``flow/top_cts.tcl``), a second hold round
+on extracted wires (``flow/top_eco.tcl``), and hold exceptions between ``apb_pclk`` and ``clk`` in
+shift and capture.
+
+The first global route put the lockup latches ahead of the slices on register leaves up to 190 ps
+after the register mean, and their half-period path into the slices failed::
+
+    scan_lockup_slice_11 (negative level-sensitive latch clocked by clk) to u_slice2/scan_in[3]
+      1015.4 clock network delay (propagated)            -63.3 slack (VIOLATED)
+
+``flow/top_cts.tcl`` now hangs each of them on the clock net of its slice, which arrives about 300
+ps before the register mean, and the tree and global route were run again. The stages then read:
+
+=================  ===================================================================
+Stage              Result
+=================  ===================================================================
+placement          +10 ps, 45,027 cells, no SLVT; test-mode nets buffered (5 buffers)
+clock tree         mean of the ungated registers 753.7 ps at SS, 9 balance buffers,
+                   3,664 hold buffers; 14 far sinks, 27 port registers and 16 lockup
+                   latches moved; -30.1 ps setup
+global route       no overflow, 400,580 um; -11.4 ps in ``clk``, -40.8 ps on
+                   ``scan_in[16]`` to an ``apb_pclk`` flop (see below)
+detailed route     0 violations (35 minutes)
+ECO, first round   routed: setup 0.0 ps, hold -28.6 ps; 185 hold buffers; after its
+                   route: setup +4.0 ps, hold -46.0 ps
+ECO, second round  96 endpoints under 15 ps; 231 buffers (6 endpoints limited by setup);
+                   after its route: setup -22.3 ps, hold -6.0 ps
+=================  ===================================================================
+
+Sign-off (SIGNOFF FAIL, 24 checks passed):
+
+===========  ===============================================  ==================================
+Check        R16                                              R21
+===========  ===============================================  ==================================
+equiv        fail, 16 slice scan inputs                       pass, with the slices' scan inputs
+                                                              held at 0 in ``[[inserted]]``
+crossings    fail, one unlisted                               pass
+setup        +0.5 ps                                          -22.3 ps (slice 2 ``bist_pass`` to
+                                                              ``u_bist_ctrl.pass_stage1``)
+hold         -35.4 ps func, -587 ps shift and capture         -18.8 ps (FF), every mode
+IR drop      3.87% VDD, 31 mW                                 8.27% VDD at ``u_slice1``, 278 mW
+port skew    104 ps                                           70.7 ps, 59 of 193 over at SS
+clock slew   97.9 ps at TT, 8 pins                            73.0 ps at TT, 7 pins
+slew         2.0 ns at the clock gates' SE pins, 46 pins      416 ps on 13 pins of the
+                                                              configuration nets to the slices
+rtl          810 registers unpaired                           the same (see R22)
+constrained  pass                                             fail: 34 APB ports lose their hold
+                                                              check
+===========  ===============================================  ==================================
+
+The shift and capture exceptions named ``apb_pclk`` as a clock, so they also cut the hold checks
+of the APB input ports, which ``constrained`` fails. They now start at the ``apb_pclk`` registers.
+The IR figure is not comparable with R16: this run counts each slice's own power (macro power 266
+mW against 20 mW), and the top grid carries that current from the bumps to the slices' M6 pins
+through M7 straps 10.8 um apart. The port registers that sign-off counts include the registers at
+the slices' pins (``u_broadcast.stage2_slice``), which the tree corrections did not move. Each ECO
+round routes every net again, the clock nets too, and the second round, which chose its endpoints
+from extracted wires, moved setup by 26 ps and hold by 40 ps from its own estimate.
+
+The own checks on this layout: ``scripts/check_targets.tcl`` passes (SLVT 1.2%, hold buffers 6.84% of
+cell area, four own chains of 1,461), ``scripts/check_floorplan.tcl`` passes, and
+``scripts/gate_sim.sh scan`` passes on all 20 chains. ``scripts/flat_timing.sh`` fails in all 8
+sessions (func SS setup -35.0 ps, hold -5.0 ps, FF hold -18.8 ps, and the hop budgets listed in
+``signoff/pending``); the -587 ps of shift and capture is gone.
+
+R22: the slice with registers kept as the RTL has them
+------------------------------------------------------
+
+The top's ``rtl`` check (R16) left 810 registers and 223 history-macro inputs unpaired. The cause is
+in synthesis, not in the layout: Yosys settles the don't-care start value of registers that have no
+reset, merges those with equal next-state logic (the four history collars' command registers into
+bank 0's, the CORDIC stages' sign-extension bits, ``est_times24`` into ``est_times3``) and replaces
+those that only ever load one value by that constant (``run_est[0]``, ``hold_est[0]``,
+``word_end[2:1]``). The check starts every register that its reset simulation does not load at 0,
+so it cannot pair a register loaded under an enable with a constant 1, and the guesses built on
+those registers fall. Runs of ``signoff run ... --only rtl`` on synthesized netlists (databases
+linked from them, no layout):
+
+=================================================  =====  ======  =============================
+Synthesis                                          Flops  Cells   rtl
+=================================================  =====  ======  =============================
+flow/synth.tcl as committed, top                   6,087  43,320  810 of 6,279 registers unpaired
+``synth -nofsm``, top                              6,082  43,347  788 unpaired
+coarse and fine steps with ``-keepdc``, top        6,398  44,204  pass
+the same, slice                                    5,911  42,935  pass
+=================================================  =====  ======  =============================
+
+The ``-keepdc`` variant runs the passes of ``synth -run coarse:fine`` and ``-run fine:check``
+one by one with ``-keepdc`` on each ``opt``, ``opt_expr`` and ``wreduce``, and ``opt -purge
+-keepdc`` after the flops are renamed::
+
+    opt_expr -keepdc; opt_clean; check; opt -nodffe -nosdff -keepdc; fsm; opt -keepdc
+    wreduce -keepdc; peepopt; opt_clean; alumacc; share; opt -keepdc; memory -nomap; opt_clean
+    opt -fast -full -keepdc; memory_map; opt -full -keepdc
+    techmap -map +/techmap.v -map $FLOW_HOME/platforms/common/lcu_kogge_stone.v
+    opt -fast -keepdc; hierarchy -check; check
+
+A copy of the tree with this change built the slice with ``make slice-views`` in a folder of its
+own (8 threads) and ran ``signoff run signoff/plhd_slice.toml -j 6 --record`` on it:
+
+=======================  ===============  ====================================================
+Figure                   R18 (29db500)    R22 (-keepdc)
+=======================  ===============  ====================================================
+Verdict                  SIGNOFF PASS     SIGNOFF FAIL: slack, electrical
+Registers                5,849            5,911
+Cell area                6,352 um2        6,470 um2
+Setup, worst mode        +17.4 ps         -32.5 ps (bist, SS: ``rst_n`` to
+                                          ``u_accumulator.bank[2].u_sram.check_pending``)
+Hold                     +7.7 ps          +5.0 ps
+Slew                     pass             13 pins at 396 ps against 320 (SS)
+IR drop                  0.26%            0.28%
+rtl, equiv               pass             pass
+=======================  ===============  ====================================================
+
+The slew misses sit on one net, the output of ``_65444_`` (an INVx1 driving nine buffers), which
+decodes BIST mode without scan mode from the slice's two test inputs. Every mode holds those
+inputs by case analysis, so the flow's ``repair_design`` treats the net as a constant and leaves
+it unbuffered, the fault that ``flow/top_place.tcl`` mends at the top. With the collars no longer
+merged, the net has more loads than before. The ``-keepdc`` change is therefore not committed
+yet: it needs the same test-net repair in the slice's placement and a look at the reset path in
+BIST mode, then both levels built again.
