@@ -443,6 +443,14 @@ builder make the tree fit the design:
 * Hold is repaired at SS and FF with ``scan_en`` free, so that shift paths get their hold buffers
   too. Sign-off's shift mode times them with ``scan_en`` high.
 
+At the top three more corrections follow. A register more than 40 um from its leaf driver moves to
+a nearer leaf of similar arrival, and a register at the top's symbol, estimate or report ports that
+arrives more than 20 ps from the register mean moves to the leaf within 80 um whose arrival is
+nearest that mean. The lockup latches that pass the top's chains into a slice are clocked from that
+slice's own clock net, about 300 ps ahead of the register mean. Such a latch holds its data from
+the falling edge until the rising edge after that of the flop ahead of it, so an early clock keeps
+hold on both of its sides, and in function its path into the slice is timed over half a period.
+
 A clock gate's enable must arrive a setup time (about 110 ps for ICGx1 at SS) before the gate's
 clock, which runs ahead of its registers by the depth of its branch. An enable that comes from deep
 logic late in the cycle therefore loads its registers through a plain enable instead. The picker's

@@ -33,8 +33,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # where they pass from one clock to the other. A capture pulses one of the two clocks only, so a path between them
 # is launched by the last shift edge and captured a tester period later. Setup between them is timed, and their
 # hold checks are dropped, since the apb_pclk tree is about 500 ps shorter than the clk tree.
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_false_path -hold -from [all_registers -clock apb_pclk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks apb_pclk]
 # BIST start, done and pass cross between clk and tap_tck through two-flop synchronizers, and the pass bits are
 # read only after done. Each path is held to one period of the faster clock and its hold check is dropped.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks tap_tck] -to [get_clocks clk]

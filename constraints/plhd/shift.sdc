@@ -32,8 +32,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # The tester drives clk and apb_pclk together in scan modes, so paths between them are timed as between related
 # clocks, and lockup latches keep the chains' hold where they pass from one to the other.
 # While the chains shift, every scan flop takes its scan input, so no D input captures. The apb_pclk tree is
-# about 500 ps shorter than the clk tree, so hold checks from apb_pclk to the D inputs of scan flops are dropped.
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_pins -of_objects [get_cells -filter {ref_name =~ SDFH*}] -filter {lib_pin_name == D}]
+# about 500 ps shorter than the clk tree, so hold checks from apb_pclk registers to the D inputs of scan flops are
+# dropped. The APB input ports keep theirs.
+set_false_path -hold -from [all_registers -clock apb_pclk] -to [get_pins -of_objects [get_cells -filter {ref_name =~ SDFH*}] -filter {lib_pin_name == D}]
 # BIST start, done and pass cross between clk and tap_tck through two-flop synchronizers, and the pass bits are
 # read only after done. Each path is held to one period of the faster clock and its hold check is dropped.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks tap_tck] -to [get_clocks clk]
