@@ -33,8 +33,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # clocks, and lockup latches keep the chains' hold where they pass from one to the other.
 # While the chains shift, every scan flop takes its scan input, so no D input captures. The apb_pclk tree is
 # about 500 ps shorter than the clk tree, so hold checks from apb_pclk registers to the D inputs of scan flops are
-# dropped. The APB input ports keep theirs.
-set_false_path -hold -from [all_registers -clock apb_pclk] -to [get_pins -of_objects [get_cells -filter {ref_name =~ SDFH*}] -filter {lib_pin_name == D}]
+# dropped. The APB input ports keep theirs. The synthesized netlist has no scan flops yet, so the exception
+# applies only once they are in.
+set scan_data [get_pins -quiet -of_objects [get_cells -quiet -filter {ref_name =~ SDFH*}] -filter {lib_pin_name == D}]
+if {[llength $scan_data]} {
+  set_false_path -hold -from [all_registers -clock apb_pclk] -to $scan_data
+}
 # BIST start, done and pass cross between clk and tap_tck through two-flop synchronizers, and the pass bits are
 # read only after done. Each path is held to one period of the faster clock and its hold check is dropped.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks tap_tck] -to [get_clocks clk]
