@@ -580,11 +580,37 @@ the slices' pins (``u_broadcast.stage2_slice``), which the tree corrections did 
 round routes every net again, the clock nets too, and the second round, which chose its endpoints
 from extracted wires, moved setup by 26 ps and hold by 40 ps from its own estimate.
 
+An own estimate of the grid that feeding the slices needs, with OpenROAD's ``analyze_power_grid`` on
+copies of this layout, the sign-off script's layer resistances and its instance powers (it reads
+8.27% and 7.54% on the R21 grid, as sign-off does), not a sign-off figure:
+
+==========================================  ======  ======  ======================
+Grid                                        VDD     VSS     top's own cells, VDD
+==========================================  ======  ======  ======================
+R21 (M7 every 10.8 um, M8/M9 every 12.5)    8.27%   7.54%   4.92%
+M7 every 5.4 um                             6.36%   6.07%   4.65%
+M7 every 2.7 um                             5.63%   5.48%   4.27%
+M7 every 5.4 um, M8/M9 every 6.4 um         4.12%   3.51%   2.50%
+M7 every 2.7 um, M8/M9 every 6.4 um         3.31%   3.19%   2.22%
+the same with M8 straps 2.0 um wide         3.00%   2.82%   1.96%
+==========================================  ======  ======  ======================
+
+The analysis feeds each slice's whole current (about 88 mA) into the M6 pins at the slice's centre
+column, so the drop there also depends on how far the nearest M7 straps of each net stand from that
+column: with straps moved onto ``u_slice1``'s centre, its drop fell from 8.27% to 6.62%. No grid
+tried meets 1.9%, so the top grid needs a new plan (straps of both nets over each slice's centre,
+and a denser or wider mesh).
+
 The own checks on this layout: ``scripts/check_targets.tcl`` passes (SLVT 1.2%, hold buffers 6.84% of
 cell area, four own chains of 1,461), ``scripts/check_floorplan.tcl`` passes, and
 ``scripts/gate_sim.sh scan`` passes on all 20 chains. ``scripts/flat_timing.sh`` fails in all 8
 sessions (func SS setup -35.0 ps, hold -5.0 ps, FF hold -18.8 ps, and the hop budgets listed in
 ``signoff/pending``); the -587 ps of shift and capture is gone.
+
+``.ci/run`` in a clean clone with an empty HOME failed at commit 5a55def on the top's early sign-off
+(``shift.sdc:37: no valid objects specified for -to``: the synthesized netlist has no scan flops),
+and passed all 8 steps in 485 s at commit af9cd28, where the exception applies only once scan flops
+exist.
 
 R22: the slice with registers kept as the RTL has them
 ------------------------------------------------------
