@@ -573,6 +573,9 @@ constrained  pass                                             fail: 34 APB ports
 The shift and capture exceptions named ``apb_pclk`` as a clock, so they also cut the hold checks
 of the APB input ports, which ``constrained`` fails. They now start at the ``apb_pclk`` registers,
 and ``signoff run signoff/plhd.toml --only constrained`` on the same layout then passes 33 of 33.
+``--only slack`` with the changed constraints reads the same worst setup and hold as the whole run.
+The ``[[inserted]]`` entry that holds the slices' scan inputs was first tried with ``--only equiv``
+on the R15 layout, where it passed 6 of 6 items.
 The IR figure is not comparable with R16: this run counts each slice's own power (macro power 266
 mW against 20 mW), and the top grid carries that current from the bumps to the slices' M6 pins
 through M7 straps 10.8 um apart. The port registers that sign-off counts include the registers at

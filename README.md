@@ -35,8 +35,8 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
 | Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R18, R21 |
 | Bench runs on RTL and on both final netlists | every run passes | 11 of 11 (bench, gatesim) | R18, R21 |
-| Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | pass at both levels | R18, R21 |
-| RTL coverage | 90% of lines and of branches | pass (99.4%, 99.0% at R9) | R18, R21 |
+| Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | pass at both levels (top: 29 of 30, 18 of 20 in control) | R18, R21 |
+| RTL coverage | 90% of lines and of branches | pass (99.4% of lines, 98.7% of branches) | R21 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
 | Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,325 | R14 |
 | Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 43,320 | R15 |
