@@ -187,8 +187,10 @@ for {set round 1} {$round <= 4} {incr round} {
 # Port delays then count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
-# scan_en is left free so that hold repair also covers the shift paths, which sign-off's shift mode times.
+# scan_en is left free so that hold repair also covers the shift paths, which sign-off's shift mode times, and BIST
+# mode so that setup and hold repair cover the paths that only BIST uses.
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [bist_mode_pin]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -include_internal_latency -digits 1 > $out/cts_latency.rpt

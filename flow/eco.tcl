@@ -7,16 +7,13 @@ set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
 
-# Hold the test modes as in function, or free them for hold repair
-# With scan_en and BIST mode free, hold repair also covers the shift paths and the collars' test paths, which
-# sign-off's shift and bist modes time. Setup keeps the functional case analysis.
-if {$level eq "plhd_slice"} {
-  set test_pins [get_ports {scan_en test_bist_mode}]
-  set test_values {0 0}
-} else {
-  set test_pins [list [get_ports scan_en] [get_pins {u_tap.test_mode[1]*/QN}]]
-  set test_values {0 1}
-}
+# Free BIST mode, and hold scan_en as in function or free it for hold repair
+# BIST mode stays free throughout, so that setup and hold repair cover the collars' test paths and the BIST
+# controller, which sign-off's bist mode times at the core clock. With scan_en free, hold repair also covers the
+# shift paths, which sign-off's shift mode times; setup keeps scan_en at 0.
+unset_case_analysis [bist_mode_pin]
+set test_pins [list [get_ports scan_en]]
+set test_values {0}
 proc test_modes {state} {
   global test_pins test_values
   foreach pin $test_pins value $test_values {
@@ -69,7 +66,7 @@ set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.2
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing
 
-# Repair setup with the functional case analysis, then hold with the test modes free
+# Repair setup with scan_en at 0, then hold with it free
 # The SRAM inputs get 25 ps of extra hold margin, since the global route's estimate read a bank input 17 ps better
 # than extraction. A margin of 25 ps on every endpoint asked for more buffers than the 5% that the stage allows.
 set_clock_uncertainty -hold 33 [get_pins -quiet *u_ram/clk]

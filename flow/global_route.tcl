@@ -4,8 +4,10 @@ set ::env(CORNERS) "SS FF"
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
-# scan_en is left free so that hold repair also covers the shift paths, which sign-off's shift mode times.
+# scan_en is left free so that hold repair also covers the shift paths, which sign-off's shift mode times, and BIST
+# mode so that setup and hold repair cover the paths that only BIST uses.
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [bist_mode_pin]
 set_propagated_clock [all_clocks]
 
 # Route on the level's layers

@@ -15,12 +15,24 @@ foreach port [get_ports -quiet {scan_en test_scan_mode test_bist_mode}] {
 }
 
 # Repair slew, capacitance and fanout, then legalize
+# In the slice the test inputs are freed for this: the functional SDC holds them by case analysis, so repair_design
+# would leave the nets that decode them unbuffered, while sign-off's test modes check their slew (a net decoding
+# BIST mode reached 396 ps against 320 in run R22). The top does the same in flow/top_place.tcl, where the test
+# modes come from the TAP's register.
+if {$level eq "plhd_slice"} {
+  unset_case_analysis [get_ports {test_scan_mode test_bist_mode scan_en}]
+}
 repair_design
+if {$level eq "plhd_slice"} {
+  set_case_analysis 0 [get_ports {test_scan_mode scan_en}]
+}
+unset_case_analysis [bist_mode_pin]
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
 # Repair setup with low and regular threshold, then with SLVT where that is not enough
+# BIST mode is free, so that the paths that only BIST uses are repaired too.
 repair_timing -setup -verbose
 if {[sta::worst_slack_cmd max] < 0} {
   puts "placement: setup still fails, allowing SLVT"

@@ -54,6 +54,22 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 # Hold SLVT back until timing repair asks for it
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
+# The pin that holds BIST mode off by case analysis in the functional SDC
+# The slice takes the mode at its input; at the top it comes from the TAP's register, whose QN reads 1 in function.
+# The stages free it for setup and hold repair, since sign-off's bist mode times the collars and the BIST
+# controller at the core clock: a slice repaired with it held missed setup by 32.5 ps in bist mode (run R22).
+proc bist_mode_pin {} {
+  global level
+  if {$level eq "plhd_slice"} {
+    return [get_ports test_bist_mode]
+  }
+  set pin [get_pins -quiet {u_tap.test_mode[1]*/QN}]
+  if {[llength $pin] != 1} {
+    error "setup: found [llength $pin] BIST mode register outputs, expected 1"
+  }
+  return $pin
+}
+
 # Set wire parasitics
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -53,13 +53,34 @@ close $scope_file
 puts "synth: $scopes flattened instances listed in $out/scopes.txt"
 
 # Run the generic passes
-synth -top $level -run coarse:fine
-synth -top $level -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# These are the coarse and fine steps of synth, run with -keepdc. Without it, registers that have no reset are
+# merged or replaced by the constant they load, and the sign-off RTL comparison cannot pair them.
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+hierarchy -check
+check
 
 # Name flops after their registers
 splitnets
 yosys rename -wire t:*DFF*
-opt -purge
+opt -purge -keepdc
 
 # Map flops
 dfflibmap -liberty $flop_lib {*}$dont_use_args
