@@ -24,6 +24,7 @@ R19    (working)   plhd           partial sign-off none      none        none   
 R20    073e990     both           gate simulation  none      none        none      none       none   none
 R21    8c17ac0     plhd           sign-off         -22.3     -83.5       -18.8     0          0      6,896 um2 cells
 R22    (working)   plhd_slice     sign-off         -32.5     -53.3       +5.0      0          0      6,470 um2 cells
+R23    e6e8451     plhd_slice     sign-off (PASS)  +0.8      0           +6.8      0          0      6,466 um2 cells
 =====  ==========  =============  ===============  ========  ==========  ========  =========  =====  ==================
 
 Area is placed cells (taps included, no macros) and the utilization that the placer reports, and
@@ -671,3 +672,45 @@ it unbuffered, the fault that ``flow/top_place.tcl`` mends at the top. With the 
 merged, the net has more loads than before. The ``-keepdc`` change is therefore not committed
 yet: it needs the same test-net repair in the slice's placement and a look at the reset path in
 BIST mode, then both levels built again.
+
+R23: the slice with registers kept, BIST paths repaired
+-------------------------------------------------------
+
+The ``-keepdc`` synthesis of R22 is committed (e6e8451), with two changes to the flow that R22 called for:
+
+* The slice's placement frees its three test inputs for ``repair_design``, so that the net decoding
+  BIST mode without scan mode is buffered (R22: 396 ps of slew on 13 pins).
+* Every stage from placement on frees BIST mode for setup and hold repair (the ``bist_mode_pin``
+  procedure of ``flow/setup.tcl``: the slice's input, or the TAP register's output at the top).
+  R22 was repaired with BIST mode held at 0 and missed setup by 32.5 ps in sign-off's bist mode.
+
+The placement's repair then started from -157.5 ps at ``u_accumulator.bank[2].u_sram.check_pending``
+(a BIST-only path) and ended at +0.29 ps. After the tree the worst path was the reset input into
+the correlator's fill clock gate (``rst_n`` to ``u_correlator.u_fill_gate/ENA``, -26.3 ps at
+global route), whose enable takes ``valid_in | ~rst_n`` against the gate's early clock and a 68 ps
+setup time. The ECO stage closed it on its estimates:
+
+    eco: routed setup WNS -4.7 ps, hold WNS 6.7 ps with the test modes free
+    eco: setup WNS 3.3 ps, hold WNS -1.1 ps with the test modes free, after the repair
+
+``make slice-views`` (8 threads) built it, and ``signoff run signoff/plhd_slice.toml -j 6`` judged
+it. Every check passed but ``record``, since the run's wire length (157,943 um) lay 2.3% above the
+recorded 154,423 um of R18; ``signoff run signoff/plhd_slice.toml -j 5 --record`` then renewed
+``runs/signoff.csv``.
+
+=======================  ===============  ====================================================
+Figure                   R18 (29db500)    R23
+=======================  ===============  ====================================================
+Verdict                  SIGNOFF PASS     SIGNOFF PASS with --record (first run: record only)
+Synthesized cells        42,325           42,931
+Die                      14,015 um2       14,192 um2 (167.400 x 84.780 um)
+Cell area                6,352 um2        6,466 um2
+Setup, worst mode, SS    +17.4 ps         +0.8 ps (func and bist)
+Hold, FF                 +7.7 ps          +6.8 ps
+IR drop                  0.26%            0.29%
+Power                    61.5 mW          61.9 mW
+rtl, equiv               pass             pass
+=======================  ===============  ====================================================
+
+The setup margin is thin: 0.8 ps at SS. The slice's die grew with its cells, since the floorplan
+sizes it from the synthesized area, so the top's floorplan changes with it.

@@ -11,8 +11,8 @@ memory BIST and an IEEE 1149.1 TAP.
 
 **Not signed off.** Both levels go from RTL to GDS with `make gds`, and `make signoff` runs the
 sign-off command on each level and the project's own checks. The slice's last sign-off run is
-R18 at commit 29db500, SIGNOFF PASS in all four modes. The top's last run, R21 at commit 8c17ac0,
-built by `make` on that slice, fails on setup (-22.3 ps) and hold (-18.8 ps), IR drop (8.3% with
+R23 at commit e6e8451, SIGNOFF PASS in all four modes. The top's last run, R21 at commit 8c17ac0,
+built by `make` on the slice of R18, fails on setup (-22.3 ps) and hold (-18.8 ps), IR drop (8.3% with
 the slices' own power carried by the top grid), port skew and clock slew, slew on the
 configuration nets to the slices, and the comparison with the RTL (see Status and
 `signoff/pending`).
@@ -27,8 +27,8 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +17.4 ps (setup slack at SS; +123 ps at FF) | R18 at 29db500 |
-| Hold at FF and SS, slice, all four modes | 0 | +7.7 ps (FF), +25.3 ps (SS) | R18 |
+| Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +0.8 ps (setup slack at SS, func and bist) | R23 at e6e8451 |
+| Hold at FF and SS, slice, all four modes | 0 | +6.8 ps (FF), +12.8 ps (SS) | R23 |
 | Core clock at SS, top | WNS 0 at sign-off | -22.3 ps in func and bist (slice 2's `bist_pass` into the top) | R21 at 8c17ac0 |
 | Hold, top | 0 | -18.8 ps at FF, -5.0 ps at SS, every mode (was -587 ps in shift and capture at R16) | R21 |
 | Flat timing across the levels | 0 | setup -35.0 ps, hold -5.0 ps (func, SS), hold -18.8 ps (FF) | R21 (`scripts/flat_timing.sh`) |
@@ -38,7 +38,7 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | pass at both levels (top: 29 of 30, 18 of 20 in control) | R18, R21 |
 | RTL coverage | 90% of lines and of branches | pass (99.4% of lines, 98.7% of branches) | R21 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
-| Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,325 | R14 |
+| Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,931 | R23 |
 | Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 43,320 | R15 |
 | Slice starting utilization | 54% | 53.8% | R7 (`make check-floorplan`) |
 | Slice chains | four, within 5% of the longest | 1,462 to 1,463, traced in the final database | R17 (`scripts/check_targets.tcl`) |
@@ -46,23 +46,23 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Channels between slices | at most 12 um | 11.18 um | R6 |
 | SLVT share | at most 32% of cells | slice 1.1%, top 1.2% | R17, R21 |
 | Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.0%, top 6.84% | R17, R21 |
-| Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.26% (1.8 mV), top 8.27% (VDD, at `u_slice1`) | R18, R21 |
+| Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.29% (2.0 mV), top 8.27% (VDD, at `u_slice1`) | R23, R21 |
 | Routing | no violation, no overflow | 0 violations and no overflow at both levels | R14, R21 |
 | Scan shift simulation, every chain | pass | pass: slice 4 chains, top 20 chains (16 through the slices) | R17, R21 |
 | BIST through the TAP, final netlists | pass from all 20 macros | pass from all 20 macros | R21 |
 | Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R17, R21 |
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS, top SIGNOFF FAIL | R18, R21 |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS, top SIGNOFF FAIL | R23, R21 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
 count each macro at the specification's figure. Every miss stands in `signoff/pending` with its
 figure. The top of R21 was built by `make` from its floorplan on the slice of R18 in the same
-build folder; `make signoff` has not yet run from a clean checkout. Run R22 tried the synthesis
-change that makes the top's `rtl` check pass (registers kept as the RTL has them) on the slice
-alone, in a copy of the tree; it is not committed, because that slice missed setup and slew (see
-its record).
+build folder; `make signoff` has not yet run from a clean checkout. The synthesis change that
+makes the top's `rtl` check pass (registers kept as the RTL has them, tried in R22) is committed
+with the flow changes that its slice needed, and that slice signs off as R23; the top has not yet
+been judged on it.
 
 No item is open because of the sign-off command itself. The equivalence check's differences at the
 slices' scan inputs, listed as a fault of the command until R19, were mended in the configuration:
