@@ -146,8 +146,8 @@ $(TOP)/grouted.odb: $(TOP)/cts.odb $(call stamp,$(TOP)/groute.sources,flow/setup
 $(TOP)/routed.odb: $(TOP)/grouted.odb $(call stamp,$(TOP)/route.sources,flow/setup.tcl flow/detail_route.tcl)
 	$(call openroad_stage,plhd,M7,flow/detail_route.tcl,detail_route)
 
-$(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,$(TOP)/eco.sources,flow/setup.tcl flow/eco.tcl flow/top_eco.tcl constraints/plhd/func.sdc)
-	$(call openroad_stage,plhd,M7,flow/eco.tcl,eco)
+# The top's ECO keeps the global routes of unchanged nets, so that the clock wiring stays as the tree stage left it.
+$(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,$(TOP)/eco.sources,flow/setup.tcl flow/top_eco.tcl constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/top_eco.tcl,top_eco)
 
 $(TOP)/final.gds: $(TOP)/eco.odb $(SLICE)/final.gds $(call stamp,$(TOP)/final.sources,flow/setup.tcl flow/finish.tcl flow/stream.py constraints/plhd/func.sdc)

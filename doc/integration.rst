@@ -41,8 +41,9 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS. Its grid ends in M8 and M9 straps that you feed from
-bumps on a 50 um array, VDD and VSS alternating, each on a 16 um square pad. The straps stand in
-VDD and VSS pairs every 12.5 um, so every pad covers a strap of its own net. The static IR-drop budget of 3% per rail at 1.25
+bumps on a 50 um array, VDD and VSS alternating, each on a 16 um square pad. The M9 straps, 2.0 um
+wide, stand in VDD and VSS pairs every 6.25 um, centred so that every pad covers two or three
+straps of its own net; the M8 straps, 1.7 um wide, stand in pairs every 5.4 um. The static IR-drop budget of 3% per rail at 1.25
 times full-load power is shared between the levels: 1.9% at the top and 0.5% in a slice at the
 workload's power, so the two levels' drops add to 2.4%, which scales to 3% at 1.25 times that power.
 

@@ -443,13 +443,18 @@ builder make the tree fit the design:
 * Hold is repaired at SS and FF with ``scan_en`` free, so that shift paths get their hold buffers
   too. Sign-off's shift mode times them with ``scan_en`` high.
 
-At the top three more corrections follow. A register more than 40 um from its leaf driver moves to
-a nearer leaf of similar arrival, and a register at the top's symbol, estimate or report ports that
-arrives more than 20 ps from the register mean moves to the leaf within 80 um whose arrival is
-nearest that mean. The lockup latches that pass the top's chains into a slice are clocked from that
-slice's own clock net, about 300 ps ahead of the register mean. Such a latch holds its data from
-the falling edge until the rising edge after that of the flop ahead of it, so an early clock keeps
-hold on both of its sides, and in function its path into the slice is timed over half a period.
+At the top more corrections follow. A register more than 40 um from its leaf driver moves to a
+nearer leaf of similar arrival. A gated branch whose registers arrive more than 20 ps after the
+register mean has its gate clocked from the ungated net within 100 um whose arrival is earlier by
+that much, since the builder's balancing can only delay a branch. The port registers (those at the
+symbol, scan and reset inputs and at the estimate, report and scan outputs) that arrive more than
+20 ps from the register mean move to the leaf within 80 um whose arrival is nearest that mean, and
+those that find none get a leaf buffer of their own, driven from the ungated net within 100 um that
+brings them nearest the mean. The lockup latches that pass the top's chains into a slice are
+clocked from that slice's own clock net, about 300 ps ahead of the register mean. Such a latch
+holds its data from the falling edge until the rising edge after that of the flop ahead of it, so
+an early clock keeps hold on both of its sides, and in function its path into the slice is timed
+over half a period.
 
 A clock gate's enable must arrive a setup time (about 110 ps for ICGx1 at SS) before the gate's
 clock, which runs ahead of its registers by the depth of its branch. An enable that comes from deep
@@ -559,8 +564,12 @@ correlators lie between the ports and the macros. Long east-west nets (symbol br
 return, BIST command bus and scan) run in the spine below the slices, with their pipeline registers
 placed by script. Slices route on M1 to M6 with their power grid on M1, M2, M5 and M6 and pins on M6.
 The top routes on M1 to M7, and its grid is on M8 and M9, fed by bumps on a 50 um array. Each bump
-sits on a 16 um square pad over the M9 straps, and the M8 and M9 straps (1.6 um wide) stand in
-VDD and VSS pairs every 12.5 um, so that every pad covers a strap of its own net.
+sits on a 16 um square pad over the M9 straps. The M9 straps (2.0 um wide) stand in VDD and VSS
+pairs every 6.25 um, with a strap of one net centred on every bump column (VSS west of the channel
+between slices 0 and 1, VDD east of it), so that every pad covers two or three straps of its own
+net. The M8 straps (1.7 um wide) stand in pairs every 5.4 um, lined up with the slices' M6 pins.
+Over each slice M7 straps of both nets stand every 1.232 um, with the slice's centre column in the
+gap between a VDD and a VSS strap; elsewhere M7 straps stand every 5.4 um.
 
 Slice outline
 ~~~~~~~~~~~~~

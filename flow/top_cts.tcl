@@ -5,6 +5,7 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [bist_mode_pin]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 estimate_parasitics -placement
@@ -48,8 +49,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Find the port registers
-# Registers that take a symbol input or drive an estimate or report output are held to the port skew limit. They
-# are found by walking the netlist from each port through logic to the first registers.
+# Registers that take a symbol, scan or reset input or drive an estimate, report or scan output are held to the
+# port skew limit. They are found by walking the netlist from each port through logic to the first registers.
 proc port_registers {ports direction} {
   set found {}
   set nets [lmap port $ports {$port getNet}]
@@ -78,8 +79,15 @@ proc port_registers {ports direction} {
   }
   return $found
 }
-set inputs [lmap port [$block getBTerms] {expr {[string match sym_* [$port getName]] ? $port : [continue]}}]
-set outputs [lmap port [$block getBTerms] {expr {[string match est_* [$port getName]] || [string match rpt_* [$port getName]] ? $port : [continue]}}]
+proc ports_named {patterns} {
+  global block
+  lmap port [$block getBTerms] {
+    set name [$port getName]
+    expr {[llength [lmap pattern $patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]] ? $port : [continue]}
+  }
+}
+set inputs [ports_named {sym_* scan_in* rst_n}]
+set outputs [ports_named {est_* rpt_* scan_out*}]
 set ports [dict merge [port_registers $inputs out] [port_registers $outputs in]]
 puts "top clock tree: [dict size $ports] port registers"
 
@@ -110,11 +118,13 @@ set reach_far [expr {40 * $dbu}]
 set reach_port [expr {80 * $dbu}]
 set moved_far 0
 set moved_port 0
+set moved {}
 dict for {name leaf} $leaves {
   lassign $leaf net leaf_x leaf_y arrival count
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] ne "CLK"} continue
     set inst_name [string map {\\ {}} [[$iterm getInst] getName]]
+    if {[dict exists $moved $inst_name]} continue
     lassign [$iterm getAvgXY] found x y
     set new ""
     if {[dict exists $ports $inst_name] && [dict exists $arrivals $inst_name/CLK] &&
@@ -135,10 +145,219 @@ dict for {name leaf} $leaves {
     if {$new eq ""} continue
     $iterm disconnect
     $iterm connect [lindex [dict get $leaves $new] 0]
+    dict set moved $inst_name 1
     dict set leaves $new [lreplace [dict get $leaves $new] 4 4 [expr {[lindex [dict get $leaves $new] 4] + 1}]]
   }
 }
 puts "top clock tree: moved $moved_far far sinks and $moved_port port registers"
+
+# Read clock arrivals at SS
+set reach_source [expr {100 * $dbu}]
+proc clock_sink_arrivals {} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    dict set arrivals [sta::get_full_name $pin] [expr {[dict get $corners SS] * 1e12}]
+  }
+  return $arrivals
+}
+proc pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk SS]} {
+    error "top clock tree: no clk arrival at [get_full_name $pin]"
+  }
+  expr {[dict get $found clk SS] * 1e12}
+}
+proc net_arrival {net} {
+  set times {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend times [pin_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  }
+  expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : ""}
+}
+# List the clock nets that may drive a moved pin, with their drivers' places and their sinks' mean arrival
+proc tree_nets {pattern} {
+  global block
+  set found {}
+  foreach net [$block getNets] {
+    if {![regexp $pattern [$net getName]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    set arrival [net_arrival $net]
+    if {$arrival eq ""} continue
+    lassign [$driver getAvgXY] found_xy x y
+    lappend found [list $net $x $y $arrival]
+  }
+  return $found
+}
+
+# Return the listed net within reach whose arrival is nearest the wanted one
+proc best_source {sources x y wanted reach} {
+  set best ""
+  set best_error 0
+  foreach source $sources {
+    lassign $source net driver_x driver_y arrival
+    if {[dict exists $::removed_nets $net]} continue
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
+    set error [expr {abs($arrival - $wanted)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+# Remove the buffers left driving nothing, back to the tree
+set removed_nets {}
+proc remove_unloaded {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} return
+    set input [[$driver findITerm A] getNet]
+    puts "top clock tree: removed unloaded [$driver getName]"
+    dict set ::removed_nets $net 1
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+# Return the register clock pins that a clock gate's output reaches through buffers
+proc gated_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found "[string map {\\ {}} [$inst getName]]/CLK"
+      }
+    }
+  }
+  return $found
+}
+
+# Clock late gated branches of port registers from earlier nets
+# The tree stage delays early gated branches but cannot speed up late ones: the report outputs' 64 registers sat
+# behind their gate 43 ps after the register mean in run R21. Such a gate's clock pin moves to the ungated net
+# within 100 um whose sinks arrive earlier by the branch's lateness, and the delay buffers left driving nothing go.
+# Only gates with port registers behind them move, since the other late branches are late together and moving
+# them after the hold repair cost 57 ps of setup in a trial on the R21 tree.
+estimate_parasitics -placement
+set arrivals [clock_sink_arrivals]
+set sources [tree_nets {^clknet_(leaf_)?[0-9_f]+clk(_regs)?$}]
+set moved_gate 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pins [gated_registers $inst]
+  if {![llength [lmap pin $pins {expr {[dict exists $ports [file dirname $pin]] ? 1 : [continue]}}]]} continue
+  set times [lmap pin $pins {expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : [continue]}}]
+  if {![llength $times]} continue
+  set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
+  if {$late <= 20} continue
+  set iterm [$inst findITerm CLK]
+  set current [pin_arrival [get_pins "[$inst getName]/CLK"]]
+  lassign [$iterm getAvgXY] found x y
+  set source [best_source $sources $x $y [expr {$current - $late}] $reach_source]
+  if {$source eq ""} continue
+  set earlier [expr {$current - [net_arrival $source]}]
+  if {$earlier <= 5} continue
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $source
+  remove_unloaded $old
+  incr moved_gate
+  puts [format "top clock tree: gate %s, %d registers %.1f ps late, clock moved to %s, %.1f ps earlier" [$inst getName] \
+    [llength $times] $late [$source getName] $earlier]
+}
+puts "top clock tree: moved $moved_gate gates"
+
+# Give the port registers still off the mean a leaf of their own
+# The chains' first and last registers near the slices sat up to 70 ps off the register mean in run R21, with no
+# better leaf within reach. Each ungated leaf's group of such registers gets a new buffer, driven from the
+# register tree's net within 100 um whose sinks arrive nearest the mean less the buffer's delay. A second pass
+# moves each new buffer's input once its own delay is known.
+estimate_parasitics -placement
+set arrivals [clock_sink_arrivals]
+set sources [tree_nets {^clknet_(leaf_)?[0-9_f]+clk_regs$}]
+set groups {}
+foreach inst [$block getInsts] {
+  set inst_name [string map {\\ {}} [$inst getName]]
+  if {![dict exists $ports $inst_name] || ![dict exists $arrivals $inst_name/CLK]} continue
+  if {abs([dict get $arrivals $inst_name/CLK] - $target) <= 20} continue
+  set iterm [$inst findITerm CLK]
+  if {![string match clknet_*_clk_regs [[$iterm getNet] getName]]} continue
+  dict lappend groups [[$iterm getNet] getName] $iterm
+}
+set port_leaves {}
+dict for {leaf_name iterms} $groups {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $iterms]}]
+    set y [expr {$y + $pin_y / [llength $iterms]}]
+  }
+  set source [best_source $sources $x $y [expr {$target - 30.0}] $reach_source]
+  if {$source eq ""} {
+    puts "top clock tree: no source within reach for the port registers on $leaf_name"
+    continue
+  }
+  set name "clk_port_leaf_[expr {[llength $port_leaves] + 1}]"
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $source
+  [$inst findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/CLK"}]
+  lappend port_leaves [list $inst $x $y $pins]
+  puts "top clock tree: [llength $pins] port registers from $leaf_name to $name on [$source getName]"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set sources [tree_nets {^clknet_(leaf_)?[0-9_f]+clk_regs$}]
+foreach leaf $port_leaves {
+  lassign $leaf inst x y pins
+  set input [[$inst findITerm A] getNet]
+  set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {pin_arrival $pin}]] / [llength $pins]}]
+  set delay [expr {$mean - [net_arrival $input]}]
+  set source [best_source $sources $x $y [expr {$target - $delay}] $reach_source]
+  if {$source ne "" && $source ne $input &&
+      abs([net_arrival $source] + $delay - $target) < abs($mean - $target)} {
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $source
+    puts [format "top clock tree: %s at %.1f ps, buffer %.1f ps, input moved to %s" [$inst getName] $mean $delay [$source getName]]
+  } else {
+    puts [format "top clock tree: %s at %.1f ps, buffer %.1f ps, input kept" [$inst getName] $mean $delay]
+  }
+}
 
 # Clock the lockup latches ahead of the slices from the slices' own clock nets
 # Such a latch opens on the falling edge, and in function its path to the slice's scan input is timed over half a

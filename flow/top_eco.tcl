@@ -1,5 +1,5 @@
-# Top hold ECO on extracted wires
-set input $::env(OUT_DIR)/eco.odb
+# Top timing ECO on the routed database
+set input $::env(OUT_DIR)/routed.odb
 set ::env(CORNERS) "SS FF"
 source flow/setup.tcl
 set block [ord::get_db_block]
@@ -7,45 +7,79 @@ set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-set test_pins [list [get_ports scan_en] [get_pins {u_tap.test_mode[1]*/QN}]]
-
-# Extract the routed wires
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/top_eco_before.spef
-foreach name {SS FF} {
-  read_spef -corner $name $out/top_eco_before.spef
+
+# Free BIST mode throughout
+# Setup and hold repair then cover the BIST controller and the collars' paths, which sign-off's bist mode times.
+unset_case_analysis [bist_mode_pin]
+
+# Extract the wires and read them at both corners
+proc extract {name} {
+  global out platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/$name.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out/$name.spef
+  }
 }
 
-# Find hold endpoints under the margin, with scan_en and BIST mode free
-# The first round repairs on global-route estimates, and after its new detailed route some hold paths read up to
-# 45 ps worse. This round measures on extracted wires and delays each short endpoint directly.
+# Report setup, and hold with scan_en free
+# With scan_en free, hold covers the shift paths, which sign-off's shift mode times.
+proc worst_slacks {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  unset_case_analysis [get_ports scan_en]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set_case_analysis 0 [get_ports scan_en]
+  puts [format "top eco: %s, setup WNS %.1f ps, hold WNS %.1f ps" $label $setup $hold]
+  return [list $setup $hold]
+}
+
+extract top_eco_before
+lassign [worst_slacks "routed"] setup hold
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# Stop here when the routed database meets timing
+if {$setup >= 0 && $hold >= 0} {
+  puts "top eco: nothing to repair"
+  file copy -force $out/routed.odb $out/eco.odb
+  file mtime $out/eco.odb [clock seconds]
+  puts "top eco: wrote $out/eco.odb, a copy of the routed database"
+  exit
+}
+
+# Lock the placed cells
+# Only new buffers then move in legalization, and every other net keeps its pins and its global route.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+
+# Swap threshold voltage on setup paths
+# A swap keeps the cell's footprint and pins, so no wire changes.
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -verbose
+
+# Delay each short hold endpoint by a chain of buffers
+# A BUFx2 adds about 12 ps at FF and 22 ps at SS. The chain is cut short where setup at SS would keep less than
+# 10 ps. Endpoints are found on extracted wires, with scan_en free.
 set margin 15.0
-unset_case_analysis [lindex $test_pins 0]
-unset_case_analysis [lindex $test_pins 1]
+unset_case_analysis [get_ports scan_en]
 set short {}
 foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$margin / 1000.0}] -group_path_count 2000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set pin [$path_end pin]
+  set name [get_full_name [$path_end pin]]
   set slack [sta::time_sta_ui [$path_end slack]]
-  set name [get_full_name $pin]
   if {![dict exists $short $name] || $slack < [dict get $short $name]} {
     dict set short $name $slack
   }
 }
-set_case_analysis 0 [lindex $test_pins 0]
-set_case_analysis 1 [lindex $test_pins 1]
+set_case_analysis 0 [get_ports scan_en]
 puts "top eco: [dict size $short] endpoints under $margin ps of hold slack"
-
-# Stop here when none is short
-if {![dict size $short]} {
-  puts "top eco: nothing to repair"
-  exit
-}
-
-# Delay each short endpoint by a chain of buffers
-# A BUFx2 adds about 12 ps at FF and 22 ps at SS. The chain is cut short where setup at SS would keep less than
-# 10 ps.
-remove_fillers
 set added 0
 set cut 0
 dict for {name slack} $short {
@@ -66,12 +100,18 @@ dict for {name slack} $short {
   }
 }
 puts "top eco: added $added buffers, $cut endpoints limited by setup"
+
+# Place the new buffers
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Take up every signal wire and route again
-# As in the first round, the whole database is routed again, since rerouting only the touched nets broke
-# connections on untouched ones.
+# Take up every signal wire and route again on the kept global routes
+# The router cannot route new nets among the old wires (it shorted hundreds of thousands of shapes in a trial), so
+# every wire comes up. The global routes stay, and only the new and changed nets get new ones: rerouting the whole
+# design globally had moved clock arrivals by 20 to 40 ps.
 set taken 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -79,9 +119,7 @@ foreach net [$block getNets] {
   incr taken
 }
 puts "top eco: took up the wires of $taken nets"
-set_global_routing_layer_adjustment M2-M3 0.35
-set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.2
-global_route -congestion_iterations 100 -congestion_report_file $out/top_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/top_eco_congestion.rpt
 detailed_route -output_drc $out/top_eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
   error "top eco: some nets are not routed"
@@ -96,13 +134,7 @@ write_db $out/eco.odb
 puts "top eco: wrote $out/eco.odb"
 
 # Report timing after the repair
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/top_eco_after.spef
-foreach name {SS FF} {
-  read_spef -corner $name $out/top_eco_after.spef
-}
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-unset_case_analysis [lindex $test_pins 0]
-unset_case_analysis [lindex $test_pins 1]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "top eco: setup WNS %.1f ps, hold WNS %.1f ps with the test modes free, after the repair" $setup $hold]
+extract top_eco_after
+worst_slacks "after the repair"
+report_tns
+report_check_types -max_slew -max_capacitance -violators

@@ -39,8 +39,10 @@ set channel [expr {$step - $slice_width}]
 set spine 27.0
 set row_bottom [expr {$margin + $spine}]
 set row_top [expr {$row_bottom + $slice_height}]
-set die_width [expr {ceil((2 * $margin + 3 * $step + $slice_width) / 0.054) * 0.054}]
-set die_height [expr {ceil(($spine + 2 * $slice_height + $channel) / 0.54) * 0.54 + 2 * $margin}]
+# The small allowance keeps a width that is already a whole number of steps from growing by one, which left a 54 nm
+# sliver east of slice 2 and a power channel that the grid builder could not repair.
+set die_width [expr {ceil((2 * $margin + 3 * $step + $slice_width) / 0.054 - 1e-6) * 0.054}]
+set die_height [expr {ceil(($spine + 2 * $slice_height + $channel) / 0.54 - 1e-6) * 0.54 + 2 * $margin}]
 set ldpc [list [expr {$margin + $step}] [expr {$row_top + $channel}] $die_width $die_height]
 puts [format "floorplan: die %.3f x %.3f um, slices %.3f x %.3f um, channels %.3f um" $die_width $die_height $slice_width $slice_height $channel]
 puts [format "floorplan: LDPC keep-out (%.3f, %.3f) to (%.3f, %.3f)" {*}$ldpc]

@@ -13,19 +13,70 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build the top's own cell grid and the mesh above it
-# M5 and M6 feed the top's rows as in the slices, with M5 straps 2.7 um apart: at 5.4 um the top's rows dropped
-# 3.9% against its share of 1.9%. M7 straps every 10.8 um join M6 below and M8 above. M8 and M9 form the mesh
-# under the 50 um bumps, a pair of straps every 12.5 um, so that a bump pad of either net covers a strap of its
-# own net.
+# Build the top's own cell grid
+# M5 and M6 feed the top's rows as in the slices, with M5 straps 2.7 um apart. M7 straps every 5.4 um take a
+# fifth of M7 outside the slices and leave the rest to signals.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.0
+
+# Find the slices' supply pins
+# The offsets below give the centre of a pair's first strap, VSS unless it starts with power, from the grid's
+# lower-left corner, which is where pdngen puts it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set slice [$block findInst u_slice0]
+foreach name {VDD VSS} {
+  set lowest {}
+  foreach pin [[[$slice getMaster] findMTerm $name] getMPins] {
+    foreach box [$pin getGeometry] {
+      set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      if {$lowest eq "" || $middle < $lowest} { set lowest $middle }
+    }
+  }
+  set pin_y($name) [expr {([lindex [$slice getLocation] 1] + $lowest) / $dbu}]
+}
+
+# Lay M8 pairs over the slices' M6 pins
+# Over a slice M8 alone carries current east and west. Its pairs repeat at the pins' 5.4 um, a VSS strap just
+# below each VSS pin and a VDD strap just above each VDD pin, so every pin has a short M7 run to M8. With 2.0 um
+# straps every 6.0 um the lowest VSS pins of u_slice0, which carry the most current, sat 2.6 um from a strap
+# (grid estimates p and q on R21: VSS 2.02% and 1.85%). The 1.7 um straps keep the 1.0 um that the deck asks
+# between long M8 edges (M8.S.8). The pairs sit 0.13 um below midway, which balanced the two rails between
+# estimates q (VDD 1.91%, VSS 1.85%) and r (1.84%, 1.90%).
+set pitch 5.4
+set reach [expr {($pitch / 2 - ($pin_y(VDD) - $pin_y(VSS))) / 2 + 0.13}]
+set offset [expr {fmod($pin_y(VSS) - $reach - $core_bottom, $pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch $pitch -offset $offset
+
+# Centre M9 straps of one net on the bump columns
+# A bump is fed along the straps of its net under its 16 um pad, which holds three 2.0 um straps of the net
+# centred on the bump but only two of the other. West of the channel between u_slice0 and u_slice1 a VSS strap
+# lies on every bump column and east of it a VDD strap, since the nearest VSS bumps of u_slice3 and u_slice0 are
+# farther than their VDD bumps and the reverse holds for u_slice1 and u_slice2 (grid estimates k and p on R21:
+# the worst VDD fell from 2.01% to 1.86%).
+set core_right [expr {[$core xMax] / double($dbu)}]
+set first_bump [expr {[[$block getDieArea] xMin] / double($dbu) + 25.0}]
+set west_slice [[$block findInst u_slice0] getBBox]
+set east_slice [[$block findInst u_slice1] getBBox]
+set channel [expr {([$west_slice xMax] + [$east_slice xMin]) / (2.0 * $dbu)}]
+set pitch 6.25
+set west [expr {$first_bump - floor(($first_bump - $core_left - 1.0) / $pitch) * $pitch}]
+set east [expr {$first_bump + ceil(($channel + 3.0 - $first_bump) / $pitch) * $pitch}]
+set west_pairs [expr {int(($channel - 3.0 - $pitch / 2 - $west) / $pitch) + 1}]
+set east_pairs [expr {int(($core_right - 1.0 - $pitch / 2 - $east) / $pitch) + 1}]
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch $pitch -offset [expr {$west - $core_left}] \
+  -number_of_straps $west_pairs -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch $pitch -offset [expr {$east - $core_left}] \
+  -number_of_straps $east_pairs -starts_with POWER
+
+# Connect the core grid's layers
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -35,9 +86,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 # The default V8 array breaks the deck's wire rules, so the cuts are spread to 114 nm.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the slices' M6 pins to the M7 straps over them
-define_pdn_grid -name slices -macro -cells plhd_slice -grid_over_pg_pins -voltage_domains CORE
+# Cover each slice with M7 straps of both nets
+# The top routes no signal over the slices, so M7 there is nearly all power. Sign-off's solver puts a slice's
+# whole current into its M6 pins at the slice's centre x, so the offset places that column in the gap between a
+# VDD and a VSS strap, and the pins carry the current less than 0.4 um to straps of both nets. A strap of one net
+# centred on the column read higher on both rails (grid estimates k and n on R21).
+define_pdn_grid -name slices -macro -cells plhd_slice -grid_over_boundary -voltage_domains CORE
+set width [expr {[[$slice getMaster] getWidth] / double($dbu)}]
+set offset [expr {fmod($width / 2 + 0.036 + 0.272, 1.232)}]
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.072 -pitch 1.232 -offset $offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # Join the history macros' M4 rails to the M5 straps over them
 define_pdn_grid -name history -macro -cells fakeram_256x64 -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
