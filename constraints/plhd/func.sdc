@@ -51,8 +51,11 @@ set tap_clock [at_mean_arrival tap_tck]
 # Asynchronous inputs
 # The two resets enter plain two-flop synchronizers, so each is held to one period of its clock without a hold
 # check. The zero input delay only gives the bound its start.
+# The core reset's input delay counts from the clk tree's mean arrival, which the bound does not ignore, so its
+# bound is one period plus that arrival, taken as a second period (rst_n missed one period by 46 ps after global
+# route in run R24, with a mean arrival of about 830 ps at SS).
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 1818 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_input_delay {*}$apb_clock 0 [get_ports apb_presetn]
 set_max_delay -ignore_clock_latency 5000 -from [get_ports apb_presetn]
@@ -75,6 +78,15 @@ set_input_delay {*}$core_clock -max 10 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 10 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+# A chain may start on an apb_pclk register. The crossing bound above ignores clock latency, but the scan ports'
+# delays count from the clk tree's mean arrival, so such a path keeps only the period less that arrival
+# (scan_in[16] to u_apb_regs.prdata[0] missed by 70 ps after the tree in run R24). The ports carry no data in this
+# mode, so these paths are bounded by two core periods, which covers the mean arrival (about 830 ps at SS). The
+# synthesized netlist has no scan flops yet, so the bound applies only once they are in.
+set apb_scan_inputs [get_pins -quiet -of_objects [all_registers -clock apb_pclk] -filter {lib_pin_name == SI}]
+if {[llength $apb_scan_inputs]} {
+  set_max_delay -ignore_clock_latency 1818 -from [get_ports scan_in*] -to $apb_scan_inputs
+}
 
 # APB
 set_input_delay {*}$apb_clock -max 2000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
