@@ -65,6 +65,28 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -verbose
 
+# Repair slew and capacitance with the test modes free
+# The routed top had 17 pins over the slew limit, up to 436 ps against 320, on nets that earlier repair had judged
+# on estimates. A cell that the repair resizes is freed to move in legalization.
+set masters {}
+foreach inst $locked {
+  dict set masters $inst [[$inst getMaster] getName]
+}
+set test_pins [list [get_ports scan_en] [get_pins {u_tap.test_mode[0]*/QN}]]
+unset_case_analysis [lindex $test_pins 0]
+unset_case_analysis [lindex $test_pins 1]
+repair_design
+set_case_analysis 0 [lindex $test_pins 0]
+set_case_analysis 1 [lindex $test_pins 1]
+set resized 0
+dict for {inst master} $masters {
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "top eco: repair_design resized $resized placed cells"
+
 # Delay each short hold endpoint by a chain of buffers
 # A BUFx2 adds about 12 ps at FF and 22 ps at SS. The chain is cut short where setup at SS would keep less than
 # 10 ps. Endpoints are found on extracted wires, with scan_en free.
@@ -107,6 +129,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+report_check_types -max_slew -max_capacitance -violators
 
 # Take up every signal wire and route again on the kept global routes
 # The router cannot route new nets among the old wires (it shorted hundreds of thousands of shapes in a trial), so
