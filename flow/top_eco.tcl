@@ -65,27 +65,60 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -verbose
 
-# Repair slew and capacitance with the test modes free
-# The routed top had 17 pins over the slew limit, up to 436 ps against 320, on nets that earlier repair had judged
-# on estimates. A cell that the repair resizes is freed to move in legalization.
-set masters {}
-foreach inst $locked {
-  dict set masters $inst [[$inst getMaster] getName]
+# Upsize the drivers of nets over the slew limit, with the test modes free
+# The routed top had 17 pins over the limit, up to 436 ps against 320, on nets that earlier repair had judged on
+# estimates. repair_design cannot run here: it builds its trees from the global routes, which stop short of some
+# pins on a database read from disk (RSZ-0074). Each driver takes the smallest cell of its family with at least
+# twice its drive, and is freed to move in legalization.
+proc drive {master} {
+  regexp {x([0-9p]+)f?_ASAP7} $master found strength
+  string map {p .} $strength
+}
+proc slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line found name]} continue
+    set net [get_nets -of_objects [get_pins $name]]
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  dict keys $drivers
 }
 set test_pins [list [get_ports scan_en] [get_pins {u_tap.test_mode[0]*/QN}]]
 unset_case_analysis [lindex $test_pins 0]
 unset_case_analysis [lindex $test_pins 1]
-repair_design
+set upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  foreach name [slew_drivers] {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*x)[0-9p]+f?_ASAP7_75t_([RLS]+)$} $master found family vt]} continue
+    set best ""
+    foreach cell [get_lib_cells */${family}*_ASAP7_75t_$vt] {
+      set cell_name [get_name $cell]
+      if {![regexp "^${family}\[0-9p\]+f?_ASAP7_75t_${vt}\$" $cell_name]} continue
+      if {[drive $cell_name] < 2 * [drive $master]} continue
+      if {$best eq "" || [drive $cell_name] < [drive $best]} {
+        set best $cell_name
+      }
+    }
+    if {$best eq ""} continue
+    replace_cell $inst $best
+    [sta::sta_to_db_inst $inst] setPlacementStatus PLACED
+    puts "top eco: [get_full_name $inst] from $master to $best"
+    incr changed
+    incr upsized
+  }
+  if {!$changed} break
+}
 set_case_analysis 0 [lindex $test_pins 0]
 set_case_analysis 1 [lindex $test_pins 1]
-set resized 0
-dict for {inst master} $masters {
-  if {[[$inst getMaster] getName] ne $master} {
-    $inst setPlacementStatus PLACED
-    incr resized
-  }
-}
-puts "top eco: repair_design resized $resized placed cells"
+puts "top eco: upsized $upsized drivers for slew"
 
 # Delay each short hold endpoint by a chain of buffers
 # A BUFx2 adds about 12 ps at FF and 22 ps at SS. The chain is cut short where setup at SS would keep less than
