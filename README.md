@@ -11,10 +11,10 @@ memory BIST and an IEEE 1149.1 TAP.
 
 **Not signed off.** Both levels go from RTL to GDS with `make gds`, and `make signoff` runs the
 sign-off command on each level and the project's own checks. The slice's last sign-off run is
-R23 at commit e6e8451, SIGNOFF PASS in all four modes. The top's last run, R21 at commit 8c17ac0,
-built by `make` on the slice of R18, fails on setup (-22.3 ps) and hold (-18.8 ps), IR drop (8.3% with
-the slices' own power carried by the top grid), port skew and clock slew, slew on the
-configuration nets to the slices, and the comparison with the RTL (see Status and
+R23 at commit e6e8451, SIGNOFF PASS in all four modes. The top's last run, R24 at commit 501be72
+on that slice, fails on setup (-5.1 ps) and hold (-1.1 ps), IR drop (1.906% on VSS against 1.9%),
+103 DRC markers where its grid's V7 arrays cross the slices' north edges, and the recorded
+figures; the comparison with the RTL, port skew, clock slew and slew now pass (see Status and
 `signoff/pending`).
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
@@ -29,45 +29,46 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 |---|---|---|---|
 | Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +0.8 ps (setup slack at SS, func and bist) | R23 at e6e8451 |
 | Hold at FF and SS, slice, all four modes | 0 | +6.8 ps (FF), +12.8 ps (SS) | R23 |
-| Core clock at SS, top | WNS 0 at sign-off | -22.3 ps in func and bist (slice 2's `bist_pass` into the top) | R21 at 8c17ac0 |
-| Hold, top | 0 | -18.8 ps at FF, -5.0 ps at SS, every mode (was -587 ps in shift and capture at R16) | R21 |
-| Flat timing across the levels | 0 | setup -35.0 ps, hold -5.0 ps (func, SS), hold -18.8 ps (FF) | R21 (`scripts/flat_timing.sh`) |
+| Core clock at SS, top | WNS 0 at sign-off | -5.1 ps in func and bist (2 endpoints in `u_soft`) | R24 at 501be72 |
+| Hold, top | 0 | -1.1 ps at FF (6 endpoints), every mode; met at SS | R24 |
+| Flat timing across the levels | 0 | setup -5.1 ps (func, SS), hold -8.8 ps (FF, at `u_slice1`'s input registers), and the hop budgets | R24 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
-| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R18, R21 |
-| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 (bench, gatesim) | R18, R21 |
-| Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | pass at both levels (top: 29 of 30, 18 of 20 in control) | R18, R21 |
-| RTL coverage | 90% of lines and of branches | pass (99.4% of lines, 98.7% of branches) | R21 |
+| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R23, R24 |
+| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 (bench, gatesim) | R23, R24 |
+| Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | pass at both levels (top: 29 of 30, 18 of 20 in control; slice: 29 of 30, 17 of 20) | R23, R24 |
+| RTL coverage | 90% of lines and of branches | pass (99.4% of lines, 98.7% of branches) | R24 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
 | Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,931 | R23 |
 | Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 43,320 | R15 |
 | Slice starting utilization | 54% | 53.8% | R7 (`make check-floorplan`) |
 | Slice chains | four, within 5% of the longest | 1,462 to 1,463, traced in the final database | R17 (`scripts/check_targets.tcl`) |
-| Top's own chains | no longer than a slice chain | four of 1,461 | R21 |
+| Top's own chains | no longer than a slice chain | four of 1,476, slice chains 1,477 to 1,478 | R24 |
 | Channels between slices | at most 12 um | 11.18 um | R6 |
-| SLVT share | at most 32% of cells | slice 1.1%, top 1.2% | R17, R21 |
-| Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.0%, top 6.84% | R17, R21 |
-| Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.29% (2.0 mV), top 8.27% (VDD, at `u_slice1`) | R23, R21 |
-| Routing | no violation, no overflow | 0 violations and no overflow at both levels | R14, R21 |
-| Scan shift simulation, every chain | pass | pass: slice 4 chains, top 20 chains (16 through the slices) | R17, R21 |
-| BIST through the TAP, final netlists | pass from all 20 macros | pass from all 20 macros | R21 |
-| Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R17, R21 |
+| SLVT share | at most 32% of cells | slice 1.1%, top 1.8% | R23, R24 |
+| Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.15%, top 7.28% | R23, R24 |
+| Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.29% (2.0 mV), top 1.906% VSS and 1.868% VDD (at `u_slice1`) | R23, R24 |
+| Routing | no violation, no overflow | 0 violations and no overflow at both levels | R23, R24 |
+| Scan shift simulation, every chain | pass | pass: top 20 chains (16 through the slices) | R24 |
+| BIST through the TAP, final netlists | pass from all 20 macros | pass from all 20 macros | R24 |
+| Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R24 |
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS, top SIGNOFF FAIL | R23, R21 |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS, top SIGNOFF FAIL | R23, R24 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
 count each macro at the specification's figure. Every miss stands in `signoff/pending` with its
-figure. The top of R21 was built by `make` from its floorplan on the slice of R18 in the same
-build folder; `make signoff` has not yet run from a clean checkout. The synthesis change that
-makes the top's `rtl` check pass (registers kept as the RTL has them, tried in R22) is committed
-with the flow changes that its slice needed, and that slice signs off as R23; the top has not yet
-been judged on it.
+figure. The slice of R23 was built by `make` in the shared build folder. The top of R24 was built
+by `make` up to detailed route on it; its ECO, finish and views then ran by hand with the
+Makefile's commands, since the top's functional SDC had changed after the tree stage and `make`
+would have started again from global placement (see its record). `make signoff` has not yet run
+from a clean checkout, and the top's figures in `runs/signoff.csv` are still those of R21, so
+`record` fails until a whole run records them.
 
 No item is open because of the sign-off command itself. The equivalence check's differences at the
 slices' scan inputs, listed as a fault of the command until R19, were mended in the configuration:
 `[[inserted]]` holds the slices' `scan_in` pins at 0 in the functional comparison, and `equiv`
-passes in R21.
+passes in R21 and R24.
 
 ## Use
 
