@@ -1,5 +1,7 @@
 # Top timing ECO on the routed database
-set input $::env(OUT_DIR)/routed.odb
+# A second round starts from the first round's database, named by ECO_ROUND.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set input $::env(OUT_DIR)/[expr {$eco_round == 1 ? "routed.odb" : "eco.odb"}]
 set ::env(CORNERS) "SS FF"
 source flow/setup.tcl
 set block [ord::get_db_block]
@@ -34,17 +36,19 @@ proc worst_slacks {label} {
   return [list $setup $hold]
 }
 
-extract top_eco_before
-lassign [worst_slacks "routed"] setup hold
+extract top_eco_${eco_round}_before
+lassign [worst_slacks "round $eco_round, before"] setup hold
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
 # Stop here when the routed database meets timing
 if {$setup >= 0 && $hold >= 0} {
   puts "top eco: nothing to repair"
-  file copy -force $out/routed.odb $out/eco.odb
+  if {$eco_round == 1} {
+    file copy -force $out/routed.odb $out/eco.odb
+    puts "top eco: wrote $out/eco.odb, a copy of the routed database"
+  }
   file mtime $out/eco.odb [clock seconds]
-  puts "top eco: wrote $out/eco.odb, a copy of the routed database"
   exit
 }
 
@@ -123,18 +127,27 @@ puts "top eco: upsized $upsized drivers for slew"
 # Delay each short hold endpoint by a chain of buffers
 # A BUFx2 adds about 12 ps at FF and 22 ps at SS. The chain is cut short where setup at SS would keep less than
 # 10 ps. Endpoints are found on extracted wires, with scan_en free.
+# The slices' input pins get 15 ps more: flat timing across both levels read hold at the registers behind them up
+# to 8.8 ps worse than the slice's view gave the top in run R24.
 set margin 15.0
+set slice_margin 30.0
 unset_case_analysis [get_ports scan_en]
 set short {}
-foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$margin / 1000.0}] -group_path_count 2000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set name [get_full_name [$path_end pin]]
+foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$slice_margin / 1000.0}] -group_path_count 4000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [$path_end pin]
+  set name [get_full_name $pin]
   set slack [sta::time_sta_ui [$path_end slack]]
+  set on_slice [expr {![$pin is_top_level_port] && [get_property [get_cells -of_objects $pin] ref_name] eq "plhd_slice"}]
+  if {$on_slice} {
+    set slack [expr {$slack - ($slice_margin - $margin)}]
+  }
+  if {$slack >= $margin} continue
   if {![dict exists $short $name] || $slack < [dict get $short $name]} {
     dict set short $name $slack
   }
 }
 set_case_analysis 0 [get_ports scan_en]
-puts "top eco: [dict size $short] endpoints under $margin ps of hold slack"
+puts "top eco: [dict size $short] endpoints under $margin ps of hold slack, $slice_margin ps at the slices' pins"
 set added 0
 set cut 0
 dict for {name slack} $short {
@@ -151,7 +164,7 @@ dict for {name slack} $short {
   }
   for {set index 0} {$index < $count} {incr index} {
     incr added
-    insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_eco_$added -net_name hold_eco_${added}_net
+    insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_eco${eco_round}_$added -net_name hold_eco${eco_round}_${added}_net
   }
 }
 puts "top eco: added $added buffers, $cut endpoints limited by setup"
@@ -175,8 +188,8 @@ foreach net [$block getNets] {
   incr taken
 }
 puts "top eco: took up the wires of $taken nets"
-global_route -end_incremental -congestion_report_file $out/top_eco_congestion.rpt
-detailed_route -output_drc $out/top_eco_drc.rpt -droute_end_iter 64 -verbose 1
+global_route -end_incremental -congestion_report_file $out/top_eco_${eco_round}_congestion.rpt
+detailed_route -output_drc $out/top_eco_${eco_round}_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
   error "top eco: some nets are not routed"
 }
@@ -190,7 +203,7 @@ write_db $out/eco.odb
 puts "top eco: wrote $out/eco.odb"
 
 # Report timing after the repair
-extract top_eco_after
-worst_slacks "after the repair"
+extract top_eco_${eco_round}_after
+worst_slacks "round $eco_round, after"
 report_tns
 report_check_types -max_slew -max_capacitance -violators
