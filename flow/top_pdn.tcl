@@ -48,10 +48,11 @@ foreach name {VDD VSS} {
 # below each VSS pin and a VDD strap just above each VDD pin, so every pin has a short M7 run to M8. With 2.0 um
 # straps every 6.0 um the lowest VSS pins of u_slice0, which carry the most current, sat 2.6 um from a strap
 # (grid estimates p and q on R21: VSS 2.02% and 1.85%). The 1.7 um straps keep the 1.0 um that the deck asks
-# between long M8 edges (M8.S.8). The pairs sit 0.13 um below midway, which balanced the two rails between
-# estimates q (VDD 1.91%, VSS 1.85%) and r (1.84%, 1.90%).
+# between long M8 edges (M8.S.8). The pairs sit 0.06 um below midway: 0.13 um, taken between estimates q (VDD
+# 1.91%, VSS 1.85%) and r (1.84%, 1.90%), gave VDD 1.868% and VSS 1.906% at sign-off in run R24, and the pairs'
+# position trades about 0.25 points a micron between the rails.
 set pitch 5.4
-set reach [expr {($pitch / 2 - ($pin_y(VDD) - $pin_y(VSS))) / 2 + 0.13}]
+set reach [expr {($pitch / 2 - ($pin_y(VDD) - $pin_y(VSS))) / 2 + 0.06}]
 set offset [expr {fmod($pin_y(VSS) - $reach - $core_bottom, $pitch)}]
 add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch $pitch -offset $offset
 
@@ -103,6 +104,45 @@ define_pdn_grid -name history -macro -cells fakeram_256x64 -halo {2.0 2.0 2.0 2.
 add_pdn_connect -grid history -layers {M4 M5}
 
 pdngen
+
+# Remove the V7 arrays that reach past their straps
+# Where a core M7 strap starts just north of a slice, it overlaps the M8 strap across the slice's edge by 18 nm,
+# and the grid builder puts a one-row V7 array there that reaches past the M8 strap (V7.AUX.1, 103 markers at
+# sign-off in run R24). The strap meets the next M8 strap of its net 5.4 um on, so these arrays carry nothing.
+proc inside {box boxes} {
+  foreach other $boxes {
+    lassign $other x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach name {VDD VSS} {
+  set straps(M7) {}
+  set straps(M8) {}
+  set vias {}
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[string match via7_8* [$via getName]]} {
+          lappend vias $box
+        }
+      } elseif {[[$box getTechLayer] getName] in {M7 M8}} {
+        lappend straps([[$box getTechLayer] getName]) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set removed 0
+  foreach box $vias {
+    if {![inside $box $straps(M7)] || ![inside $box $straps(M8)]} {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+  puts "pdn: removed $removed of [llength $vias] $name V7 arrays that reach past their straps"
+}
 
 write_db $out/pdn.odb
 puts "pdn: wrote $out/pdn.odb"
