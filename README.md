@@ -11,11 +11,12 @@ memory BIST and an IEEE 1149.1 TAP.
 
 **Not signed off.** Both levels go from RTL to GDS with `make gds`, and `make signoff` runs the
 sign-off command on each level and the project's own checks. The slice's last sign-off run is
-R23 at commit e6e8451, SIGNOFF PASS in all four modes. The top's last run, R24 at commit 501be72
-on that slice, fails on setup (-5.1 ps) and hold (-1.1 ps), IR drop (1.906% on VSS against 1.9%),
-103 DRC markers where its grid's V7 arrays cross the slices' north edges, and the recorded
-figures; the comparison with the RTL, port skew, clock slew and slew now pass (see Status and
-`signoff/pending`).
+R23 at commit e6e8451, SIGNOFF PASS in all four modes. The top's last whole run, R24 at commit
+501be72 on that slice, fails on setup (-5.1 ps) and hold (-1.1 ps), IR drop (1.906% on VSS against
+1.9%), 103 DRC markers where its grid's V7 arrays cross the slices' north edges, and the recorded
+figures; the comparison with the RTL, port skew, clock slew and slew now pass. R25, a second ECO
+round on R24 with those V7 arrays removed, passes DRC in a partial run and reads setup -7.3 ps and
+hold -0.7 ps (see Status and `signoff/pending`).
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`.
@@ -29,8 +30,8 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 |---|---|---|---|
 | Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +0.8 ps (setup slack at SS, func and bist) | R23 at e6e8451 |
 | Hold at FF and SS, slice, all four modes | 0 | +6.8 ps (FF), +12.8 ps (SS) | R23 |
-| Core clock at SS, top | WNS 0 at sign-off | -5.1 ps in func and bist (2 endpoints in `u_soft`) | R24 at 501be72 |
-| Hold, top | 0 | -1.1 ps at FF (6 endpoints), every mode; met at SS | R24 |
+| Core clock at SS, top | WNS 0 at sign-off | -7.3 ps in func and bist (20 endpoints in `u_picker`); R24: -5.1 ps (2 endpoints) | R25, R24 at 501be72 |
+| Hold, top | 0 | -0.7 ps at FF (1 endpoint), every mode; met at SS; R24: -1.1 ps | R25, R24 |
 | Flat timing across the levels | 0 | setup -5.1 ps (func, SS), hold -8.8 ps (FF, at `u_slice1`'s input registers), and the hop budgets | R24 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
 | Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R23, R24 |
@@ -48,6 +49,7 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.15%, top 7.28% | R23, R24 |
 | Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.29% (2.0 mV), top 1.906% VSS and 1.868% VDD (at `u_slice1`) | R23, R24 |
 | Routing | no violation, no overflow | 0 violations and no overflow at both levels | R23, R24 |
+| DRC (sign-off deck) | no marker outside the stock rules | slice pass; top pass on R25 (R24: 103 markers of V7.AUX.1) | R23, R25 |
 | Scan shift simulation, every chain | pass | pass: top 20 chains (16 through the slices) | R24 |
 | BIST through the TAP, final netlists | pass from all 20 macros | pass from all 20 macros | R24 |
 | Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R24 |
@@ -61,9 +63,11 @@ count each macro at the specification's figure. Every miss stands in `signoff/pe
 figure. The slice of R23 was built by `make` in the shared build folder. The top of R24 was built
 by `make` up to detailed route on it; its ECO, finish and views then ran by hand with the
 Makefile's commands, since the top's functional SDC had changed after the tree stage and `make`
-would have started again from global placement (see its record). `make signoff` has not yet run
-from a clean checkout, and the top's figures in `runs/signoff.csv` are still those of R21, so
-`record` fails until a whole run records them.
+would have started again from global placement (see its record). R25 ran from a copy of R24's
+folder, with its stray V7 arrays removed by a script outside the repository that applies the grid
+stage's test of commit 8347449; that commit also moves the M8 pairs, and no top has been built with
+it yet. `make signoff` has not yet run from a clean checkout, and the top's figures in
+`runs/signoff.csv` are still those of R21, so `record` stays open until a whole run records them.
 
 No item is open because of the sign-off command itself. The equivalence check's differences at the
 slices' scan inputs, listed as a fault of the command until R19, were mended in the configuration:
