@@ -147,10 +147,8 @@ $(TOP)/routed.odb: $(TOP)/grouted.odb $(call stamp,$(TOP)/route.sources,flow/set
 	$(call openroad_stage,plhd,M7,flow/detail_route.tcl,detail_route)
 
 # The top's ECO keeps the global routes of unchanged nets, so that the clock wiring stays as the tree stage left it.
-# A second round mends what the first round's routing moved, and stops at once when nothing misses.
 $(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,$(TOP)/eco.sources,flow/setup.tcl flow/top_eco.tcl constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/top_eco.tcl,top_eco)
-	ECO_ROUND=2 $(call openroad_stage,plhd,M7,flow/top_eco.tcl,top_eco_round2)
 
 $(TOP)/final.gds: $(TOP)/eco.odb $(SLICE)/final.gds $(call stamp,$(TOP)/final.sources,flow/setup.tcl flow/finish.tcl flow/stream.py constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/finish.tcl,finish)

@@ -1,5 +1,6 @@
 # Top timing ECO on the routed database
-# A second round starts from the first round's database, named by ECO_ROUND.
+# ECO_ROUND=2 starts a second round from the first round's database. The flow runs one: a second round on run R24
+# mended 0.4 ps of hold and lost 2.2 ps of setup to its reroute (run R25).
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set input $::env(OUT_DIR)/[expr {$eco_round == 1 ? "routed.odb" : "eco.odb"}]
 set ::env(CORNERS) "SS FF"
@@ -127,27 +128,18 @@ puts "top eco: upsized $upsized drivers for slew"
 # Delay each short hold endpoint by a chain of buffers
 # A BUFx2 adds about 12 ps at FF and 22 ps at SS. The chain is cut short where setup at SS would keep less than
 # 10 ps. Endpoints are found on extracted wires, with scan_en free.
-# The slices' input pins get 15 ps more: flat timing across both levels read hold at the registers behind them up
-# to 8.8 ps worse than the slice's view gave the top in run R24.
 set margin 15.0
-set slice_margin 30.0
 unset_case_analysis [get_ports scan_en]
 set short {}
-foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$slice_margin / 1000.0}] -group_path_count 4000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set pin [$path_end pin]
-  set name [get_full_name $pin]
+foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$margin / 1000.0}] -group_path_count 2000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set name [get_full_name [$path_end pin]]
   set slack [sta::time_sta_ui [$path_end slack]]
-  set on_slice [expr {![$pin is_top_level_port] && [get_property [get_cells -of_objects $pin] ref_name] eq "plhd_slice"}]
-  if {$on_slice} {
-    set slack [expr {$slack - ($slice_margin - $margin)}]
-  }
-  if {$slack >= $margin} continue
   if {![dict exists $short $name] || $slack < [dict get $short $name]} {
     dict set short $name $slack
   }
 }
 set_case_analysis 0 [get_ports scan_en]
-puts "top eco: [dict size $short] endpoints under $margin ps of hold slack, $slice_margin ps at the slices' pins"
+puts "top eco: [dict size $short] endpoints under $margin ps of hold slack"
 set added 0
 set cut 0
 dict for {name slack} $short {
