@@ -147,8 +147,10 @@ $(TOP)/routed.odb: $(TOP)/grouted.odb $(call stamp,$(TOP)/route.sources,flow/set
 	$(call openroad_stage,plhd,M7,flow/detail_route.tcl,detail_route)
 
 # The top's ECO keeps the global routes of unchanged nets, so that the clock wiring stays as the tree stage left it.
-$(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,$(TOP)/eco.sources,flow/setup.tcl flow/top_eco.tcl constraints/plhd/func.sdc)
+# The trim then swaps threshold voltages on the rerouted database, which changes no wire.
+$(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,$(TOP)/eco.sources,flow/setup.tcl flow/top_eco.tcl flow/top_trim.tcl constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/top_eco.tcl,top_eco)
+	$(call openroad_stage,plhd,M7,flow/top_trim.tcl,top_trim)
 
 $(TOP)/final.gds: $(TOP)/eco.odb $(SLICE)/final.gds $(call stamp,$(TOP)/final.sources,flow/setup.tcl flow/finish.tcl flow/stream.py constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/finish.tcl,finish)

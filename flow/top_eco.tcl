@@ -127,24 +127,49 @@ puts "top eco: upsized $upsized drivers for slew"
 
 # Delay each short hold endpoint by a chain of buffers
 # A BUFx2 adds about 12 ps at FF and 22 ps at SS. The chain is cut short where setup at SS would keep less than
-# 10 ps. Endpoints are found on extracted wires, with scan_en free.
-set margin 15.0
+# 10 ps. Endpoints are found on extracted wires, with scan_en free. Slack figures are in ps, the library's unit:
+# until this stage read -slack_max in ns, only endpoints below 0.015 ps were found (runs R24 and R25). The margin
+# covers the few ps that the reroute moves slack by; on R25's final database 313 endpoints lay under 10 ps and 812
+# under 15.
+set margin 10.0
+# The slices' inputs take a further margin
+# The slice's timing view gives each input one hold value, written with no transition at its clock port, and at the
+# top the slice's clock pin has a real one: flat timing of run R25 read u_slice1's registers 10.6 ps later at FF
+# than its view (win_first: 0.6 ps of hold slack in the top's view, -10.0 ps in flat timing).
+set slice_margin 12.0
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "plhd_slice"} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      dict set slice_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
+    }
+  }
+}
+puts "top eco: [dict size $slice_pins] slice input pins take $slice_margin ps more"
 unset_case_analysis [get_ports scan_en]
 set short {}
-foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$margin / 1000.0}] -group_path_count 2000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$margin + $slice_margin}] -group_path_count 20000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
   set name [get_full_name [$path_end pin]]
+  set target [expr {[dict exists $slice_pins $name] ? $margin + $slice_margin : $margin}]
   set slack [sta::time_sta_ui [$path_end slack]]
-  if {![dict exists $short $name] || $slack < [dict get $short $name]} {
-    dict set short $name $slack
+  if {$slack >= $target} continue
+  if {![dict exists $short $name] || $target - $slack > [lindex [dict get $short $name] 0]} {
+    dict set short $name [list [expr {$target - $slack}] $slack]
   }
 }
 set_case_analysis 0 [get_ports scan_en]
-puts "top eco: [dict size $short] endpoints under $margin ps of hold slack"
+puts "top eco: [dict size $short] endpoints under $margin ps of hold slack ([expr {$margin + $slice_margin}] ps at the slices' inputs)"
 set added 0
 set cut 0
-dict for {name slack} $short {
-  set pin [get_pins $name]
-  set count [expr {int(ceil(($margin - $slack) / 12.0))}]
+dict for {name entry} $short {
+  lassign $entry need slack
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts [format "top eco: %s is a port, left at %.1f ps" $name $slack]
+    continue
+  }
+  set count [expr {int(ceil($need / 12.0))}]
   set setup [get_property $pin slack_max]
   if {$setup ne "INF" && $setup ne ""} {
     set allowed [expr {int(floor(($setup - 10.0) / 22.0))}]

@@ -1,0 +1,209 @@
+# Top timing trim on the rerouted database: threshold-voltage swaps only
+# The ECO's reroute moves slack by a few ps (runs R24 and R25), and a second round of the ECO moves it again. A swap
+# between the R, L and SL flavours of a cell keeps its footprint and pins, so this stage changes no wire: the slack
+# that it reads on the extracted wires is the slack of the final database. Setup takes faster flavours, and hold
+# takes slower ones on cells whose setup slack can pay for them.
+set input [expr {[info exists ::env(TRIM_INPUT)] ? $::env(TRIM_INPUT) : "$::env(OUT_DIR)/eco.odb"}]
+set ::env(CORNERS) "SS FF"
+source flow/setup.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [bist_mode_pin]
+define_process_corner -ext_model_index 0 X
+
+# Margins, in ps
+# The trim aims a little above zero: the flow's extraction read R25's final slack within 0.1 ps of sign-off's.
+set setup_margin 2.0
+set hold_margin 2.0
+# A hold swap must leave this much setup slack through the swapped cell at SS.
+set setup_guard 15.0
+
+# Inputs of the slices, and the extra hold margin that they take
+# The slice's timing view gives each input a single hold value, written with no transition at its clock port. At
+# the top the slice's clock pin has a real transition, so the slice's own tree is later than the view says: flat
+# timing of R25 read u_slice1's registers 10.6 ps later at FF than its view (win_first: 0.6 ps of hold slack in the
+# top's view, -10.0 ps in flat timing). The trim therefore keeps the slices' inputs this much further from hold.
+set slice_pin_margin 12.0
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "plhd_slice"} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {clk}} {
+      dict set slice_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
+    }
+  }
+}
+puts "trim: [dict size $slice_pins] slice input pins take $slice_pin_margin ps of extra hold margin"
+
+# Extract the wires and read them at both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/top_trim.spef
+foreach name {SS FF} {
+  read_spef -corner $name $out/top_trim.spef
+}
+
+# Worst slacks, hold with scan_en free so that the shift paths count
+proc worst_slacks {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  unset_case_analysis [get_ports scan_en]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set_case_analysis 0 [get_ports scan_en]
+  puts [format "trim: %s, setup WNS %.1f ps, hold WNS %.1f ps" $label $setup $hold]
+  report_tns
+  return [list $setup $hold]
+}
+worst_slacks "before"
+
+# A cell's base name and flavour, and the next slower flavour of it
+proc flavour {master} {
+  if {[regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master found base vt]} {
+    return [list $base $vt]
+  }
+  return {}
+}
+proc slower {master} {
+  lassign [flavour $master] base vt
+  if {$vt eq ""} {
+    return ""
+  }
+  set next [dict get {SL L L R R ""} $vt]
+  if {$next eq "" || [get_lib_cells -quiet */${base}_ASAP7_75t_$next] eq ""} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_$next
+}
+
+# Worst setup slack through an instance's outputs, in ps
+proc setup_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Hold endpoints under their margin, worst first
+# Each entry is the endpoint's name, its pin or port, and its margin. The hold step runs with scan_en free, so that
+# the shift paths count, and the setup guard then reads the worse of function and shift; a change of case analysis
+# retimes the whole design, so it is made once a round.
+proc margin_of {name} {
+  global hold_margin slice_pin_margin slice_pins
+  expr {[dict exists $slice_pins $name] ? $hold_margin + $slice_pin_margin : $hold_margin}
+}
+proc hold_endpoints {} {
+  global hold_margin slice_pin_margin
+  set limit [expr {$hold_margin + $slice_pin_margin}]
+  set found {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $limit -group_path_count 20000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    set name [get_full_name $pin]
+    set short [expr {[sta::time_sta_ui [$path_end slack]] - [margin_of $name]}]
+    if {$short < 0 && (![dict exists $found $name] || $short < [lindex [dict get $found $name] 0])} {
+      dict set found $name [list $short $pin]
+    }
+  }
+  set sorted {}
+  foreach {name entry} [lsort -real -index {1 0} -stride 2 $found] {
+    lappend sorted [list $name [lindex $entry 1] [margin_of $name]]
+  }
+  return $sorted
+}
+
+# The worst hold path to an endpoint: its slack in ps and its pins
+proc hold_path {pin} {
+  set path_end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+  list [sta::time_sta_ui [$path_end slack]] [[$path_end path] pins]
+}
+
+# Swap for setup, then for hold, and again while either gains
+# The global router's incremental mode is opened first: a swap notifies it, and without it the swap crashed
+# (signal 11 in GRouteDbCbk::instItermsDirty). It is never closed, since no net is routed again.
+global_route -start_incremental
+set hold_swaps 0
+set hold_swapped {}
+for {set round 1} {$round <= 3} {incr round} {
+  # Setup: repair_timing takes faster flavours only
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+  # Hold: each short endpoint's worst path takes slower flavours, from the endpoint back, on cells outside the clock
+  # tree with setup slack to spare, until the endpoint meets its margin
+  set swapped 0
+  unset_case_analysis [get_ports scan_en]
+  set short [hold_endpoints]
+  puts "trim: round $round, [llength $short] hold endpoints under their margin"
+  foreach entry $short {
+    lassign $entry name endpoint margin
+    lassign [hold_path $endpoint] slack pins
+    set done [expr {$slack >= $margin}]
+    foreach pin [lreverse $pins] {
+      if {$done} break
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      set inst_name [get_full_name $inst]
+      # A clock buffer on a path where the clock is data (run R25: a soft-decision weight gate) stays as it is.
+      if {[sta::is_clock $pin] || [get_property $inst ref_name] eq "plhd_slice"} continue
+      set master [get_property $inst ref_name]
+      set target [slower $master]
+      if {$target eq "" || [setup_slack $inst] < $setup_guard} continue
+      replace_cell $inst $target
+      if {[setup_slack $inst] < $setup_guard} {
+        replace_cell $inst $master
+        continue
+      }
+      incr swapped
+      dict set hold_swapped $inst_name $master
+      lassign [hold_path $endpoint] slack
+      puts [format "trim: hold at %s: %s from %s to %s, slack %.1f ps" $name $inst_name $master $target $slack]
+      set done [expr {$slack >= $margin}]
+    }
+    if {!$done} {
+      puts [format "trim: hold at %s is still %.1f ps short of its margin" $name [expr {$margin - $slack}]]
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  incr hold_swaps $swapped
+  lassign [worst_slacks "round $round"] setup hold
+  if {!$swapped} break
+}
+puts "trim: $hold_swaps swaps for hold"
+
+# Take back hold swaps whose output breaks the slew limit
+# The slower flavour drives less. Slew is judged with the test modes free, as the ECO's slew repair judges it.
+set test_pins [list [get_ports scan_en] [get_pins {u_tap.test_mode[0]*/QN}]]
+foreach pin $test_pins {
+  unset_case_analysis $pin
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set restored 0
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line found name]} continue
+  set violator [get_pins -quiet $name]
+  if {$violator eq ""} continue
+  foreach pin [get_pins -of_objects [get_nets -of_objects $violator] -filter "direction == output"] {
+    set inst_name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $hold_swapped $inst_name]} {
+      replace_cell [get_cells $inst_name] [dict get $hold_swapped $inst_name]
+      dict unset hold_swapped $inst_name
+      puts "trim: $inst_name back to its flavour for slew"
+      incr restored
+    }
+  }
+}
+set_case_analysis 0 [lindex $test_pins 0]
+set_case_analysis 1 [lindex $test_pins 1]
+puts "trim: $restored hold swaps taken back for slew"
+worst_slacks "after"
+
+check_placement -verbose
+write_db $out/eco.odb
+puts "trim: wrote $out/eco.odb"
+report_check_types -max_slew -max_capacitance -violators
