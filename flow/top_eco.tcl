@@ -49,6 +49,7 @@ if {$setup >= 0 && $hold >= 0} {
     file copy -force $out/routed.odb $out/eco.odb
     puts "top eco: wrote $out/eco.odb, a copy of the routed database"
   }
+  file copy -force $out/top_eco_${eco_round}_before.spef $out/eco.spef
   file mtime $out/eco.odb [clock seconds]
   exit
 }
@@ -124,6 +125,88 @@ for {set round 1} {$round <= 3} {incr round} {
 set_case_analysis 0 [lindex $test_pins 0]
 set_case_analysis 1 [lindex $test_pins 1]
 puts "top eco: upsized $upsized drivers for slew"
+
+# Move far clock sinks to a nearer leaf
+# The tree left a few registers 60 to 80 um from their leaf's driver, and their clock pins broke the clock-slew limit
+# at TT (run R26: 65.5 ps against 60 at u_detector.u_return.near_sum_i[69], 62 um from its driver, and 64.3 ps at
+# two u_soft registers 78 um from theirs). The tree stage's own far-sink move takes only leaves with fewer than 20
+# sinks, and found none for them. Here a register more than 45 um from its leaf's driver goes to the leaf of the same
+# tree whose driver is nearest it, within 30 um and with fewer than 40 sinks. Its new leaf's arrival is timed after
+# the reroute, and the hold search below reads it first on the leaf's pin loads alone.
+set dbu [$block getDbUnitsPerMicron]
+set leaf_drivers {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_*_clk_regs [$net getName]]} continue
+  set driver ""
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr count
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found x y
+  dict set leaf_drivers [$net getName] [list $net $x $y $count]
+}
+set far_sinks {}
+dict for {name entry} $leaf_drivers {
+  lassign $entry net x y count
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    if {abs($sink_x - $x) + abs($sink_y - $y) > 45 * $dbu} {
+      lappend far_sinks [list $iterm $name $sink_x $sink_y [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / double($dbu)}]]
+    }
+  }
+}
+set moved_sinks 0
+set strengthen {}
+foreach far $far_sinks {
+  lassign $far iterm old sink_x sink_y distance
+  set best ""
+  set best_distance 0
+  dict for {name entry} $leaf_drivers {
+    lassign $entry net x y count
+    set reach [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$name eq $old || $count >= 40 || $reach > 30 * $dbu} continue
+    if {$best eq "" || $reach < $best_distance} {
+      set best $name
+      set best_distance $reach
+    }
+  }
+  set inst_name [[$iterm getInst] getName]
+  if {$best eq ""} {
+    dict set strengthen $old 1
+    puts [format "top eco: clock sink %s, %.1f um from its driver on %s, has no nearer leaf" $inst_name $distance $old]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [lindex [dict get $leaf_drivers $best] 0]
+  dict set leaf_drivers $best [lreplace [dict get $leaf_drivers $best] 3 3 [expr {[lindex [dict get $leaf_drivers $best] 3] + 1}]]
+  dict set leaf_drivers $old [lreplace [dict get $leaf_drivers $old] 3 3 [expr {[lindex [dict get $leaf_drivers $old] 3] - 1}]]
+  puts [format "top eco: clock sink %s from %s (%.1f um) to %s (%.1f um)" $inst_name $old $distance $best [expr {$best_distance / double($dbu)}]]
+  incr moved_sinks
+}
+puts "top eco: moved $moved_sinks of [llength $far_sinks] clock sinks more than 45 um from their leaf's driver"
+# A leaf that keeps a far sink gets a BUFx16f driver of its flavour, which leaves only the wire's share of the slew
+# (R26's leaf to near_sum_i[69] had 38 ps at its BUFx8 driver and 65.5 ps at the far pin, at TT).
+dict for {name found} $strengthen {
+  set net [lindex [dict get $leaf_drivers $name] 0]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_([RLS]+)$} $master found vt]} {
+      puts "top eco: the driver of $name is $master, left"
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] BUFx16f_ASAP7_75t_$vt
+    $inst setPlacementStatus PLACED
+    puts "top eco: [$inst getName] from $master to BUFx16f_ASAP7_75t_$vt for its far sinks"
+  }
+}
 
 # Delay each short hold endpoint by a chain of buffers
 # A BUFx2 adds about 12 ps at FF and 22 ps at SS. The chain is cut short where setup at SS would keep less than
@@ -220,7 +303,9 @@ write_db $out/eco.odb
 puts "top eco: wrote $out/eco.odb"
 
 # Report timing after the repair
+# The extraction is kept as eco.spef, from which the trim stage times the same wires without extracting again.
 extract top_eco_${eco_round}_after
+file copy -force $out/top_eco_${eco_round}_after.spef $out/eco.spef
 worst_slacks "round $eco_round, after"
 report_tns
 report_check_types -max_slew -max_capacitance -violators

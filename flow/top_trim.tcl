@@ -11,7 +11,6 @@ set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [bist_mode_pin]
-define_process_corner -ext_model_index 0 X
 
 # Margins, in ps
 # The trim aims a little above zero: the flow's extraction read R25's final slack within 0.1 ps of sign-off's.
@@ -37,11 +36,13 @@ foreach inst [$block getInsts] {
 }
 puts "trim: [dict size $slice_pins] slice input pins take $slice_pin_margin ps of extra hold margin"
 
-# Extract the wires and read them at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/top_trim.spef
+# Read the ECO's extraction of these wires at both corners
+# The trim does not extract: a database written after extraction loses the router's patches (run R26: 80,395 patch
+# shapes missing from the DEF and 9 shapes of the database missing from the GDS). A swap keeps every wire, so the
+# ECO's parasitics stay those of the final database.
+set spef [expr {[info exists ::env(TRIM_SPEF)] ? $::env(TRIM_SPEF) : "$out/eco.spef"}]
 foreach name {SS FF} {
-  read_spef -corner $name $out/top_trim.spef
+  read_spef -corner $name $spef
 }
 
 # Worst slacks, hold with scan_en free so that the shift paths count
