@@ -10,22 +10,32 @@ specification".
 Hand-off views
 --------------
 
-The finishing stage of the flow will build these views from a clean checkout into
-``build/handoff/``, and none of them will be committed. That stage is not written yet: the flow now
-ends at placement, so only the placed databases and the chain descriptions exist.
+``make gds`` builds these views from a clean checkout into ``build/plhd/views/`` and
+``build/plhd_slice/views/``; none of them is committed. The chain descriptions are
+``build/plhd/scan_chains.txt`` and ``build/plhd_slice/scan_chains.txt``.
 
 =====================================  ===========================================================
 View                                   Use
 =====================================  ===========================================================
-``plhd.gds``, ``plhd_slice.gds``       Layout, slices as cells of the top's GDS
-``plhd.lef``, ``plhd_slice.lef``       Abstracts, pins on M7 (top) and M6 (slice)
-``plhd_{slow,typical,fast}.lib``       Timing models, one corner each
-``plhd.v``, ``plhd_slice.v``           Final netlists
-``plhd_{slow,fast}.spef``              Parasitics of the final layout
-``plhd_{func,bist,shift,capture}.sdc`` Constraints by mode
-``scan_chains_*.txt``                  Chain descriptions of both levels
-``bist.rst``                           BIST procedure (this note, section Memory test)
+``plhd.gds``, ``plhd_slice.gds``       Layout; the top's GDS holds the slices as cells
+``plhd.lef``, ``plhd_slice.lef``       Abstracts, pins on M4 and M5 (top) and M6 (slice); every
+                                       layer up to the top layer is blocked over the outline
+``plhd_{slow,typical,fast}.lib``       Timing models, each written in a session with only its
+                                       corner loaded, from the functional SDC without
+                                       ``set_driving_cell``
+``plhd.v``, ``plhd_slice.v``           Final netlists, without physical cells
+``plhd.spef``, ``plhd_slice.spef``     Parasitics of the final layout, from the flow's extraction
+``plhd.sdc``, ``plhd_slice.sdc``       Functional constraints; the other modes are in
+                                       ``constraints/LEVEL/{bist,shift,capture}.sdc``
+``scan_chains.txt``                    Chain descriptions of each level
 =====================================  ===========================================================
+
+The timing models give each input a single setup and hold value against ``clk``, computed with no
+transition at the model's ``clk`` pin. A real clock transition there delays the level's own tree:
+flat timing of run R25 read ``u_slice1``'s input registers 10.6 ps later at FF than the slice's
+model did. The top keeps 12 ps more hold margin at the slices' inputs for that reason. Give
+``plhd``'s inputs the same allowance when you time the block through ``plhd_fast.lib``, or time
+it from its netlist and SPEF.
 
 Placement and pins
 ------------------

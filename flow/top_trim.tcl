@@ -16,8 +16,14 @@ unset_case_analysis [bist_mode_pin]
 # The trim aims a little above zero: the flow's extraction read R25's final slack within 0.1 ps of sign-off's.
 set setup_margin 2.0
 set hold_margin 2.0
-# A hold swap must leave this much setup slack through the swapped cell at SS.
+# A hold swap must leave this much setup slack through the swapped cell at SS, and a setup swap this much hold slack.
 set setup_guard 15.0
+set hold_guard 10.0
+# Paths that start at a slice's output take this much more setup margin
+# The slice's timing view gives its outputs' delays with no transition at its clock port, so they leave the slice
+# later than the view says: flat timing of R26 read u_slice2's bist_pass[2] to u_bist_ctrl.pass_stage1[10] at
+# -3.8 ps, where the top's view of the slice read +8.5 ps.
+set slice_out_margin 12.0
 
 # Inputs of the slices, and the extra hold margin that they take
 # The slice's timing view gives each input a single hold value, written with no transition at its clock port. At
@@ -76,6 +82,55 @@ proc slower {master} {
   return ${base}_ASAP7_75t_$next
 }
 
+proc faster {master} {
+  lassign [flavour $master] base vt
+  if {$vt eq ""} {
+    return ""
+  }
+  set next [dict get {R L L SL SL ""} $vt]
+  if {$next eq "" || [get_lib_cells -quiet */${base}_ASAP7_75t_$next] eq ""} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_$next
+}
+
+# Worst hold slack through an instance's outputs, in ps
+proc hold_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Setup endpoints of paths from the slices' outputs under their margin, worst first
+proc slice_out_endpoints {} {
+  global setup_margin slice_out_margin
+  set target [expr {$setup_margin + $slice_out_margin}]
+  set found {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $target -group_path_count 5000 -endpoint_path_count 1] {
+    set from_slice 0
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] eq "output" && [get_property [get_cells -of_objects $pin] ref_name] eq "plhd_slice"} {
+        set from_slice 1
+        break
+      }
+    }
+    if {!$from_slice} continue
+    lappend found [list [sta::time_sta_ui [$path_end slack]] [get_full_name [$path_end pin]] [$path_end pin]]
+  }
+  lsort -real -index 0 $found
+}
+
+# The worst setup path to an endpoint: its slack in ps and its pins
+proc setup_path {pin} {
+  set path_end [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+  list [sta::time_sta_ui [$path_end slack]] [[$path_end path] pins]
+}
+
 # Worst setup slack through an instance's outputs, in ps
 proc setup_slack {inst} {
   set worst 1e9
@@ -127,10 +182,42 @@ proc hold_path {pin} {
 global_route -start_incremental
 set hold_swaps 0
 set hold_swapped {}
+set slice_out_swaps 0
 for {set round 1} {$round <= 3} {incr round} {
+  set swaps_before $slice_out_swaps
   # Setup: repair_timing takes faster flavours only
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+
+  # Setup from the slices' outputs: faster flavours on the path, from its end back, on cells outside the clock tree
+  # with hold slack to spare, until the endpoint meets its larger margin
+  set target [expr {$setup_margin + $slice_out_margin}]
+  set short [slice_out_endpoints]
+  puts "trim: round $round, [llength $short] endpoints of paths from the slices under $target ps of setup slack"
+  foreach entry $short {
+    lassign $entry slack name endpoint
+    lassign [setup_path $endpoint] slack pins
+    foreach pin [lreverse $pins] {
+      if {$slack >= $target} break
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      if {[sta::is_clock $pin] || [get_property $inst ref_name] eq "plhd_slice"} continue
+      set master [get_property $inst ref_name]
+      set next [faster $master]
+      if {$next eq "" || [hold_slack $inst] < $hold_guard} continue
+      replace_cell $inst $next
+      if {[hold_slack $inst] < $hold_guard} {
+        replace_cell $inst $master
+        continue
+      }
+      incr slice_out_swaps
+      lassign [setup_path $endpoint] slack
+      puts [format "trim: setup at %s: %s from %s to %s, slack %.1f ps" $name [get_full_name $inst] $master $next $slack]
+    }
+    if {$slack < $target} {
+      puts [format "trim: setup at %s is still %.1f ps short of its margin" $name [expr {$target - $slack}]]
+    }
+  }
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
   # Hold: each short endpoint's worst path takes slower flavours, from the endpoint back, on cells outside the clock
@@ -171,9 +258,9 @@ for {set round 1} {$round <= 3} {incr round} {
   set_case_analysis 0 [get_ports scan_en]
   incr hold_swaps $swapped
   lassign [worst_slacks "round $round"] setup hold
-  if {!$swapped} break
+  if {!$swapped && $slice_out_swaps == $swaps_before} break
 }
-puts "trim: $hold_swaps swaps for hold"
+puts "trim: $slice_out_swaps swaps for setup from the slices, $hold_swaps for hold"
 
 # Take back hold swaps whose output breaks the slew limit
 # The slower flavour drives less. Slew is judged with the test modes free, as the ECO's slew repair judges it.
