@@ -7,16 +7,16 @@ coarse frequency loop and a report with the header's position and PLS code to th
 synchronizer. It is four identical hardened slices under an L-shaped top, with 20 SRAM macros, scan,
 memory BIST and an IEEE 1149.1 TAP.
 
-![Routed top of run R25: four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
+![Routed top of run R26: four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
 
 **Not signed off.** Both levels go from RTL to GDS with `make gds`, and `make signoff` runs the
 sign-off command on each level and the project's own checks. The slice's last sign-off run is
-R23 at commit e6e8451, SIGNOFF PASS in all four modes. The top's last whole run, R24 at commit
-501be72 on that slice, fails on setup (-5.1 ps) and hold (-1.1 ps), IR drop (1.906% on VSS against
-1.9%), 103 DRC markers where its grid's V7 arrays cross the slices' north edges, and the recorded
-figures; the comparison with the RTL, port skew, clock slew and slew now pass. R25, a second ECO
-round on R24 with those V7 arrays removed, passes DRC in a partial run and reads setup -7.3 ps and
-hold -0.7 ps (see Status and `signoff/pending`).
+R23 at commit e6e8451, SIGNOFF PASS in all four modes. The top's last whole run, R26 at commit
+5c03b23 on that slice, meets setup (+8.5 ps) and hold (+4.9 ps) in every mode, and fails on IR drop
+(1.905% on VDD against 1.9%), on clock slew at TT (65.5 ps against 60 at four registers far from
+their clock leaf), and on drc, routing and lvs, all from router patches that its trim stage dropped
+by writing its database after extraction. Commit dcc9e97 mends the last two in the flow; no top has
+been built with it yet (see Status and `signoff/pending`).
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`.
@@ -30,14 +30,14 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 |---|---|---|---|
 | Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +0.8 ps (setup slack at SS, func and bist) | R23 at e6e8451 |
 | Hold at FF and SS, slice, all four modes | 0 | +6.8 ps (FF), +12.8 ps (SS) | R23 |
-| Core clock at SS, top | WNS 0 at sign-off | -7.3 ps in func and bist (20 endpoints in `u_picker`); R24: -5.1 ps (2 endpoints) | R25, R24 at 501be72 |
-| Hold, top | 0 | -0.7 ps at FF (1 endpoint), every mode; met at SS; R24: -1.1 ps | R25, R24 |
-| Flat timing across the levels | 0 | setup -5.1 ps (func, SS), hold -8.8 ps (FF, at `u_slice1`'s input registers), and the hop budgets | R24 (`scripts/flat_timing.sh`) |
+| Core clock at SS, top | WNS 0 at sign-off | +8.5 ps in func and bist | R26 at 5c03b23 |
+| Hold, top | 0 | +4.9 ps at SS, +8.6 ps at FF, every mode | R26 |
+| Flat timing across the levels | 0, and the hop budgets | hold +6.8 ps (FF); setup -3.8 ps (SS, from `u_slice2`'s `bist_pass[2]`); hop budgets missed in 6 of 8 sessions | R26 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
 | Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R23, R24 |
-| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 (bench, gatesim) | R23, R24 |
-| Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | pass at both levels (top: 29 of 30, 18 of 20 in control; slice: 29 of 30, 17 of 20) | R23, R24 |
-| RTL coverage | 90% of lines and of branches | pass (99.4% of lines, 98.7% of branches) | R24 |
+| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 (bench, gatesim) | R23, R26 |
+| Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | pass at both levels (top: 29 of 30, 18 of 20 in control; slice: 29 of 30, 17 of 20) | R23, R26 |
+| RTL coverage | 90% of lines and of branches | pass (99.4% of lines, 98.7% of branches) | R26 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
 | Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,931 | R23 |
 | Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 43,320 | R15 |
@@ -45,29 +45,27 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Slice chains | four, within 5% of the longest | 1,462 to 1,463, traced in the final database | R17 (`scripts/check_targets.tcl`) |
 | Top's own chains | no longer than a slice chain | four of 1,476, slice chains 1,477 to 1,478 | R24 |
 | Channels between slices | at most 12 um | 11.18 um | R6 |
-| SLVT share | at most 32% of cells | slice 1.1%, top 1.8% | R23, R24 |
-| Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.15%, top 7.28% | R23, R24 |
-| Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.29% (2.0 mV), top 1.906% VSS and 1.868% VDD (at `u_slice1`) | R23, R24 |
-| Routing | no violation, no overflow | 0 violations and no overflow at both levels | R23, R24 |
-| DRC (sign-off deck) | no marker outside the stock rules | slice pass; top pass on R25 (R24: 103 markers of V7.AUX.1) | R23, R25 |
+| SLVT share | at most 32% of cells | slice 1.1%, top 1.4% | R23, R26 |
+| Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.15%, top 7.36% | R23, R26 |
+| Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.29% (2.0 mV), top 1.905% VDD and 1.896% VSS (at `u_slice1`) | R23, R26 |
+| Routing | no violation, no overflow | slice pass; top: no overflow and 0 router violations, but sign-off reads min-area and spacing markers where the trim dropped the router's patches | R23, R26 |
+| DRC (sign-off deck) | no marker outside the stock rules | slice pass; top fails on the dropped patches (R25, before the trim stage, passed) | R23, R26 |
 | Scan shift simulation, every chain | pass | pass: top 20 chains (16 through the slices) | R24 |
 | BIST through the TAP, final netlists | pass from all 20 macros | pass from all 20 macros | R24 |
 | Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R24 |
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS, top SIGNOFF FAIL | R23, R24 |
+| Clock-pin slew at TT, top | 60 ps | 65.5 ps at 4 registers far from their leaf | R26 |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS, top SIGNOFF FAIL | R23, R26 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
 count each macro at the specification's figure. Every miss stands in `signoff/pending` with its
-figure. The slice of R23 was built by `make` in the shared build folder. The top of R24 was built
-by `make` up to detailed route on it; its ECO, finish and views then ran by hand with the
-Makefile's commands, since the top's functional SDC had changed after the tree stage and `make`
-would have started again from global placement (see its record). R25 ran from a copy of R24's
-folder, with its stray V7 arrays removed by a script outside the repository that applies the grid
-stage's test of commit 8347449; that commit also moves the M8 pairs, and no top has been built with
-it yet. `make signoff` has not yet run from a clean checkout, and the top's figures in
-`runs/signoff.csv` are still those of R21, so `record` stays open until a whole run records them.
+figure. The slice of R23 was built by `make` in the shared build folder. The top of R26 was built by
+`make gds` from the grid stage on; `make` was stopped as it reached the ECO and started again, so
+that the ECO ran with the trim stage of commit 5c03b23 in its recipe. Its sign-off run was made with
+`--record`, so `runs/signoff.csv` holds its figures. `make signoff` has not yet run to its end from
+a clean checkout.
 
 No item is open because of the sign-off command itself. The equivalence check's differences at the
 slices' scan inputs, listed as a fault of the command until R19, were mended in the configuration:
