@@ -30,10 +30,14 @@ verdict() {
     local log="$1"
     shift
     "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
     local last
     last=$(grep -E '^SIGNOFF ' "$log" | tail -n 1)
-    echo "signoff: verdict '$last'"
-    [ "$last" = "SIGNOFF PASS" ]
+    echo "signoff: verdict '$last' (exit $status)"
+    [ "$status" -eq 0 ] || return 1
+    # The verdict line goes on after the verdict ("SIGNOFF PASS plhd_slice: 28 passed; ..."), so the word after
+    # SIGNOFF is compared, and SIGNOFF PASSED or a PASS inside the rest of the line would not match.
+    [[ "$last" =~ ^SIGNOFF\ PASS($|\ ) ]]
 }
 
 # Judge the slice first, since the top's levels check needs its pass
