@@ -34,7 +34,8 @@ puts "check_targets: $level from $database, chains from $chains_file"
 
 # Count the cells, their SLVT share and the hold buffers
 # Well taps, fillers, decaps and antenna diodes are physical only, and SRAMs and slices are blocks, so none of them
-# count. repair_timing -hold names each buffer that it inserts hold followed by a number.
+# count. repair_timing -hold names each buffer that it inserts hold followed by a number, and the top's ECO names
+# its own hold_eco, the round, and a number (until R28 this count left the ECO's buffers out).
 set cells 0
 set cell_area 0.0
 set slvt 0
@@ -51,7 +52,7 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
   }
-  if {[regexp {^hold\d+$} [$inst getName]]} {
+  if {[regexp {^hold(_eco\d+_)?\d+$} [$inst getName]]} {
     incr hold
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters [$master getName]

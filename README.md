@@ -7,16 +7,15 @@ coarse frequency loop and a report with the header's position and PLS code to th
 synchronizer. It is four identical hardened slices under an L-shaped top, with 20 SRAM macros, scan,
 memory BIST and an IEEE 1149.1 TAP.
 
-![Routed top of run R26: four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
+![Routed top of run R28: four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
 
 **Not signed off.** Both levels go from RTL to GDS with `make gds`, and `make signoff` runs the
 sign-off command on each level and the project's own checks. The slice's last sign-off run is
-R23 at commit e6e8451, SIGNOFF PASS in all four modes. The top's last whole run, R26 at commit
-5c03b23 on that slice, meets setup (+8.5 ps) and hold (+4.9 ps) in every mode, and fails on IR drop
-(1.905% on VDD against 1.9%), on clock slew at TT (65.5 ps against 60 at four registers far from
-their clock leaf), and on drc, routing and lvs, all from router patches that its trim stage dropped
-by writing its database after extraction. Commit dcc9e97 mends the last two in the flow; no top has
-been built with it yet (see Status and `signoff/pending`).
+R23 at commit e6e8451, SIGNOFF PASS in all four modes, and R27, a `make signoff` from a clean clone
+of commit 5c03b23, passed it again. The top's last whole run, R28 at commit 8899d12 on that slice,
+is SIGNOFF OPEN: 29 checks pass, with setup +7.8 ps and hold +4.9 ps in every mode, and only the
+IR drop stays open, 1.905% on VDD against 1.9% at `u_slice1` (see Status and `signoff/pending`).
+Flat timing across both levels still misses its hop budgets.
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`.
@@ -30,14 +29,14 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 |---|---|---|---|
 | Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +0.8 ps (setup slack at SS, func and bist) | R23 at e6e8451 |
 | Hold at FF and SS, slice, all four modes | 0 | +6.8 ps (FF), +12.8 ps (SS) | R23 |
-| Core clock at SS, top | WNS 0 at sign-off | +8.5 ps in func and bist | R26 at 5c03b23 |
-| Hold, top | 0 | +4.9 ps at SS, +8.6 ps at FF, every mode | R26 |
+| Core clock at SS, top | WNS 0 at sign-off | +7.8 ps in func and bist | R28 at 8899d12 |
+| Hold, top | 0 | +4.9 ps at FF, +7.9 ps at SS, every mode | R28 |
 | Flat timing across the levels | 0, and the hop budgets | hold +6.8 ps (FF); setup -3.8 ps (SS, from `u_slice2`'s `bist_pass[2]`); hop budgets missed in 6 of 8 sessions | R26 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
 | Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R23, R24 |
-| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 (bench, gatesim) | R23, R26 |
-| Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | pass at both levels (top: 29 of 30, 18 of 20 in control; slice: 29 of 30, 17 of 20) | R23, R26 |
-| RTL coverage | 90% of lines and of branches | pass (99.4% of lines, 98.7% of branches) | R26 |
+| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 (bench, gatesim) | R23, R28 |
+| Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | pass at both levels (top: 29 of 30, 18 of 20 in control; slice: 29 of 30, 17 of 20) | R23, R28 |
+| RTL coverage | 90% of lines and of branches | pass (99.4% of lines, 98.7% of branches) | R28 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
 | Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,931 | R23 |
 | Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 43,320 | R15 |
@@ -45,27 +44,30 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Slice chains | four, within 5% of the longest | 1,462 to 1,463, traced in the final database | R17 (`scripts/check_targets.tcl`) |
 | Top's own chains | no longer than a slice chain | four of 1,476, slice chains 1,477 to 1,478 | R24 |
 | Channels between slices | at most 12 um | 11.18 um | R6 |
-| SLVT share | at most 32% of cells | slice 1.1%, top 1.4% | R23, R26 |
-| Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.15%, top 7.36% | R23, R26 |
-| Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.29% (2.0 mV), top 1.905% VDD and 1.896% VSS (at `u_slice1`) | R23, R26 |
-| Routing | no violation, no overflow | slice pass; top: no overflow and 0 router violations, but sign-off reads min-area and spacing markers where the trim dropped the router's patches | R23, R26 |
-| DRC (sign-off deck) | no marker outside the stock rules | slice pass; top fails on the dropped patches (R25, before the trim stage, passed) | R23, R26 |
-| Scan shift simulation, every chain | pass | pass: top 20 chains (16 through the slices) | R24 |
-| BIST through the TAP, final netlists | pass from all 20 macros | pass from all 20 macros | R24 |
-| Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R24 |
+| SLVT share | at most 32% of cells | slice 1.1%, top 1.4% | R23, R28 |
+| Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.15%, top 7.92% | R23, R28 |
+| Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.29% (2.0 mV), top 1.905% VDD (open) and 1.896% VSS, at `u_slice1` | R23, R28 |
+| Routing | no violation, no overflow | 0 violations and no overflow at both levels | R23, R28 |
+| DRC (sign-off deck) | no marker outside the stock rules | pass at both levels | R23, R28 |
+| Scan shift simulation, every chain | pass | pass: top 20 chains (16 through the slices) | R27 (clean clone of 5c03b23) |
+| BIST through the TAP, final netlists | pass from all 20 macros | pass from all 20 macros | R27 |
+| Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R27 |
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
-| Clock-pin slew at TT, top | 60 ps | 65.5 ps at 4 registers far from their leaf | R26 |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS, top SIGNOFF FAIL | R23, R26 |
+| Clock-pin slew at TT, top | 60 ps | 57.2 ps | R28 |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF OPEN (IR drop) | R23 and R27, R28 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
 count each macro at the specification's figure. Every miss stands in `signoff/pending` with its
 figure. The slice of R23 was built by `make` in the shared build folder. The top of R26 was built by
 `make gds` from the grid stage on; `make` was stopped as it reached the ECO and started again, so
-that the ECO ran with the trim stage of commit 5c03b23 in its recipe. Its sign-off run was made with
-`--record`, so `runs/signoff.csv` holds its figures. `make signoff` has not yet run to its end from
-a clean checkout.
+that the ECO ran with the trim stage of commit 5c03b23 in its recipe. R28 is `make gds` in the same
+folder at commit 8899d12, which ran again from R26's routed database, since only the ECO and trim
+had changed. R27 is `make signoff` from a clean clone of commit 5c03b23: it rebuilt both levels,
+repeated R23 and R26 exactly, and ran every sign-off and own step (see its record).
+`make signoff` has not run from a clean clone of the latest commit. `runs/signoff.csv` holds R28's
+figures from a `--record` run.
 
 No item is open because of the sign-off command itself. The equivalence check's differences at the
 slices' scan inputs, listed as a fault of the command until R19, were mended in the configuration:
