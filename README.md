@@ -31,7 +31,7 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Hold at FF and SS, slice, all four modes | 0 | +6.8 ps (FF), +12.8 ps (SS) | R23 |
 | Core clock at SS, top | WNS 0 at sign-off | +7.8 ps in func and bist | R28 at 8899d12 |
 | Hold, top | 0 | +4.9 ps at FF, +7.9 ps at SS, every mode | R28 |
-| Flat timing across the levels | 0, and the hop budgets | hold +6.8 ps (FF); setup -3.8 ps (SS, from `u_slice2`'s `bist_pass[2]`); hop budgets missed in 6 of 8 sessions | R26 (`scripts/flat_timing.sh`) |
+| Flat timing across the levels | 0, and the hop budgets | setup +7.8 ps (SS), hold +4.9 ps (FF); hop budgets missed in all 8 sessions | R28 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
 | Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R23, R24 |
 | Bench runs on RTL and on both final netlists | every run passes | 11 of 11 (bench, gatesim) | R23, R28 |
@@ -49,9 +49,9 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.29% (2.0 mV), top 1.905% VDD (open) and 1.896% VSS, at `u_slice1` | R23, R28 |
 | Routing | no violation, no overflow | 0 violations and no overflow at both levels | R23, R28 |
 | DRC (sign-off deck) | no marker outside the stock rules | pass at both levels | R23, R28 |
-| Scan shift simulation, every chain | pass | pass: top 20 chains (16 through the slices) | R27 (clean clone of 5c03b23) |
-| BIST through the TAP, final netlists | pass from all 20 macros | pass from all 20 macros | R27 |
-| Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R27 |
+| Scan shift simulation, every chain | pass | pass: top 20 chains (16 through the slices) | R28, R27 |
+| BIST through the TAP, final netlists | pass from all 20 macros | pass from all 20 macros | R28, R27 |
+| Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R28, R27 |
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
 | Clock-pin slew at TT, top | 60 ps | 57.2 ps | R28 |
