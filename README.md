@@ -15,7 +15,10 @@ R23 at commit e6e8451, SIGNOFF PASS in all four modes, and R27, a `make signoff`
 of commit 5c03b23, passed it again. The top's last whole run, R28 at commit 8899d12 on that slice,
 is SIGNOFF OPEN: 29 checks pass, with setup +7.8 ps and hold +4.9 ps in every mode, and only the
 IR drop stays open, 1.905% on VDD against 1.9% at `u_slice1` (see Status and `signoff/pending`).
-Flat timing across both levels still misses its hop budgets.
+Flat timing across both levels meets setup and hold but still misses its hop budgets. Open, each
+in `signoff/pending` with its figure: the top's IR drop, flat timing's hop budgets, and decoding of
+the PLS code below +4 dB. Closed since R24: the top's setup, hold, DRC, routing, LVS, clock slew and
+recorded figures (R28).
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`.
@@ -33,17 +36,17 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Hold, top | 0 | +4.9 ps at FF, +7.9 ps at SS, every mode | R28 |
 | Flat timing across the levels | 0, and the hop budgets | setup +7.8 ps (SS), hold +4.9 ps (FF); hop budgets missed in all 8 sessions | R28 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
-| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R23, R24 |
+| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R23, R28 |
 | Bench runs on RTL and on both final netlists | every run passes | 11 of 11 (bench, gatesim) | R23, R28 |
 | Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | pass at both levels (top: 29 of 30, 18 of 20 in control; slice: 29 of 30, 17 of 20) | R23, R28 |
 | RTL coverage | 90% of lines and of branches | pass (99.4% of lines, 98.7% of branches) | R28 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
 | Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,931 | R23 |
-| Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 43,320 | R15 |
+| Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 44,196 | R28 (sign-off's `synth_cells`) |
 | Slice starting utilization | 54% | 53.8% | R7 (`make check-floorplan`) |
 | Slice chains | four, within 5% of the longest | 1,462 to 1,463, traced in the final database | R17 (`scripts/check_targets.tcl`) |
-| Top's own chains | no longer than a slice chain | four of 1,476, slice chains 1,477 to 1,478 | R24 |
-| Channels between slices | at most 12 um | 11.18 um | R6 |
+| Top's own chains | no longer than a slice chain | four of 1,476, slice chains 1,477 to 1,478 | R28 |
+| Channels between slices | at most 12 um | 11.02 um | R28 (`check_floorplan.tcl`) |
 | SLVT share | at most 32% of cells | slice 1.1%, top 1.4% | R23, R28 |
 | Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.15%, top 7.92% | R23, R28 |
 | Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.29% (2.0 mV), top 1.905% VDD (open) and 1.896% VSS, at `u_slice1` | R23, R28 |
