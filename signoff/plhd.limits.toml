@@ -104,3 +104,8 @@ min = 1000
 [[goal]]
 figure = "bench_max_estimate_latency"
 max = 40
+
+# Outline frozen at RTL freeze: the L around the LDPC corner from four slices at 54%, channels and spine (150,033 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 150100

@@ -33,3 +33,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.027]
+
+# Outline frozen at RTL freeze: what 54% starting utilization gives the slice (14,192 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 14200
