@@ -148,7 +148,7 @@ $(TOP)/routed.odb: $(TOP)/grouted.odb $(call stamp,$(TOP)/route.sources,flow/set
 
 # The top's ECO keeps the global routes of unchanged nets, so that the clock wiring stays as the tree stage left it.
 # The trim then swaps threshold voltages on the rerouted database, which changes no wire.
-$(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,$(TOP)/eco.sources,flow/setup.tcl flow/top_eco.tcl flow/top_trim.tcl constraints/plhd/func.sdc)
+$(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,$(TOP)/eco.sources,flow/setup.tcl flow/top_eco.tcl flow/top_trim.tcl flow/slice_margins.tcl constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/top_eco.tcl,top_eco)
 	$(call openroad_stage,plhd,M7,flow/top_trim.tcl,top_trim)
 

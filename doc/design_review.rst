@@ -60,4 +60,14 @@ C3    A core reset during a commit handshake left the request     medium    A re
 C4    With K = 1, P = 1,024, W = 0 two searches detected 10       high      A one-entry queue holds the second job, which       ``+test=back_to_back``
       symbols apart while the combiner was busy for 192 cycles,             starts when the first ends. Reports keep search
       so the second report was lost                                         order
+C5    Flat timing of the routed top (run R28) read the slice      medium    Each slice registers ``rst_n`` beside its pin and   Flat timing (``scripts/flat_timing.sh``) with
+      taking up to 294.2 ps of its 282 ps port budget at                    resets its logic from that register, so it leaves   the hop budgets; ``+test=resets`` and the
+      ``rst_n`` and ``cfg_center``: the reset fanned out from               reset one cycle after the top. The placement        slice's sign-off of the port budgets
+      the pin, and the centre's register lay far from its pins              script puts both registers beside their pins
+C6    Slice 2's ``bist_pass`` return took 669.4 ps of the         medium    The first register of each slice's pass return is   Flat timing with the hop budgets
+      top's 600 ps across the long leg (R28): its first                     placed beside the slice's pin by the placement
+      register sat at the BIST controller in the west                       script (``flow/global_place.tcl``)
+C7    Data from the top reached the slices' pins up to 13.0 ps    medium    The slice holds its inputs against data 20 ps       The slice's sign-off (hold with
+      before the slice's mean clock at FF (R28), while the                  early (``set_input_delay -min -20``)                ``input_ns = [-0.02, ...]``), flat timing of the
+      slice was signed off against 0 ps                                                                                         minimum input delay at each slice pin
 ====  ==========================================================  ========  ==================================================  ==================================================

@@ -377,8 +377,10 @@ their own domain for both assertion and release, so no flop sees an asynchronous
 every core and APB register has a synchronous reset. Their clocks must run while they are asserted.
 In the core the synchronized reset goes through one more register and is then distributed as a
 timed synchronous reset, and the slices get their ``rst_n`` through the same two-stage pipeline
-as the symbols. The input register opens one cycle after the core leaves reset, so that every unit
-is out of reset before the first symbol reaches it, and the first symbol taken after a release is
+as the symbols. Each slice registers it once more beside its pin and resets its own logic from that
+register, so that the reset's fan-out has a cycle of its own, and a slice leaves reset one cycle
+after the rest of the core. The input register opens one cycle after the core leaves reset, so that
+every unit is out of reset before the first symbol reaches it, and the first symbol taken after a release is
 the one in cycle 4 ("PLHD interface", section Resets). The APB logic takes the synchronizer's output
 directly, so that it stops answering within two cycles of ``apb_presetn`` falling. The TAP
 controller, instruction register and test-mode register use asynchronous-reset flops cleared

@@ -28,6 +28,46 @@ set density [format %.2f [expr {max(0.60, double($cell_area) / $row_area + 0.10)
 puts "placement: rows [format %.1f [expr {100.0 * $cell_area / $row_area}]]% filled, target density $density"
 global_placement -density $density -timing_driven -routability_driven
 
+# Move a register beside the pin that it is the only load of
+# The placer may leave a register anywhere on the line between two registers of a chain, since every position there
+# gives the same wire length. These ports' hops are budgeted against one side's share of the cycle, so their
+# registers are put at the pin; detailed placement legalizes them later.
+proc place_at_pin {pin_name net x y} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+    error "placement: $pin_name drives [llength $loads] loads, expected the D pin of one register"
+  }
+  set inst [[lindex $loads 0] getInst]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  return [$inst getName]
+}
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moved 0
+if {$level eq "plhd_slice"} {
+  # Put the reset and centre registers one row inside the south edge, under their pins
+  foreach port [get_ports {rst_n cfg_center*}] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set box [$bterm getBBox]
+    place_at_pin [$bterm getName] [$bterm getNet] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$core yMin] + 0.27 * $dbu}]
+    incr moved
+  }
+} else {
+  # Put the first register of each slice's BIST pass return in the spine, under the slice's pin
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == plhd_slice" *] -filter "name =~ bist_pass*"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    place_at_pin [get_full_name $pin] [$iterm getNet] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2.0 * $dbu}]
+    incr moved
+  }
+}
+puts "placement: moved $moved registers beside their pins"
+
 # Stitch the slice's chains in placement order
 if {$level eq "plhd_slice"} {
   set lengths [scan_stitch 4 0 [scan_units $out/scopes.txt] $out/scan_chains.txt]

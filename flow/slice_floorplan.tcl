@@ -24,22 +24,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Size a 1:2 core for 54% utilization of the rows left by the banks
-# The banks sit on the north edge, the outer two on the west and east edges, so their halos fall inside the core on two or three sides.
-set utilization 0.54
+# Keep the outline frozen at the RTL freeze
+# The core was sized once for 54% utilization of the rows left by the banks (run R23: 42,931 cells) and is now
+# fixed, so that a later change of the synthesized area moves the utilization and not the slice or the top.
+# The banks sit on the north edge, the outer two on the west and east edges, so their halos fall inside the core on
+# two or three sides.
 set halo 2.0
 set channel 20.0
 set blocked [expr {2 * ($bank_width + $halo) * ($bank_height + $halo) + 2 * ($bank_width + 2 * $halo) * ($bank_height + $halo)}]
-set free [expr {$cell_area / $utilization}]
-set core_height [expr {sqrt(($free + $blocked) / 2.0)}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {ceil(2 * $core_height / $site_width) * $site_width}]
-set pairs_width [expr {2 * (2 * $bank_width + $channel) + 14.0 + 2 * $halo}]
-if {$core_width < $pairs_width} {
-  puts "floorplan: widening the core from $core_width um to fit two bank pairs and a tapped gap"
-  set core_width [expr {ceil($pairs_width / $site_width) * $site_width}]
-  set core_height [expr {ceil($core_width / 2.0 / (2 * $row_height)) * 2 * $row_height}]
-}
+set core_width 165.240
+set core_height 82.620
 puts [format "floorplan: standard cells %.1f um2, banks and halos %.1f um2" $cell_area $blocked]
 puts [format "floorplan: core %.3f x %.3f um, %.1f%% of the free rows" $core_width $core_height \
   [expr {100.0 * $cell_area / ($core_width * $core_height - $blocked)}]]

@@ -91,14 +91,19 @@ set outputs [ports_named {est_* rpt_* scan_out*}]
 set ports [dict merge [port_registers $inputs out] [port_registers $outputs in]]
 puts "top clock tree: [dict size $ports] port registers"
 
+# Tell a register from a clock gate or latch by its cell
+proc is_register {inst} {
+  regexp {^(DFF|SDF)} [[$inst getMaster] getName]
+}
+
 # Return the leaf within reach whose arrival is nearest the wanted one
-proc best_leaf {x y wanted reach current} {
+proc best_leaf {x y wanted reach current limit} {
   global leaves
   set best ""
   set best_error 0
   dict for {name leaf} $leaves {
     lassign $leaf net leaf_x leaf_y arrival count
-    if {$name eq $current || $count >= 20} continue
+    if {$name eq $current || $count >= $limit} continue
     if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
     set error [expr {abs($arrival - $wanted)}]
     if {$best eq "" || $error < $best_error} {
@@ -111,9 +116,11 @@ proc best_leaf {x y wanted reach current} {
 
 # Move far sinks and skewed port registers to better leaves
 # A leaf whose sinks lie up to 90 um from its driver gave 98 ps of clock slew at TT against the limit of 60, and
-# port registers on late leaves missed the port skew limit by 60 ps. A far sink goes to the leaf within 40 um
-# whose arrival is nearest its own leaf's, and a port register more than 20 ps from the mean to the leaf within
-# 80 um whose arrival is nearest the mean.
+# port registers on late leaves missed the port skew limit by 60 ps. A far register goes to the leaf within 40 um
+# with fewer than 40 sinks whose arrival is nearest its own leaf's, and a port register more than 20 ps from the
+# mean to the leaf within 80 um with fewer than 20 sinks whose arrival is nearest the mean. Only registers move: a
+# clock gate carries its whole branch, so a far gate keeps its leaf and the leaf gets a stronger driver below. With
+# a limit of 20 sinks for far registers too, run R26 moved none of the four that broke clock slew.
 set reach_far [expr {40 * $dbu}]
 set reach_port [expr {80 * $dbu}]
 set moved_far 0
@@ -122,14 +129,14 @@ set moved {}
 dict for {name leaf} $leaves {
   lassign $leaf net leaf_x leaf_y arrival count
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![is_register [$iterm getInst]]} continue
     set inst_name [string map {\\ {}} [[$iterm getInst] getName]]
     if {[dict exists $moved $inst_name]} continue
     lassign [$iterm getAvgXY] found x y
     set new ""
     if {[dict exists $ports $inst_name] && [dict exists $arrivals $inst_name/CLK] &&
         abs([dict get $arrivals $inst_name/CLK] - $target) > 20} {
-      set new [best_leaf $x $y $target $reach_port $name]
+      set new [best_leaf $x $y $target $reach_port $name 20]
       if {$new ne "" && abs([lindex [dict get $leaves $new] 3] - $target) >= abs([dict get $arrivals $inst_name/CLK] - $target)} {
         set new ""
       }
@@ -137,7 +144,7 @@ dict for {name leaf} $leaves {
         incr moved_port
       }
     } elseif {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach_far} {
-      set new [best_leaf $x $y $arrival $reach_far $name]
+      set new [best_leaf $x $y $arrival $reach_far $name 40]
       if {$new ne ""} {
         incr moved_far
       }
@@ -150,6 +157,34 @@ dict for {name leaf} $leaves {
   }
 }
 puts "top clock tree: moved $moved_far far sinks and $moved_port port registers"
+
+# Give a leaf that keeps a far sink a BUFx16f driver
+# Such a sink is a register with no leaf within reach, or a clock gate. The stronger driver leaves only the wire's
+# share of the slew (run R26: 38 ps at a BUFx8 driver, 65.5 ps at TT at a register 62 um from it).
+set strengthened 0
+dict for {name leaf} $leaves {
+  lassign $leaf net leaf_x leaf_y arrival count
+  set far ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach_far} {
+      set far [string map {\\ {}} [[$iterm getInst] getName]]
+      break
+    }
+  }
+  if {$far eq ""} continue
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  set master [[$driver getMaster] getName]
+  if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_([RLS]+)$} $master found vt] || $master eq "BUFx16f_ASAP7_75t_$vt"} {
+    puts "top clock tree: $name keeps far sink $far with driver $master"
+    continue
+  }
+  replace_cell [get_cells [string map {\\ {}} [$driver getName]]] BUFx16f_ASAP7_75t_$vt
+  puts "top clock tree: [$driver getName] from $master to BUFx16f_ASAP7_75t_$vt for far sink $far"
+  incr strengthened
+}
+puts "top clock tree: $strengthened leaf drivers strengthened for far sinks"
 
 # Read clock arrivals at SS
 set reach_source [expr {100 * $dbu}]

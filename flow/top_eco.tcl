@@ -42,8 +42,41 @@ lassign [worst_slacks "round $eco_round, before"] setup hold
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
-# Stop here when the routed database meets timing
-if {$setup >= 0 && $hold >= 0} {
+# Find the leaves that still reach a clock sink far from their driver
+# The tree stage moves far registers to nearer leaves and gives a leaf that keeps a far sink a BUFx16f driver, so
+# this normally finds none. A leaf found here gets a BUFx16f driver too. Sinks are never moved here: a moved pin's
+# new net has no extracted wire until the reroute, and the hold search below would time that leaf on pin loads alone
+# (run R28 left a hold miss of 1.1 ps so).
+set dbu [$block getDbUnitsPerMicron]
+set strengthen {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_*_clk_regs [$net getName]]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found x y
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    set distance [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / double($dbu)}]
+    if {$distance <= 45} continue
+    puts [format "top eco: clock sink %s is %.1f um from its driver on %s (%s)" [[$iterm getInst] getName] $distance \
+      [$net getName] $master]
+    if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_([RLS]+)$} $master found vt] && $master ne "BUFx16f_ASAP7_75t_$vt"} {
+      dict set strengthen [$net getName] [list $inst $master $vt]
+    }
+  }
+}
+puts "top eco: [dict size $strengthen] leaf drivers to strengthen for far sinks"
+
+# Stop here when the routed database meets timing and no leaf needs a stronger driver
+if {$setup >= 0 && $hold >= 0 && ![dict size $strengthen]} {
   puts "top eco: nothing to repair"
   if {$eco_round == 1} {
     file copy -force $out/routed.odb $out/eco.odb
@@ -126,86 +159,12 @@ set_case_analysis 0 [lindex $test_pins 0]
 set_case_analysis 1 [lindex $test_pins 1]
 puts "top eco: upsized $upsized drivers for slew"
 
-# Move far clock sinks to a nearer leaf
-# The tree left a few registers 60 to 80 um from their leaf's driver, and their clock pins broke the clock-slew limit
-# at TT (run R26: 65.5 ps against 60 at u_detector.u_return.near_sum_i[69], 62 um from its driver, and 64.3 ps at
-# two u_soft registers 78 um from theirs). The tree stage's own far-sink move takes only leaves with fewer than 20
-# sinks, and found none for them. Here a register more than 45 um from its leaf's driver goes to the leaf of the same
-# tree whose driver is nearest it, within 30 um and with fewer than 40 sinks. Its new leaf's arrival is timed after
-# the reroute, and the hold search below reads it first on the leaf's pin loads alone.
-set dbu [$block getDbUnitsPerMicron]
-set leaf_drivers {}
-foreach net [$block getNets] {
-  if {![string match clknet_leaf_*_clk_regs [$net getName]]} continue
-  set driver ""
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      incr count
-    }
-  }
-  if {$driver eq ""} continue
-  lassign [$driver getAvgXY] found x y
-  dict set leaf_drivers [$net getName] [list $net $x $y $count]
-}
-set far_sinks {}
-dict for {name entry} $leaf_drivers {
-  lassign $entry net x y count
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] ne "CLK"} continue
-    lassign [$iterm getAvgXY] found sink_x sink_y
-    if {abs($sink_x - $x) + abs($sink_y - $y) > 45 * $dbu} {
-      lappend far_sinks [list $iterm $name $sink_x $sink_y [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / double($dbu)}]]
-    }
-  }
-}
-set moved_sinks 0
-set strengthen {}
-foreach far $far_sinks {
-  lassign $far iterm old sink_x sink_y distance
-  set best ""
-  set best_distance 0
-  dict for {name entry} $leaf_drivers {
-    lassign $entry net x y count
-    set reach [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-    if {$name eq $old || $count >= 40 || $reach > 30 * $dbu} continue
-    if {$best eq "" || $reach < $best_distance} {
-      set best $name
-      set best_distance $reach
-    }
-  }
-  set inst_name [[$iterm getInst] getName]
-  if {$best eq ""} {
-    dict set strengthen $old 1
-    puts [format "top eco: clock sink %s, %.1f um from its driver on %s, has no nearer leaf" $inst_name $distance $old]
-    continue
-  }
-  $iterm disconnect
-  $iterm connect [lindex [dict get $leaf_drivers $best] 0]
-  dict set leaf_drivers $best [lreplace [dict get $leaf_drivers $best] 3 3 [expr {[lindex [dict get $leaf_drivers $best] 3] + 1}]]
-  dict set leaf_drivers $old [lreplace [dict get $leaf_drivers $old] 3 3 [expr {[lindex [dict get $leaf_drivers $old] 3] - 1}]]
-  puts [format "top eco: clock sink %s from %s (%.1f um) to %s (%.1f um)" $inst_name $old $distance $best [expr {$best_distance / double($dbu)}]]
-  incr moved_sinks
-}
-puts "top eco: moved $moved_sinks of [llength $far_sinks] clock sinks more than 45 um from their leaf's driver"
-# A leaf that keeps a far sink gets a BUFx16f driver of its flavour, which leaves only the wire's share of the slew
-# (R26's leaf to near_sum_i[69] had 38 ps at its BUFx8 driver and 65.5 ps at the far pin, at TT).
-dict for {name found} $strengthen {
-  set net [lindex [dict get $leaf_drivers $name] 0]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_([RLS]+)$} $master found vt]} {
-      puts "top eco: the driver of $name is $master, left"
-      continue
-    }
-    replace_cell [get_cells [$inst getName]] BUFx16f_ASAP7_75t_$vt
-    $inst setPlacementStatus PLACED
-    puts "top eco: [$inst getName] from $master to BUFx16f_ASAP7_75t_$vt for its far sinks"
-  }
+# Give the leaves that keep a far sink their stronger drivers
+dict for {name entry} $strengthen {
+  lassign $entry inst master vt
+  replace_cell [get_cells [$inst getName]] BUFx16f_ASAP7_75t_$vt
+  $inst setPlacementStatus PLACED
+  puts "top eco: [$inst getName] from $master to BUFx16f_ASAP7_75t_$vt for its far sinks"
 }
 
 # Delay each short hold endpoint by a chain of buffers
@@ -215,20 +174,10 @@ dict for {name found} $strengthen {
 # covers the few ps that the reroute moves slack by; on R25's final database 313 endpoints lay under 10 ps and 812
 # under 15.
 set margin 10.0
-# The slices' inputs take a further margin
-# The slice's timing view gives each input one hold value, written with no transition at its clock port, and at the
-# top the slice's clock pin has a real one: flat timing of run R25 read u_slice1's registers 10.6 ps later at FF
-# than its view (win_first: 0.6 ps of hold slack in the top's view, -10.0 ps in flat timing).
-set slice_margin 12.0
-set slice_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "plhd_slice"} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
-      dict set slice_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
-    }
-  }
-}
+# The slices' inputs take a further margin, for the reason given in flow/slice_margins.tcl
+source flow/slice_margins.tcl
+set slice_margin $slice_input_hold_margin
+set slice_pins [slice_input_pins $block]
 puts "top eco: [dict size $slice_pins] slice input pins take $slice_margin ps more"
 unset_case_analysis [get_ports scan_en]
 set short {}

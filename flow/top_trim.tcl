@@ -19,27 +19,12 @@ set hold_margin 2.0
 # A hold swap must leave this much setup slack through the swapped cell at SS, and a setup swap this much hold slack.
 set setup_guard 15.0
 set hold_guard 10.0
-# Paths that start at a slice's output take this much more setup margin
-# The slice's timing view gives its outputs' delays with no transition at its clock port, so they leave the slice
-# later than the view says: flat timing of R26 read u_slice2's bist_pass[2] to u_bist_ctrl.pass_stage1[10] at
-# -3.8 ps, where the top's view of the slice read +8.5 ps.
-set slice_out_margin 12.0
-
-# Inputs of the slices, and the extra hold margin that they take
-# The slice's timing view gives each input a single hold value, written with no transition at its clock port. At
-# the top the slice's clock pin has a real transition, so the slice's own tree is later than the view says: flat
-# timing of R25 read u_slice1's registers 10.6 ps later at FF than its view (win_first: 0.6 ps of hold slack in the
-# top's view, -10.0 ps in flat timing). The trim therefore keeps the slices' inputs this much further from hold.
-set slice_pin_margin 12.0
-set slice_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "plhd_slice"} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {clk}} {
-      dict set slice_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
-    }
-  }
-}
+# Paths from the slices' outputs take more setup margin, and the slices' inputs more hold margin, for the reason
+# given in flow/slice_margins.tcl
+source flow/slice_margins.tcl
+set slice_out_margin $slice_output_setup_margin
+set slice_pin_margin $slice_input_hold_margin
+set slice_pins [slice_input_pins $block]
 puts "trim: [dict size $slice_pins] slice input pins take $slice_pin_margin ps of extra hold margin"
 
 # Read the ECO's extraction of these wires at both corners
@@ -191,6 +176,9 @@ for {set round 1} {$round <= 3} {incr round} {
 
   # Setup from the slices' outputs: faster flavours on the path, from its end back, on cells outside the clock tree
   # with hold slack to spare, until the endpoint meets its larger margin
+  # scan_en is freed from here to the end of the hold step, so that the hold guard of a setup swap counts the shift
+  # paths too.
+  unset_case_analysis [get_ports scan_en]
   set target [expr {$setup_margin + $slice_out_margin}]
   set short [slice_out_endpoints]
   puts "trim: round $round, [llength $short] endpoints of paths from the slices under $target ps of setup slack"
@@ -223,7 +211,6 @@ for {set round 1} {$round <= 3} {incr round} {
   # Hold: each short endpoint's worst path takes slower flavours, from the endpoint back, on cells outside the clock
   # tree with setup slack to spare, until the endpoint meets its margin
   set swapped 0
-  unset_case_analysis [get_ports scan_en]
   set short [hold_endpoints]
   puts "trim: round $round, [llength $short] hold endpoints under their margin"
   foreach entry $short {

@@ -35,6 +35,9 @@ set outside [at_mean_arrival clk]
 set slice_inputs [get_ports {rst_n sym_* win_* cfg_center* bist_cmd_* bist_clear scan_in*}]
 set slice_outputs [get_ports {acc_* bist_pass* scan_out*}]
 set_input_delay {*}$outside -max 6000 $slice_inputs
-set_input_delay {*}$outside -min 0 $slice_inputs
+# Data from the top may reach an input pin before the slice's mean clock: flat timing of run R28 read up to
+# 13.0 ps early at FF. The slice holds its inputs against 20 ps early, so that the top's hold repair at the
+# pins needs no allowance of its own.
+set_input_delay {*}$outside -min -20 $slice_inputs
 set_output_delay {*}$outside -max 6000 $slice_outputs
 set_output_delay {*}$outside -min 0 $slice_outputs

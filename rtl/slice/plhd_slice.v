@@ -35,6 +35,7 @@ module plhd_slice #(
 // Stages from the input register to the bank read
 localparam TAG_DELAY = 8;
 
+wire        reset_n;
 wire        symbol_valid;
 wire [7:0]  symbol_i;
 wire [7:0]  symbol_q;
@@ -86,6 +87,7 @@ plhd_slice_input u_input (
     .bist_cmd_invert     (bist_cmd_invert),
     .bist_cmd_addr       (bist_cmd_addr),
     .bist_clear          (bist_clear),
+    .reset_n             (reset_n),
     .symbol_valid        (symbol_valid),
     .symbol_i            (symbol_i),
     .symbol_q            (symbol_q),
@@ -105,7 +107,7 @@ plhd_slice_input u_input (
 
 plhd_derotator u_derotator (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .valid_in  (symbol_valid),
     .sym_i     (symbol_i),
     .sym_q     (symbol_q),
@@ -119,7 +121,7 @@ plhd_lag_products #(
     .NUM_LAGS (NUM_LAGS)
 ) u_products (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .test_scan_mode (test_scan_mode),
     .valid_in       (derotated_valid),
     .z_i            (derotated_i),
@@ -133,7 +135,7 @@ plhd_correlator #(
     .NUM_LAGS (NUM_LAGS)
 ) u_correlator (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .test_scan_mode (test_scan_mode),
     .valid_in       (product_valid),
     .product_re     (product_re),
@@ -164,7 +166,7 @@ reg [TAG_DELAY-1:0] tag_first;
 reg [TAG_DELAY-1:0] tag_last;
 
 always @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
         tag_valid <= {TAG_DELAY{1'b0}};
     else
         tag_valid <= {tag_valid[TAG_DELAY-2:0], position_valid};
@@ -178,7 +180,7 @@ end
 
 plhd_accumulator u_accumulator (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .test_scan_mode (test_scan_mode),
     .test_bist_mode (test_bist_mode),
     .read_valid     (tag_valid[TAG_DELAY-1]),

@@ -17,6 +17,7 @@ module plhd_slice_input (
     input  wire        bist_cmd_invert,
     input  wire [7:0]  bist_cmd_addr,
     input  wire        bist_clear,
+    output reg         reset_n,
     output reg         symbol_valid,
     output reg  [7:0]  symbol_i,
     output reg  [7:0]  symbol_q,
@@ -34,9 +35,16 @@ module plhd_slice_input (
     output reg         cmd_clear
 );
 
+// Register the reset beside its pin
+// The slice's logic is reset from this register, so that the reset's fan-out takes a cycle of its own and the pin
+// sees one load. The slice leaves reset one cycle after the top.
+always @(posedge clk) begin
+    reset_n <= rst_n;
+end
+
 // Register the control bits with reset
 always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
         symbol_valid <= 1'b0;
         position_valid <= 1'b0;
         cmd_valid <= 1'b0;
