@@ -87,15 +87,19 @@ add_pdn_connect -grid core -layers {M7 M8}
 # The default V8 array breaks the deck's wire rules, so the cuts are spread to 114 nm.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Cover each slice with M7 straps of both nets
+# Cover each slice with M7 straps of both nets, five of a net side by side
 # The top routes no signal over the slices, so M7 there is nearly all power. Sign-off's solver puts a slice's
 # whole current into its M6 pins at the slice's centre x, so the offset places that column in the gap between a
-# VDD and a VSS strap, and the pins carry the current less than 0.4 um to straps of both nets. A strap of one net
-# centred on the column read higher on both rails (grid estimates k and n on R21).
+# VDD and a VSS strap. Five straps of a net side by side, VSS east of the column and VDD west, spread each pin's
+# current over 3 um of straps of its own net before it reaches M8. Against single straps of alternating nets this
+# took u_slice1 from 1.919% to 1.798% on VDD and from 1.908% to 1.804% on VSS in scripts/ir_estimate.tcl, at
+# the same M7 cover. Smaller groups, or VDD to the east (1.983% on VDD), did less for one rail or made it worse.
+# The gain depends on where the M9 straps fall against the centre columns, so a moved slice needs a new estimate.
 define_pdn_grid -name slices -macro -cells plhd_slice -grid_over_boundary -voltage_domains CORE
 set width [expr {[[$slice getMaster] getWidth] / double($dbu)}]
-set offset [expr {fmod($width / 2 + 0.036 + 0.272, 1.232)}]
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.072 -pitch 1.232 -offset $offset
+set offset [expr {fmod($width / 2 + 0.036 + 0.272, 6.16)}]
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.072 -pitch 6.16 -offset $offset \
+  -nets {VSS VSS VSS VSS VSS VDD VDD VDD VDD VDD}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
 
