@@ -570,8 +570,9 @@ sits on a 16 um square pad over the M9 straps. The M9 straps (2.0 um wide) stand
 pairs every 6.25 um, with a strap of one net centred on every bump column (VSS west of the channel
 between slices 0 and 1, VDD east of it), so that every pad covers two or three straps of its own
 net. The M8 straps (1.7 um wide) stand in pairs every 5.4 um, lined up with the slices' M6 pins.
-Over each slice M7 straps of both nets stand every 1.232 um, with the slice's centre column in the
-gap between a VDD and a VSS strap; elsewhere M7 straps stand every 5.4 um.
+Over each slice M7 straps stand every 0.616 um in groups of five of one net, VDD west and VSS east of
+the slice's centre column, so that the current that enters at the centre spreads over 3 um of its own
+net before it reaches M8; elsewhere M7 straps stand every 5.4 um.
 
 Slice outline
 ~~~~~~~~~~~~~

@@ -33,16 +33,35 @@ global_placement -density $density -timing_driven -routability_driven
 # gives the same wire length. These ports' hops are budgeted against one side's share of the cycle, so their
 # registers are put at the pin; detailed placement legalizes them later.
 proc place_at_pin {pin_name net x y} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+  # Follow the buffers that timing-driven placement kept, which a register beside the pin no longer needs
+  set buffers {}
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
     }
+    set load [lindex $loads 0]
+    if {[llength $loads] != 1 || ![string match BUF* [[[$load getInst] getMaster] getName]]} break
+    lappend buffers [$load getInst]
+    set net [[[$load getInst] findITerm Y] getNet]
   }
-  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+  if {[llength $loads] != 1 || [[$load getMTerm] getName] ne "D"} {
     error "placement: $pin_name drives [llength $loads] loads, expected the D pin of one register"
   }
-  set inst [[lindex $loads 0] getInst]
+  if {[llength $buffers]} {
+    set first [[[lindex $buffers 0] findITerm A] getNet]
+    $load disconnect
+    $load connect $first
+    foreach buffer $buffers {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    puts "placement: removed [llength $buffers] buffers between $pin_name and its register"
+  }
+  set inst [$load getInst]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   return [$inst getName]
 }
