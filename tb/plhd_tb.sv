@@ -194,6 +194,9 @@ module plhd_tb;
   int fill_start = 0;
   int fill_count = 0;
   logic [15:0] fill_data = 16'h0;
+  bit fill_pattern = 1'b0;
+  int fill_length = 0;
+  logic [15:0] pattern_data = 16'h1D0F;
   logic [15:0] idle_data = 16'hACE1;
 
   function automatic void core_drive();
@@ -210,6 +213,11 @@ module plhd_tb;
     end else if (fill_count > 0 && cycle + 1 >= fill_start) begin
       sym_tvalid = 1'b1;
       sym_tdata = fill_data;
+      if (fill_pattern) begin
+        // Send zeros as the first 128 symbols of every 1,024 and pseudo-random data as the others
+        pattern_data = {pattern_data[14:0], pattern_data[15] ^ pattern_data[13] ^ pattern_data[12] ^ pattern_data[10]};
+        sym_tdata = ((fill_length - fill_count) % 1024 < 128) ? 16'h0 : pattern_data;
+      end
       fill_count = fill_count - 1;
     end else begin
       // Drive changing data in idle cycles, which must be ignored
@@ -858,6 +866,32 @@ module plhd_tb;
     finish_case();
   endtask
 
+  // Check one read of the BIST register, which comes from one snapshot. Pass bits read 0 unless done
+  // is set, and once the run has been seen, the first read with done set already carries the result.
+  function automatic void check_bist_register(input logic [31:0] data, input bit run_seen,
+                                              input logic [19:0] expected, input string what);
+    if (data[31:22] !== 10'h0)
+      fail($sformatf("%s: BIST register 0x%08x has bits set above 21", what, data));
+    else if (data[20] !== 1'b1 && data[19:0] !== 20'h0)
+      fail($sformatf("%s: BIST register 0x%08x has pass bits without done", what, data));
+    else if (data[20] === 1'b1 && run_seen && data[19:0] !== expected)
+      fail($sformatf("%s: BIST register 0x%08x, expected done with pass bits 0x%05x", what, data, expected));
+  endfunction
+
+  // Poll the BIST register back to back until done, checking every read
+  task automatic bist_watch(input logic [19:0] expected, input string what);
+    logic [31:0] data;
+    for (int poll = 0; poll < 1500; poll++) begin
+      apb_read(BIST, data);
+      check_bist_register(data, 1'b1, expected, what);
+      if (data[20] === 1'b1) begin
+        note($sformatf("%s: BIST register 0x%08x after %0d reads", what, data, poll + 1));
+        return;
+      end
+    end
+    fail($sformatf("%s: BIST did not finish", what));
+  endtask
+
   // Set BIST mode, start a run and poll it to the end: every macro must pass. The run issues
   // 5,120 March commands at one per cycle, so the APB side times it from running to done.
   task automatic run_bist();
@@ -875,6 +909,7 @@ module plhd_tb;
       begin
         for (int poll = 0; poll < 1000 && done_cycle < 0; poll++) begin
           apb_read(BIST, data);
+          check_bist_register(data, running_cycle >= 0, ALL_PASS, "BIST register during the run");
           if (data[21] === 1'b1 && running_cycle < 0)
             running_cycle = cycle;
           if (data[20] === 1'b1)
@@ -914,7 +949,14 @@ module plhd_tb;
   task automatic schedule_fill(input int start, input int count, input logic [15:0] data);
     fill_start = start;
     fill_data = data;
+    fill_pattern = 1'b0;
+    fill_length = count;
     fill_count = count;
+  endtask
+
+  task automatic schedule_pattern(input int start, input int count);
+    schedule_fill(start, count, 16'h0);
+    fill_pattern = 1'b1;
   endtask
 
   task automatic clear_logs();
@@ -1352,6 +1394,80 @@ module plhd_tb;
     play_case();
     apb_expect(BIST, {10'h0, 2'b01, ALL_PASS}, "BIST register after the search");
     bist_missed_writes();
+
+    // Run BIST with the first words of element 0 missed, over the words of a full run and of a search
+    bist_partial_run(20'h0, "BIST run over the words of a full run");
+    bist_after_search();
+  endtask
+
+  // Start a run in scan and BIST mode with the core clock stopped, let the core run PARTIAL_RUN_CYCLES
+  // cycles, and clear scan mode with the clock stopped again. Element 0 (w0) then misses its first
+  // words, and element 1 reads what they held. Word 0 would reach the slices' banks at the 10th core
+  // clock edge after the restart, so they miss words 0 to 15 and the history macros words 0 to 16. The
+  // expected results hold for any start latency that leaves between 1 and 32 words missed.
+  localparam int PARTIAL_RUN_CYCLES = 25;
+
+  task automatic bist_partial_run(input logic [19:0] expected, input string what);
+    logic [63:0] captured;
+    note($sformatf("%s: started in scan mode, cleared after %0d core cycles", what, PARTIAL_RUN_CYCLES));
+    set_testmode(2'b11, 2'b00);
+
+    // Stop the core clock, start the run, and stage TESTMODE 10 in Pause-DR
+    @(core_fall);
+    clk_running = 1'b0;
+    tap_instruction(IR_BISTCTRL);
+    tap_expect_dr(64'h1, 1, 64'h0, {what, ": BISTCTRL with the core clock stopped"});
+    tap_instruction(IR_TESTMODE);
+    captured = 64'h0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_shift_part(64'h2, 0, 2, captured);
+    tap_move(1'b0);
+    if (tap_state != PAUSE_DR || captured[1:0] !== 2'b11)
+      fail($sformatf("%s: TESTMODE scan not held in Pause-DR, captured %b", what, captured[1:0]));
+
+    // Run the core, then update TESTMODE with its clock stopped
+    clk_running = 1'b1;
+    wait_core_cycles(PARTIAL_RUN_CYCLES);
+    clk_running = 1'b0;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    clk_running = 1'b1;
+
+    // Check the result in the BIST register and in BISTSTAT
+    bist_watch(expected, what);
+    tap_instruction(IR_BISTSTAT);
+    tap_expect_dr(64'h0, 22, {42'h0, 2'b01, expected}, what);
+    set_testmode(2'b00, 2'b10);
+    core_reset(8);
+  endtask
+
+  // Symbols that are zero in the first 128 of every 1,024 after core reset leave zero words in the first
+  // 32 words of every bank (window positions 0 to 127) and of every history macro, and other words
+  // elsewhere. A run that misses the first words of element 0 then reads zeros and passes on every macro.
+  task automatic bist_after_search();
+    logic [31:0] data;
+    note("search over zero and pseudo-random symbols before a BIST run");
+    apb_write(PERIOD, 32'd4096);
+    apb_write(WINDOW, 32'd0);
+    apb_write(PASSES, 32'd1);
+    apb_write(CTRL, 32'h3);
+    wait_status(STATUS_BUSY | STATUS_CONFIGURED | STATUS_ERROR, STATUS_CONFIGURED, 20, "commit before the search");
+    clear_logs();
+    output_mode = OUTPUT_LOG;
+    @(core_fall);
+    schedule_pattern(cycle + 2, 4096);
+    wait_core_cycles(4096 + 300);
+    output_mode = OUTPUT_NONE;
+    apb_read_settled(SYMBOLS, data);
+    if (data !== 32'd4096)
+      fail($sformatf("SYMBOLS reads %0d after a search of 4096 symbols", data));
+    apb_expect(SEARCHES, 32'd1, "SEARCHES after one search");
+    if (report_log_count != 1)
+      fail($sformatf("%0d reports after one search, expected 1", report_log_count));
+    bist_partial_run(ALL_PASS, "BIST run over the words of a search");
   endtask
 
   // Start a run with scan mode also set, which holds every collar in function, and clear scan
@@ -1581,6 +1697,87 @@ module plhd_tb;
     tap_reset_in_scan();
     finish_case();
     apb_expect(STATUS, STATUS_CONFIGURED, "STATUS after the stream");
+    tap_reset_after_bist_mode();
+  endtask
+
+  // Set BIST mode at a TCK edge 50 ps ahead of a core clock edge and assert tap_trst_n 0.4 ns after
+  // that edge, in mid-traffic. The core sees BIST mode for one cycle at most. Either the searches go
+  // on unbroken, or the search is dropped and a new one starts at the end of BIST, so reports of
+  // searches without detection must follow every 1,024 cycles after it.
+  task automatic tap_reset_after_bist_mode();
+    logic [31:0] searches_before;
+    logic [31:0] searches_after;
+    logic unused;
+    int pulse_cycle;
+    int first_after;
+    note("tap_trst_n one core clock edge after BIST mode is set, in mid-traffic");
+    apb_write(PERIOD, 32'd1024);
+    apb_write(WINDOW, 32'd0);
+    apb_write(PASSES, 32'd1);
+    apb_write(CTRL, 32'h3);
+    wait_status(STATUS_BUSY | STATUS_CONFIGURED | STATUS_ERROR, STATUS_CONFIGURED, 20, "commit before the TAP reset");
+    apb_read_settled(SEARCHES, searches_before);
+    clear_logs();
+    output_mode = OUTPUT_LOG;
+    @(core_fall);
+    schedule_fill(cycle + 2, 6000, 16'h0);
+    wait_core_cycles(1500);
+
+    // Shift TESTMODE 10 and stop in Update-DR
+    tap_instruction(IR_TESTMODE);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tck_pulse(1'b0, 1'b0, unused);
+    tck_pulse(1'b1, 1'b1, unused);
+    tap_move(1'b1);
+    if (tap_state != UPDATE_DR)
+      fail("tap: not in Update-DR before the BIST mode pulse");
+
+    // Hold TCK low for half a period, leave Update-DR 50 ps before a core clock edge, and reset the TAP
+    #(TCK_PERIOD_NS / 2.0);
+    tap_tms = 1'b0;
+    @(core_pre);
+    tap_tck = 1'b1;
+    pulse_cycle = cycle;
+    #(CORE_LEAD_NS + 0.4);
+    tap_trst_n = 1'b0;
+    tap_state = TEST_LOGIC_RESET;
+    tdo_settled = 1'b0;
+    #(TCK_PERIOD_NS / 2.0);
+    tap_tck = 1'b0;
+    #(TCK_PERIOD_NS);
+    tap_trst_n = 1'b1;
+
+    // Check that reports follow every 1,024 cycles after the pulse, numbered in order
+    while (fill_count > 0)
+      @(core_fall);
+    wait_core_cycles(200);
+    output_mode = OUTPUT_NONE;
+    if (estimate_log_count != 0)
+      fail($sformatf("%0d estimates from zero symbols", estimate_log_count));
+    first_after = -1;
+    for (int i = 0; i < report_log_count && i < LOG_LENGTH; i++) begin
+      if (report_log[i] !== {5'(searches_before + 32'(i)), 59'h0})
+        fail($sformatf("report %0d is 0x%016x, expected number %0d without detection", i, report_log[i],
+                       searches_before + 32'(i)));
+      if (report_log_cycle[i] > pulse_cycle) begin
+        if (first_after < 0)
+          first_after = i;
+        else if (report_log_cycle[i] - report_log_cycle[i - 1] != 1024)
+          fail($sformatf("report %0d came %0d cycles after the one before, expected 1024", i,
+                         report_log_cycle[i] - report_log_cycle[i - 1]));
+      end
+    end
+    if (first_after < 0 || report_log_count - first_after < 3)
+      fail($sformatf("%0d reports in the 4,500 symbols after the BIST mode pulse, expected at least 3",
+                     (first_after < 0) ? 0 : report_log_count - first_after));
+    else
+      note($sformatf("%0d reports before and %0d after the BIST mode pulse", first_after,
+                     report_log_count - first_after));
+    apb_read_settled(SEARCHES, searches_after);
+    if (searches_after - searches_before != 32'(report_log_count))
+      fail($sformatf("SEARCHES grew by %0d with %0d reports", searches_after - searches_before, report_log_count));
   endtask
 
   // APB reset in the middle of a run of transfers, then a transfer in the first cycle after release
