@@ -147,6 +147,10 @@ the order of their symbols. ``acc_pos``, ``acc_energy`` and ``acc_sum_*`` are no
 the last word between ``acc_valid`` pulses. The top drives the slice pins in cycle c + 3 for a
 symbol at ``sym_tdata`` in cycle c and reads ``acc_*`` in cycle c + 15 at its own pins' registers.
 
+Each slice registers ``rst_n`` once beside its pin, like its other inputs, so its logic enters and
+leaves reset one cycle after the pin. After a core reset the slices are out of reset one cycle
+before the first symbol taken (cycle 4, section Resets) reaches their input registers.
+
 The BIST data word is all zeros (solid) or 0x5555_5555_5555_5555 (checkerboard), inverted when
 ``bist_cmd_invert`` is set. A write command writes it to the word at ``bist_cmd_addr`` in every bank.
 A read command with ``bist_cmd_compare`` set compares every bank's read data with it one cycle after
@@ -410,6 +414,10 @@ Reset alone         Effect in mid-traffic                              First acc
                     with done 0, and a search starts with enable set.  IDCODE
                     Function is otherwise untouched
 ==================  =================================================  ==================================================
+
+A BIST mode that is set and cleared again within one core cycle (for example by ``tap_trst_n`` just
+after the Update-DR that sets it) may or may not reach the core. If it does, the search is dropped
+and a new one starts when BIST mode ends.
 
 Power-up
 ~~~~~~~~

@@ -776,6 +776,51 @@ and the outcome of every case are printed when you run ``python3 model/make_case
 The thirteen cases together hold about 180,000 stream cycles (the workload 65,600, every other case
 under 21,000), so the ten runs stay within the 40 seconds allowed for simulation of the full RTL.
 
+Equivalent mutants
+~~~~~~~~~~~~~~~~~~
+
+Four survivors of the slice's mutant draw are equivalent to the design, so no bench run can catch
+them. Each is shown equivalent by a SymbiYosys proof (k-induction with Yices) in ``tests/proofs/``,
+which compares the RTL with a mutated copy that the proof's generator writes from the checked-out RTL
+when it runs. Every proof has a control, a variant that must fail, which shows that the harness sees
+a difference. You run them with ``make proofs``, which writes into ``build/proofs`` (or
+``PROOFS_DIR``) and fails when a proof does not pass, a control does not fail, ``sby`` is missing or
+a run exceeds ``PROOF_TIMEOUT`` (600 s). The proofs are not part of CI, and sign-off still counts
+the four as survivors.
+
+=======  ============================  ==============================================  ========================  ===============
+Mutant   Change                        What the proof shows                            Control, which must fail  Proof
+=======  ============================  ==============================================  ========================  ===============
+7        Bit 1 of the square of        ``energy`` and the lag-1 sums of both copies    Bit 10 inverted instead.  ``metric``
+         ``total_im[8:0]`` inverted    agree from the fourth cycle on, from any        Fails at step 4
+         in ``plhd_metric``            start. Bit 1 of a square is always 0, so the
+                                       mutant adds 2 to the square sum. Bits 9:0 of
+                                       that sum (the two bottom squares mod 1024) are
+                                       never 1022 or 1023, so no carry reaches bit
+                                       10, the lowest bit that ``energy`` keeps
+98       ``cmd_valid`` of              All outputs of the input stage agree from the   Both copies reset from    ``slice_reset``
+         ``plhd_slice_input`` without  fifth cycle on, from any start, with slice 0's  the pin instead of the
+         its reset                     pins driven by the top's reset synchronizer,    registered reset. Fails
+                                       march controller and broadcast and every other  at step 5
+                                       input free. The slice's reset register falls
+                                       one cycle after its pin, and by then the march
+                                       controller, which shares the core reset, has
+                                       driven ``bist_cmd_valid`` low
+97, 99   ``ce`` of bank 1 or bank 3    Every output of ``plhd_accumulator`` agrees     ``test_scan_mode`` free.  ``bank_ce``
+         held at 1 in                  with ``test_scan_mode`` low, from a common      Fails at step 5, because
+         ``plhd_accumulator``          start. The macros are cut at their pins. Both   the output gate is open
+                                       copies must write alike, a read by both         in scan mode and
+                                       returns the same word, and a read by the        ``acc_*`` take the extra
+                                       mutant alone returns a free word                reads
+=======  ============================  ==============================================  ========================  ===============
+
+The accumulator proof takes the output of an idle macro as one unknown word, the same in both copies,
+as the macro model drives X there. The slice alone lets the window read take that output in BIST
+mode, so a free word in each copy would make even two equal copies differ. For a macro that holds
+its last read word while idle, a read made only by the mutant could show there, and the proof does
+not cover that case. The core's state is undefined in and after scan mode (section Test), so the
+bench cannot check the scan case of mutants 97 and 99.
+
 Model
 ~~~~~
 
