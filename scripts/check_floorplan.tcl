@@ -258,6 +258,254 @@ if {$level eq "plhd"} {
   }
 }
 
+# Read the top's built abstract
+# Each pin and the obstructions become lists of {layer x0 y0 x1 y1} in microns from the outline's south-west corner.
+proc read_abstract {file} {
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set abstract [dict create pins {} uses {} obstructions {} unread {}]
+  set section ""
+  set pin ""
+  set layer ""
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} [string map {; ""} $line]]
+    set first [lindex $words 0]
+    if {$first eq "PIN"} {
+      set section pin
+      set pin [lindex $words 1]
+      dict set abstract pins $pin {}
+    } elseif {$first eq "OBS"} {
+      set section obs
+    } elseif {$first eq "SIZE"} {
+      dict set abstract size [list [lindex $words 1] [lindex $words 3]]
+    } elseif {$first eq "USE" && $section eq "pin"} {
+      dict set abstract uses $pin [lindex $words 1]
+    } elseif {$first eq "LAYER"} {
+      set layer [lindex $words 1]
+    } elseif {$first eq "RECT" && $section ne ""} {
+      set shape [concat $layer [lrange $words end-3 end]]
+      if {$section eq "pin"} {
+        dict set abstract pins $pin [concat [dict get $abstract pins $pin] [list $shape]]
+      } else {
+        dict with abstract {lappend obstructions $shape}
+      }
+    } elseif {$first eq "POLYGON" && $section ne ""} {
+      dict with abstract {lappend unread $line}
+    } elseif {$first eq "END" && (($section eq "pin" && [lindex $words 1] eq $pin) || ($section eq "obs" && [llength $words] == 1))} {
+      set section ""
+    }
+  }
+  return $abstract
+}
+
+# Tell whether rectangles cover a box, all as {x0 y0 x1 y1}
+proc covers {rectangles box} {
+  lassign $box left bottom right top
+  set xs [list $left $right]
+  set ys [list $bottom $top]
+  set inside {}
+  foreach rectangle $rectangles {
+    lassign $rectangle x0 y0 x1 y1
+    if {$x0 <= $left && $y0 <= $bottom && $x1 >= $right && $y1 >= $top} {
+      return 1
+    }
+    if {$x1 <= $left || $x0 >= $right || $y1 <= $bottom || $y0 >= $top} continue
+    lappend inside $rectangle
+    lappend xs [expr {max($x0, $left)}] [expr {min($x1, $right)}]
+    lappend ys [expr {max($y0, $bottom)}] [expr {min($y1, $top)}]
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    set x [expr {([lindex $xs $i-1] + [lindex $xs $i]) / 2.0}]
+    for {set j 1} {$j < [llength $ys]} {incr j} {
+      set y [expr {([lindex $ys $j-1] + [lindex $ys $j]) / 2.0}]
+      set found 0
+      foreach rectangle $inside {
+        lassign $rectangle x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Check the top's abstract: the LDPC corner, the signal pins and the supply pins
+# The abstract is the one that the views stage built from the final database. The pins' layers are those on which
+# the floorplan places them: M4 on the west edge and M5 on the south edge.
+if {$level eq "plhd"} {
+  set abstract_file [expr {[info exists ::env(ABSTRACT)] ? $::env(ABSTRACT) : "$build/plhd/views/plhd.lef"}]
+  if {![file exists $abstract_file]} {
+    fail "$abstract_file is missing, so the top's abstract is not checked (it is built with the views)"
+  } else {
+    puts "check_floorplan: reading the abstract $abstract_file"
+    set abstract [read_abstract $abstract_file]
+    if {[llength [dict get $abstract unread]]} {
+      fail "[llength [dict get $abstract unread]] shapes in the abstract are polygons, which this check does not read"
+    }
+    set die_um [list [microns [$die dx]] [microns [$die dy]]]
+    if {![dict exists $abstract size] || abs([lindex [dict get $abstract size] 0] - [lindex $die_um 0]) > 0.001 ||
+        abs([lindex [dict get $abstract size] 1] - [lindex $die_um 1]) > 0.001} {
+      fail "the abstract's size [expr {[dict exists $abstract size] ? [dict get $abstract size] : "(none)"}] is not the die's $die_um"
+    }
+
+    # Check that the LDPC corner is an obstruction on every routing layer
+    # The abstract carries no cut layers, so a via in the corner is kept out by the metal on both its sides.
+    if {$corner_blocked} {
+      set box [list [microns [expr {[$corner xMin] - [$die xMin]}]] [microns [expr {[$corner yMin] - [$die yMin]}]] \
+        [microns [expr {[$corner xMax] - [$die xMin]}]] [microns [expr {[$corner yMax] - [$die yMin]}]]]
+      set open {}
+      set layers {}
+      foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        set name [$layer getName]
+        set rectangles {}
+        foreach shape [dict get $abstract obstructions] {
+          if {[lindex $shape 0] eq $name} {
+            lappend rectangles [lrange $shape 1 end]
+          }
+        }
+        lappend layers $name
+        if {![covers $rectangles $box]} {
+          lappend open $name
+        }
+      }
+      if {[llength $open]} {
+        fail "the abstract leaves the LDPC corner open on [join $open {, }]"
+      } else {
+        pass [format "the abstract blocks the LDPC corner (%.1f, %.1f) to (%.1f, %.1f) on %s" {*}$box [join $layers {, }]]
+      }
+    }
+
+    # Check the signal pins' edges and layers against the database's ports
+    set wrong {}
+    set signals 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      set name [$bterm getName]
+      incr signals
+      if {![dict exists $abstract pins $name]} {
+        lappend wrong "$name (not in the abstract)"
+        continue
+      }
+      set edge [expr {[regexp {^(clk|rst_n|sym_)} $name] ? "west" : "south"}]
+      set wanted [dict get {west M4 south M5} $edge]
+      set shapes [dict get $abstract pins $name]
+      set layers [lsort -unique [lmap shape $shapes {lindex $shape 0}]]
+      set touching 0
+      foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        if {($edge eq "west" && abs($x0) < 0.001) || ($edge eq "south" && abs($y0) < 0.001)} {
+          set touching 1
+        }
+      }
+      if {$layers ne [list $wanted] || !$touching} {
+        lappend wrong "$name (on [join $layers /], [expr {$touching ? "at" : "off"}] the $edge edge, not $wanted)"
+      }
+    }
+    foreach name [dict keys [dict get $abstract pins]] {
+      if {$name ni {VDD VSS} && [$block findBTerm $name] eq "NULL"} {
+        lappend wrong "$name (not a port of the database)"
+      }
+    }
+    if {[llength $wrong]} {
+      fail "[llength $wrong] signal pins of the abstract are wrong: [lrange $wrong 0 9]"
+    } else {
+      pass "the abstract's $signals signal pins are on M4 at the west edge and on M5 at the south edge, as the ports"
+    }
+
+    # Check that the supply pins are the top straps that the bumps land on
+    # The grid makes pins of its M9 straps only, so an M8 pin is allowed and not required. Every strap on a pin
+    # layer must be a pin shape. The bump file holds sign-off's feed points, which stand every 2 um along each M9
+    # strap under a bump's pad.
+    set handle [open signoff/plhd.bumps.toml]
+    set bump_text [read $handle]
+    close $handle
+    foreach net {VDD VSS} {
+      set use [expr {[dict exists $abstract uses $net] ? [dict get $abstract uses $net] : "(none)"}]
+      if {$use ne [dict get {VDD POWER VSS GROUND} $net]} {
+        fail "the abstract's $net pin is USE $use"
+      }
+      set shapes [expr {[dict exists $abstract pins $net] ? [dict get $abstract pins $net] : {}}]
+      set layers [lsort -unique [lmap shape $shapes {lindex $shape 0}]]
+      if {"M9" ni $layers || [llength [lsearch -all -inline -not -regexp $layers {^M[89]$}]]} {
+        fail "the abstract's $net pin is on [expr {[llength $layers] ? [join $layers {, }] : "no layer"}], not on M9 and at most M8 besides"
+      }
+
+      # Match the straps of the database with the pin's shapes
+      set straps {}
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia]} continue
+          set layer [[$wire getTechLayer] getName]
+          if {$layer ni $layers} continue
+          lappend straps [list $layer [microns [expr {[$wire xMin] - [$die xMin]}]] [microns [expr {[$wire yMin] - [$die yMin]}]] \
+            [microns [expr {[$wire xMax] - [$die xMin]}]] [microns [expr {[$wire yMax] - [$die yMin]}]]]
+        }
+      }
+      set unmatched {}
+      foreach strap $straps {
+        set found 0
+        foreach shape $shapes {
+          if {[lindex $shape 0] ne [lindex $strap 0]} continue
+          set difference 0.0
+          foreach a [lrange $shape 1 end] b [lrange $strap 1 end] {
+            set difference [expr {max($difference, abs($a - $b))}]
+          }
+          if {$difference < 0.001} {
+            set found 1
+            break
+          }
+        }
+        if {!$found} {
+          lappend unmatched $strap
+        }
+      }
+      if {![llength $straps]} {
+        fail "the database has no strap of $net on [join $layers {, }]"
+      } elseif {[llength $unmatched]} {
+        fail "[llength $unmatched] of the [llength $straps] [join $layers {, }] straps of $net are no pin of the abstract, such as [lrange $unmatched 0 1]"
+      }
+
+      # Find each bump's feed points on a pin shape of its net
+      if {![regexp "sources\\.$net = \\\[(.*?)\\n\\\]" $bump_text -> list]} {
+        fail "signoff/plhd.bumps.toml has no feed points for $net"
+        continue
+      }
+      set points [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $list]
+      set missed {}
+      foreach {match x y} $points {
+        set found 0
+        foreach shape $shapes {
+          lassign $shape layer x0 y0 x1 y1
+          if {$layer eq "M9" && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set found 1
+            break
+          }
+        }
+        if {!$found} {
+          lappend missed "($x, $y)"
+        }
+      }
+      if {![llength $points]} {
+        fail "signoff/plhd.bumps.toml lists no M9 feed point for $net"
+      } elseif {[llength $missed]} {
+        fail "[llength $missed] of [expr {[llength $points] / 3}] bump feed points of $net miss the abstract's M9 pins, such as [lrange $missed 0 3]"
+      } elseif {![llength $unmatched]} {
+        pass [format "%s pins are its %d straps on %s, and all %d bump feed points land on them" \
+          $net [llength $straps] [join $layers { and }] [expr {[llength $points] / 3}]]
+      }
+    }
+  }
+}
+
 # Check the chains
 proc chain_lengths {file} {
   if {![file exists $file]} {

@@ -4,14 +4,15 @@
 set -u
 cd "$(dirname "$0")/.."
 results=${FLAT_DIR:-build/flat}
+sessions=${FLAT_SESSIONS:-4}
 mkdir -p "$results"
 rm -f "$results"/*.status
 
-# Run the sessions, four at a time
+# Run the sessions, four at a time unless FLAT_SESSIONS says otherwise
 # Each session reads one corner's Liberty, because a generated or propagated clock mixes corners in one session.
 for mode in func bist shift capture; do
   for corner in SS FF; do
-    while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
+    while [ "$(jobs -rp | wc -l)" -ge "$sessions" ]; do
       wait -n
     done
     echo "flat_timing: starting $mode at $corner, log in $results/${mode}_$corner.log"

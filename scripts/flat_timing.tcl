@@ -18,6 +18,11 @@ proc fail {message} {
   puts "flat_timing: FAIL $message"
 }
 
+proc finish {} {
+  puts "flat_timing: FAILED, $::failures checks failed in $::mode at $::corner"
+  exit 1
+}
+
 # Take an input from its variable, else from signoff's run, unless the flow has written a newer one since
 proc input_file {variable signoff_file flow_file} {
   if {[info exists ::env($variable)]} {
@@ -106,7 +111,7 @@ proc loaded {pin} {
 }
 
 # Read each level's parasitics
-# Read them before the constraints, whose port delays take the mean clock arrival from timed clock pins.
+# Read them before the constraints, whose port delays are measured from timed clock pins.
 if {($top_spef eq "none") != ($slice_spef eq "none")} {
   fail "parasitics are given for one level only"
 }
@@ -169,49 +174,203 @@ proc open_held_gates {} {
   }
 }
 
-# Prepare the constraints' port delays
-# The constraints load the signoff helper after their case analysis and before their port delays, which count from
-# the mean clock arrival at the registers. The gates are opened there, so that the mean takes every register, and the
-# helper is wrapped to take the mean over the top's own registers, as the top's own timing does. The flat design
-# would otherwise average the slices' registers and the SRAMs in.
-proc prepare_port_delays {command code result operation} {
-  if {[file tail [lindex $command 1]] ne "sdc.tcl"} {
-    return
-  }
-  open_held_gates
-  rename ::clock_arrival::latencies ::clock_arrival::flat_latencies
-  proc ::clock_arrival::latencies {{skip {}}} {
-    set found {}
-    dict for {clock pins} [::clock_arrival::flat_latencies [concat $skip fakeram_256x64]] {
-      dict for {pin corners} $pins {
-        if {[lindex [split [get_full_name $pin] /] 0] ni $::slices} {
-          dict set found $clock $pin $corners
-        }
+# Find the edge on which a register's clock pin acts, once for each cell type
+set active_edges {}
+proc active_edge {clock_pin} {
+  set cell [get_property [$clock_pin instance] ref_name]
+  if {![dict exists $::active_edges $cell]} {
+    foreach timing_edge [get_timing_edges -from $clock_pin] {
+      if {[$timing_edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+        dict set ::active_edges $cell [[lindex [$timing_edge timing_arcs] 0] from_edge_name]
       }
     }
-    return $found
+    if {![dict exists $::active_edges $cell]} {
+      error "flat_timing: $cell has no clock-to-output arc at [get_full_name $clock_pin]"
+    }
   }
+  return [dict get $::active_edges $cell]
 }
-trace add execution source leave prepare_port_delays
 
-# Read the mode's constraints
-if {$clocks eq "propagated"} {
-  set ::clock_tree_built 1
+# Tell whether a pin sees its clock inverted, from the sense of each cell in the tree above it
+# The kit has no falling-edge flop with reset, so such a register (the TAP's tdo_enable) is a rising-edge cell
+# behind an inverter, and its active edge comes from the clock's falling edge.
+set inversions {}
+proc inverted {pin} {
+  set net [$pin net]
+  set key [get_full_name $net]
+  if {[dict exists $::inversions $key]} {
+    return [dict get $::inversions $key]
+  }
+  set driver ""
+  set iterator [$net connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_top_level_port] || ([$other is_leaf] && [$other is_driver])} {
+      set driver $other
+    }
+  }
+  $iterator finish
+  if {$driver eq ""} {
+    error "flat_timing: the clock net at [get_full_name $pin] has no driver"
+  }
+  if {[$driver is_top_level_port]} {
+    dict set ::inversions $key 0
+    return 0
+  }
+  set sense ""
+  foreach input [get_pins -of_objects [$driver instance] -filter "direction == input"] {
+    if {![sta::is_clock $input]} continue
+    foreach timing_edge [get_timing_edges -from $input -to $driver] {
+      set sense [get_property $timing_edge sense]
+    }
+    set upstream [inverted $input]
+    break
+  }
+  if {$sense eq "positive_unate"} {
+    dict set ::inversions $key $upstream
+  } elseif {$sense eq "negative_unate"} {
+    dict set ::inversions $key [expr {!$upstream}]
+  } else {
+    error "flat_timing: the clock passes [get_full_name $driver] with sense '$sense'"
+  }
+  return [dict get $::inversions $key]
 }
-read_sdc $sdc
+
+# Return the clock arrival at a register, late (max), early (min) or midway between them (mid)
+# An arrival that the clock's falling edge starts counts from that edge. An ideal clock has no insertion delay,
+# whatever the timer propagates through an unbuilt clock net.
+proc insertion {clock_pin {side mid}} {
+  if {$::clocks eq "ideal"} {
+    return 0.0
+  }
+  set edge [active_edge $clock_pin]
+  if {$side eq "mid"} {
+    set arrival [expr {([get_property $clock_pin arrival_max_$edge] + [get_property $clock_pin arrival_min_$edge]) / 2.0}]
+  } else {
+    set arrival [get_property $clock_pin arrival_${side}_$edge]
+  }
+  if {($edge eq "fall") != [inverted $clock_pin]} {
+    set clock [lindex [get_property $clock_pin clocks] 0]
+    set arrival [expr {$arrival - [sta::time_sta_ui [lindex [$clock waveform] 1]]}]
+  }
+  return $arrival
+}
+
+# Return the mean clock arrival over a list of register clock pins
+proc mean_insertion {clock_pins {side mid}} {
+  set sum 0.0
+  foreach clock_pin $clock_pins {
+    set sum [expr {$sum + [insertion $clock_pin $side]}]
+  }
+  return [expr {$sum / [llength $clock_pins]}]
+}
+
+# Sort a clock's registers into the top's own and each slice's
+# The SRAM macros and clock gates are no sinks of the tree, so they are left out.
+proc registers_by_level {clock} {
+  set found {}
+  foreach clock_pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_property [$clock_pin instance] ref_name]
+    if {[string match fakeram* $cell] || [string match ICG* $cell]} continue
+    set level [lindex [split [get_full_name $clock_pin] /] 0]
+    dict lappend found [expr {$level in $::slices ? $level : "top"}] $clock_pin
+  }
+  return $found
+}
+
+# Split the top's constraints where they load the sign-off command's port-budget procedures
+# What stands before that line (clocks, case analysis, drivers, loads, derates, crossings) is read as written. The
+# port delays after it count from the mean clock arrival at the top's own registers, which this script measures in
+# the flat design and writes into plain delays against the clock.
+set handle [open $sdc]
+set lines [split [read $handle] \n]
+close $handle
+set split [lsearch -regexp $lines {^\s*source\s+\S*sdc\.tcl\s*$}]
+if {$split < 0} {
+  set split [llength $lines]
+}
+set handle [open $out/clocks.sdc w]
+puts $handle "# Written by scripts/flat_timing.tcl from $sdc, lines 1 to $split"
+puts $handle [join [lrange $lines 0 [expr {$split - 1}]] \n]
+close $handle
+
+# Read the clocks, test modes and exceptions
+read_sdc $out/clocks.sdc
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
 open_held_gates
 foreach clock [all_clocks] {
   if {[$clock is_propagated] != ($clocks eq "propagated")} {
     fail "clock [get_property $clock name] is not $clocks after the constraints"
   }
 }
-puts "flat_timing: read $sdc, clocks $clocks"
-if {[array exists ::clock_arrival::chosen]} {
-  foreach key [lsort [array names ::clock_arrival::chosen]] {
-    lassign [split $key ,] clock pin
-    puts "flat_timing: $clock port delays count from $pin"
+puts "flat_timing: read $out/clocks.sdc, clocks $clocks"
+
+# Rewrite the port delays against the measured mean arrival
+# Those procedures name a register as reference pin, and the timer then counts a -max delay from that register's late
+# clock arrival and a -min delay from its early one, for inputs and outputs alike. The plain delays do the same with
+# the mean late and mean early arrival over the top's registers of that clock. An input delay adds the arrival, an
+# output delay subtracts it, and a delay without -max or -min is written once for each.
+set before $failures
+set means {}
+set references {}
+set rewritten {}
+set number [expr {$split + 1}]
+foreach line [lrange $lines [expr {$split + 1}] end] {
+  incr number
+  if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> variable clock]} {
+    if {![dict exists $means $clock]} {
+      set levels [registers_by_level $clock]
+      if {![dict exists $levels top]} {
+        fail "$clock reaches none of the top's own registers"
+        finish
+      }
+      set registers [dict get $levels top]
+      foreach side {max min} {
+        dict set means $clock $side [mean_insertion $registers $side]
+      }
+      puts [format "flat_timing: %s port delays count from its mean arrival over %d top registers, %.1f ps late and %.1f ps early" \
+        $clock [llength $registers] [dict get $means $clock max] [dict get $means $clock min]]
+    }
+    dict set references $variable $clock
+    lappend rewritten [format "# %s: %s, mean arrival at the top's registers %.1f ps late, %.1f ps early" \
+      $variable $clock [dict get $means $clock max] [dict get $means $clock min]]
+    continue
   }
+  if {[regexp {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(.*)$} $line -> indent command variable rest]} {
+    if {![dict exists $references $variable] || ![regexp {^((?:-\w+\s+)*)(-?[0-9.]+)\s+(\S.*)$} $rest -> options value objects]} {
+      fail "cannot rewrite line $number of $sdc: $line"
+      continue
+    }
+    set clock [dict get $references $variable]
+    set sides [lsearch -all -inline -regexp $options {^-(max|min)$}]
+    set options [lsearch -all -inline -not -regexp $options {^-(max|min)$}]
+    if {![llength $sides]} {
+      set sides {-max -min}
+    }
+    foreach side $sides {
+      set arrival [dict get $means $clock [string range $side 1 end]]
+      set delay [expr {$command eq "set_input_delay" ? $value + $arrival : $value - $arrival}]
+      lappend rewritten "$indent[join [concat $command -clock $clock $side $options [format %.1f $delay]]] $objects"
+    }
+    continue
+  }
+  if {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival::|\{\*\}\$|^\s*source\s} $line]} {
+    fail "cannot rewrite line $number of $sdc: $line"
+    continue
+  }
+  lappend rewritten $line
 }
+if {$failures > $before} {
+  finish
+}
+set handle [open $out/ports.sdc w]
+puts $handle "# Written by scripts/flat_timing.tcl from $sdc, lines [expr {$split + 2}] on, with the port delays in ps against the mean clock arrival at $corner"
+puts $handle [join $rewritten \n]
+close $handle
+read_sdc $out/ports.sdc
+puts "flat_timing: read $out/ports.sdc, the port delays as plain numbers"
 
 # Report slack
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -238,33 +397,109 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
 # Read the hop's budget from the slice's constraints
-# The slice counts its port delays from its own mean clock arrival. What the top takes of the cycle is the slice's
-# port delay, the slice keeps the rest after uncertainty, and the slice's minimum delays are what it expects at least.
-set handle [open $slice_sdc]
-set text [read $handle]
-close $handle
-set budget {}
-foreach {key pattern} {
-  period {create_clock -name clk -period ([0-9.]+)}
-  uncertainty {set_clock_uncertainty -setup ([0-9.]+)}
-  input_ports {set slice_inputs \[get_ports \{([^\}]*)\}\]}
-  output_ports {set slice_outputs \[get_ports \{([^\}]*)\}\]}
-  input_max {set_input_delay \{\*\}\$outside -max ([0-9.]+) \$slice_inputs}
-  input_min {set_input_delay \{\*\}\$outside -min ([0-9.]+) \$slice_inputs}
-  output_max {set_output_delay \{\*\}\$outside -max ([0-9.]+) \$slice_outputs}
-  output_min {set_output_delay \{\*\}\$outside -min ([0-9.]+) \$slice_outputs}
-} {
-  if {![regexp $pattern $text -> value]} {
-    fail "$slice_sdc has no $key in the form that this script reads"
-    puts "flat_timing: FAILED, $failures checks failed"
-    exit 1
+# The slice's SDC is run in an interpreter of its own, in which the commands that carry the budget are recorded and
+# every other command does nothing. The slice counts its port delays from its own mean clock arrival, so the top
+# takes the slice's -max port delay of the cycle, the slice keeps the rest after uncertainty, and the -min delays
+# bound the earliest data at its pins.
+set before $failures
+set slice_commands {}
+proc record_slice_command {command args} {
+  global slice_commands
+  switch -- $command {
+    get_ports {
+      return [concat ports [lsearch -all -inline -not -glob [join $args] -*]]
+    }
+    at_mean_arrival {
+      return [list -clock [lindex $args 0]]
+    }
   }
-  dict set budget $key $value
+  lappend slice_commands [concat $command $args]
+  return ""
+}
+set reader [interp create -safe]
+$reader eval {proc unknown {args} {return ""}}
+foreach command {source get_ports at_mean_arrival create_clock set_clock_uncertainty set_input_delay set_output_delay} {
+  $reader alias $command record_slice_command $command
+}
+set handle [open $slice_sdc]
+if {[catch {$reader eval [read $handle]} message]} {
+  fail "cannot read $slice_sdc: $message"
+  finish
+}
+close $handle
+interp delete $reader
+
+# Sort the recorded commands into the budget
+set budget {}
+foreach command $slice_commands {
+  set name [lindex $command 0]
+  set words [lrange $command 1 end]
+  switch -- $name {
+    create_clock {
+      set index [lsearch -exact $words -period]
+      if {$index >= 0 && [lsearch -exact $words "ports clk"] >= 0} {
+        dict set budget period [lindex $words [expr {$index + 1}]]
+      }
+    }
+    set_clock_uncertainty {
+      if {[lindex $words 0] eq "-setup"} {
+        dict set budget uncertainty [lindex $words 1]
+      }
+    }
+    set_input_delay -
+    set_output_delay {
+      set direction [expr {$name eq "set_input_delay" ? "input" : "output"}]
+      set sides {}
+      set value ""
+      set ports ""
+      for {set index 0} {$index < [llength $words]} {incr index} {
+        set word [lindex $words $index]
+        if {$word in {-clock -reference_pin}} {
+          incr index
+        } elseif {$word in {-max -min}} {
+          lappend sides [string range $word 1 end]
+        } elseif {[string is double -strict $word] && $value eq ""} {
+          set value $word
+        } elseif {[lindex $word 0] eq "ports"} {
+          set ports [lrange $word 1 end]
+        } elseif {![string match -* $word]} {
+          fail "cannot read the delay '$command' in $slice_sdc"
+        }
+      }
+      if {$value eq "" || ![llength $ports]} {
+        fail "cannot read the delay '$command' in $slice_sdc"
+        continue
+      }
+      if {![llength $sides]} {
+        set sides {max min}
+      }
+      foreach side $sides {
+        if {[dict exists $budget ${direction}_$side]} {
+          fail "$slice_sdc sets more than one $side delay on its ${direction}s, and this script reads one for each"
+        }
+        dict set budget ${direction}_$side $value
+      }
+      if {[dict exists $budget ${direction}_ports] && [dict get $budget ${direction}_ports] ne $ports} {
+        fail "$slice_sdc gives its ${direction}s' -max and -min delays to different ports"
+      }
+      dict set budget ${direction}_ports $ports
+    }
+  }
+}
+foreach key {period uncertainty input_ports input_max input_min output_ports output_max output_min} {
+  if {![dict exists $budget $key]} {
+    fail "$slice_sdc sets no $key for clk"
+  }
+}
+if {$failures > $before} {
+  finish
 }
 set cycle [expr {[dict get $budget period] - [dict get $budget uncertainty]}]
-puts [format "flat_timing: hop budget in %s: %.0f ps after uncertainty, top %.0f ps in and %.0f out, slice %.0f ps in and %.0f out" \
-  $mode $cycle [dict get $budget input_max] [dict get $budget output_max] \
+puts [format "flat_timing: hop budget in %s from %s: %.0f ps after uncertainty, top %.0f ps in and %.0f out, slice %.0f ps in and %.0f out" \
+  $mode $slice_sdc $cycle [dict get $budget input_max] [dict get $budget output_max] \
   [expr {$cycle - [dict get $budget input_max]}] [expr {$cycle - [dict get $budget output_max]}]]
+puts [format "flat_timing: earliest data at a slice pin: %.0f ps after the slice's mean clock at inputs, %.0f ps at outputs" \
+  [dict get $budget input_min] [expr {-[dict get $budget output_min]}]]
 
 # Tell whether case analysis holds a slice pin or nothing outside the slice connects to it
 # Hierarchical pins carry no logic value of their own, so the leaf pins on their net are asked.
@@ -291,15 +526,6 @@ proc idle_reason {pin slice} {
   return ""
 }
 
-# Return the clock arrival at a register, midway between early and late
-# An ideal clock has no insertion delay, whatever the timer propagates through an unbuilt clock net.
-proc insertion {clock_pin} {
-  if {$::clocks eq "ideal"} {
-    return 0.0
-  }
-  return [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2.0}]
-}
-
 # Find a register's clock pin
 proc clock_pin_of {pin} {
   if {[$pin is_top_level_port]} {
@@ -313,27 +539,18 @@ proc clock_pin_of {pin} {
   return ""
 }
 
-# Measure the mean clock arrival over each slice's flops, as the slice's constraints take it, and over the top's
-set flops {}
-foreach clock_pin [all_registers -edge_triggered -clock_pins] {
-  if {[string match fakeram* [get_property [$clock_pin instance] ref_name]]} continue
-  set level [lindex [split [get_full_name $clock_pin] /] 0]
-  dict lappend flops [expr {$level in $slices ? $level : "top"}] $clock_pin
-}
+# Measure the mean clock arrival over each slice's registers, as the slice's constraints take it, and over the top's
+set levels [registers_by_level clk]
 set mean {}
 foreach level [concat top $slices] {
-  if {![dict exists $flops $level]} {
-    fail "$level has no clocked flops"
+  if {![dict exists $levels $level]} {
+    fail "$level has no registers on clk"
     dict set mean $level 0.0
     continue
   }
-  set sum 0.0
-  foreach clock_pin [dict get $flops $level] {
-    set sum [expr {$sum + [insertion $clock_pin]}]
-  }
-  dict set mean $level [expr {$sum / [llength [dict get $flops $level]]}]
-  puts [format "flat_timing: %s mean clock arrival %.1f ps over %d flops" $level [dict get $mean $level] \
-    [llength [dict get $flops $level]]]
+  dict set mean $level [mean_insertion [dict get $levels $level]]
+  puts [format "flat_timing: %s mean clock arrival %.1f ps over %d registers" $level [dict get $mean $level] \
+    [llength [dict get $levels $level]]]
 }
 
 # Time every budgeted slice pin
@@ -463,7 +680,7 @@ foreach slice $slices {
   foreach direction {input output} {
     set top_limit [dict get $budget ${direction}_max]
     set own_limit [expr {$cycle - $top_limit}]
-    set early_limit [dict get $budget ${direction}_min]
+    set early_limit [expr {$direction eq "input" ? [dict get $budget input_min] : -[dict get $budget output_min]}]
     foreach list {setup hold top_shares own_shares early launch capture skew offset} {
       set $list {}
     }
@@ -542,7 +759,6 @@ foreach key [lsort [dict keys $worst]] {
 }
 
 if {$failures} {
-  puts "flat_timing: FAILED, $failures checks failed in $mode at $corner"
-  exit 1
+  finish
 }
 puts "flat_timing: PASS, $mode at $corner"

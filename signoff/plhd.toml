@@ -129,3 +129,12 @@ build = "env LEVEL=plhd openroad -no_init -no_splash -exit tests/faults/targets_
 command = "env LEVEL=plhd openroad -no_init -no_splash -exit scripts/check_targets.tcl"
 says = "not under 10%"
 needs = ["build/plhd/final.odb", "build/plhd/scan_chains.txt", "build/plhd_slice/scan_chains.txt"]
+
+# The floorplan check fails on a top abstract with its corner open, a pin on the wrong layer and a strap missing
+[[fault]]
+name = "damaged_abstract"
+build = "tclsh tests/faults/abstract_damage.tcl build/plhd/views/plhd.lef build/plhd/views/plhd.lef"
+command = "env LEVEL=plhd BUILD=build openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "the abstract leaves the LDPC corner open"
+needs = ["build/plhd/views/plhd.lef", "build/plhd/placed.odb", "build/plhd/floorplan.odb", "build/plhd/scan_chains.txt",
+         "build/plhd_slice/views/plhd_slice.lef", "build/plhd_slice/scan_chains.txt"]
