@@ -122,6 +122,14 @@ $(TOP)/floorplan.odb: $(TOP)/synth.v $(SLICE)/views/plhd_slice.lef $(call stamp,
 $(TOP)/pdn.odb: $(TOP)/floorplan.odb $(call stamp,$(TOP)/pdn.sources,flow/setup.tcl flow/top_pdn.tcl)
 	$(call openroad_stage,plhd,M7,flow/top_pdn.tcl,pdn)
 
+# Static IR drop at the slices' centres with sign-off's model, on the grid or, with IR_DB, a routed database
+IR_DB ?= $(TOP)/pdn.odb
+.PHONY: top-ir
+top-ir:
+	mkdir -p $(TOP)/ir
+	IR_DB=$(IR_DB) SLICE_DIR=$(SLICE) IR_OUT=$(TOP)/ir $(OPENROAD) -no_init -no_splash -exit -threads 1 \
+		scripts/ir_estimate.tcl 2>&1 | tee $(TOP)/ir/estimate.log
+
 $(TOP)/global.odb: $(TOP)/pdn.odb $(SLICE)/scan_chains.txt $(call stamp,$(TOP)/global.sources,flow/setup.tcl flow/global_place.tcl flow/scan.tcl constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/global_place.tcl,global_place)
 
@@ -168,6 +176,59 @@ $(TOP)/placed.png: $(TOP)/placed.odb $(call stamp,$(TOP)/image.sources,flow/imag
 $(TOP)/final.png: $(TOP)/final.gds $(call stamp,$(TOP)/final_image.sources,flow/image.py)
 	LEVEL=plhd OUT_DIR=$(TOP) SLICE_DIR=$(SLICE) STAGE=final $(KLAYOUT) -zz -r flow/image.py 2>&1 | tee $(TOP)/final_image.log
 
+# Hand-off views
+# flow/views.tcl writes the abstract, the timing models, the netlist, the parasitics and the GDS for the level above.
+# The hand-off adds the constraints of every mode, written on the routed level so that they stand without the
+# sign-off command's SDC procedures, and the parasitics under both RC corners. The kit's extraction rules hold a single corner
+# (one DensityModel), so the maximum and minimum RC files are the same extraction, and the recipe stops if the
+# rules ever hold more.
+EXTRACTION_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+view_files = $(1)/views/$(2).lef $(foreach role,slow typical fast,$(1)/views/$(2)_$(role).lib) $(1)/views/$(2).v \
+	$(1)/views/$(2)_rcmax.spef $(1)/views/$(2)_rcmin.spef $(foreach mode,$(MODES),$(1)/views/$(2)_$(mode).sdc) \
+	$(1)/views/$(2).gds
+
+define handoff_recipe
+	for mode in $(MODES); do \
+		MODE=$$mode $(call openroad_stage,$(2),$(3),flow/handoff_views.tcl,handoff_$$mode) || exit 1; \
+	done
+	test "$$(grep -c '^DensityModel' $(EXTRACTION_RULES))" = 1
+	cp $(1)/final.spef $(1)/views/$(2)_rcmax.spef
+	cp $(1)/final.spef $(1)/views/$(2)_rcmin.spef
+	for file in $(call view_files,$(1),$(2)); do \
+		test -s $$file || { echo "views: FAIL $$file is missing"; exit 1; }; \
+	done
+	sha256sum $(call view_files,$(1),$(2)) > $(1)/views/manifest.txt
+	echo "views: $(2) hand-off views listed in $(1)/views/manifest.txt"
+endef
+
+.PHONY: views
+views: $(SLICE)/views/manifest.txt $(TOP)/views/manifest.txt test-descriptions
+
+$(SLICE)/views/manifest.txt: $(SLICE)/views/plhd_slice.lef $(call stamp,$(SLICE)/handoff.sources,flow/setup.tcl flow/handoff_views.tcl $(foreach mode,$(MODES),constraints/plhd_slice/$(mode).sdc))
+	$(call handoff_recipe,$(SLICE),plhd_slice,M6)
+
+$(TOP)/views/manifest.txt: $(TOP)/views/plhd.lef $(call stamp,$(TOP)/handoff.sources,flow/setup.tcl flow/handoff_views.tcl $(foreach mode,$(MODES),constraints/plhd/$(mode).sdc))
+	$(call handoff_recipe,$(TOP),plhd,M7)
+
+# Chain descriptions and BIST vectors for product test, beside each level's views
+# The scan descriptions trace the final databases against the placement stage's chain files, and the vectors are
+# written from the TAP table of the interface document, with the macros found in both final netlists.
+.PHONY: test-descriptions
+test-descriptions: $(SLICE)/views/plhd_slice_scan.txt $(TOP)/views/plhd_scan.txt $(TOP)/views/plhd_bist.vec
+slice-views: $(SLICE)/views/plhd_slice_scan.txt
+top-views: $(TOP)/views/plhd_scan.txt $(TOP)/views/plhd_bist.vec
+
+$(SLICE)/views/plhd_slice_scan.txt: $(SLICE)/final.gds $(call stamp,$(SLICE)/scan_description.sources,scripts/scan_description.tcl)
+	LEVEL=plhd_slice DATABASE=$(SLICE)/final.odb CHAINS=$(SLICE)/scan_chains.txt OUTPUT=$@ \
+		$(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/scan_description.tcl 2>&1 | tee $(SLICE)/scan_description.log
+
+$(TOP)/views/plhd_scan.txt: $(TOP)/final.gds $(SLICE)/views/plhd_slice_scan.txt $(call stamp,$(TOP)/scan_description.sources,scripts/scan_description.tcl)
+	LEVEL=plhd DATABASE=$(TOP)/final.odb CHAINS=$(TOP)/scan_chains.txt SLICE_DESCRIPTION=$(SLICE)/views/plhd_slice_scan.txt \
+		OUTPUT=$@ $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/scan_description.tcl 2>&1 | tee $(TOP)/scan_description.log
+
+$(TOP)/views/plhd_bist.vec: $(TOP)/final.gds $(SLICE)/final.gds $(call stamp,$(TOP)/bist_vectors.sources,scripts/bist_vectors.tcl doc/interface.rst)
+	tclsh scripts/bist_vectors.tcl $@ $(TOP)/final.v $(SLICE)/final.v 2>&1 | tee $(TOP)/bist_vectors.log
+
 # Slice flow with the checks at global placement
 # The placed database is built too, since the early sign-off and the floorplan check read it.
 ci-flow: $(SLICE)/global.odb $(SLICE)/placed.odb
@@ -182,13 +243,19 @@ check-floorplan: $(SLICE)/placed.odb
 check-floorplan-top: $(TOP)/placed.odb
 	LEVEL=plhd BUILD=$(BUILD) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log
 
-# Both levels to GDS, then sign-off and the own checks
-signoff: gds
+# Both levels to GDS with the hand-off views, then sign-off and the own checks
+signoff: gds views
 	bash scripts/signoff.sh
 
 # Landing checks, the project's test command
 ci:
 	bash scripts/ci.sh
+
+# Equivalence proofs of the surviving mutants, not part of CI
+PROOFS_DIR ?= $(BUILD)/proofs
+.PHONY: proofs
+proofs:
+	PROOFS_DIR=$(PROOFS_DIR) bash scripts/proofs.sh
 
 clean:
 	rm -rf $(SLICE) $(TOP)

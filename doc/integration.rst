@@ -10,32 +10,49 @@ specification".
 Hand-off views
 --------------
 
-``make gds`` builds these views from a clean checkout into ``build/plhd/views/`` and
-``build/plhd_slice/views/``; none of them is committed. The chain descriptions are
-``build/plhd/scan_chains.txt`` and ``build/plhd_slice/scan_chains.txt``.
+``make views`` builds the hand-off views of both levels from a clean checkout into
+``build/plhd/views/`` and ``build/plhd_slice/views/``, and ``manifest.txt`` there lists each level's
+files with their SHA-256 sums. None of them is committed. ``LEVEL`` below stands for ``plhd`` or
+``plhd_slice``.
 
-=====================================  ===========================================================
-View                                   Use
-=====================================  ===========================================================
-``plhd.gds``, ``plhd_slice.gds``       Layout; the top's GDS holds the slices as cells
-``plhd.lef``, ``plhd_slice.lef``       Abstracts, pins on M4 and M5 (top) and M6 (slice); every
-                                       layer up to the top layer is blocked over the outline
-``plhd_{slow,typical,fast}.lib``       Timing models, each written in a session with only its
-                                       corner loaded, from the functional SDC without
-                                       ``set_driving_cell``
-``plhd.v``, ``plhd_slice.v``           Final netlists, without physical cells
-``plhd.spef``, ``plhd_slice.spef``     Parasitics of the final layout, from the flow's extraction
-``plhd.sdc``, ``plhd_slice.sdc``       Functional constraints; the other modes are in
-                                       ``constraints/LEVEL/{bist,shift,capture}.sdc``
-``scan_chains.txt``                    Chain descriptions of each level
-=====================================  ===========================================================
+========================================  ============================================================
+View                                      Use
+========================================  ============================================================
+``LEVEL.gds``                             Layout. The top's GDS holds the slices as cells
+``LEVEL.lef``                             Abstract. Signal pins are on M4 (west edge) and M5 (south
+                                          edge) at the top and on M6 at the slice. Every routing
+                                          layer is blocked over the whole outline, and the top's
+                                          supply pins are its M9 straps
+``LEVEL_{slow,typical,fast}.lib``         Timing models at SS, TT and FF, each written in a session
+                                          with only its corner loaded, from the functional SDC
+                                          without ``set_driving_cell``
+``LEVEL.v``                               Final netlist, without physical cells
+``LEVEL_rcmax.spef``,                     Parasitics of the final layout at maximum and minimum RC.
+``LEVEL_rcmin.spef``                      The kit's extraction rules hold a single corner, so both
+                                          files hold the same extraction
+``LEVEL_{func,bist,shift,capture}.sdc``   Constraints of each mode, written by OpenSTA from the
+                                          level's SDC on the routed level. Each port delay counts
+                                          from the clock pin of the register nearest the mean clock
+                                          arrival (``-reference_pin``), so these files time the level
+                                          from its netlist and SPEF without other scripts
+``plhd_scan.txt``,                        Scan chain descriptions (section Scan)
+``plhd_slice_scan.txt``
+``plhd_bist.vec``                         BIST vectors for the TAP (section Memory test)
+========================================  ============================================================
 
-The timing models give each input a single setup and hold value against ``clk``, computed with no
-transition at the model's ``clk`` pin. A real clock transition there delays the level's own tree:
-flat timing of run R25 read ``u_slice1``'s input registers 10.6 ps later at FF than the slice's
-model did. The top keeps 12 ps more hold margin at the slices' inputs for that reason. Give
-``plhd``'s inputs the same allowance when you time the block through ``plhd_fast.lib``, or time
-it from its netlist and SPEF.
+``LEVEL.sdc`` and ``LEVEL.spef`` are the flow's own copies for the level above. ``LEVEL.sdc`` is the
+committed functional SDC, which needs the sign-off command's SDC procedures, so use
+``LEVEL_func.sdc`` instead.
+
+The timing models carry no on-chip variation on their setup and hold checks. Measured with
+``scripts/view_timing.tcl`` on the slice of run R29 at its own level: at a slice input,
+the 5% derates on the slice's own clock tree and on the pin-to-register path cost 20 ps of setup
+and 20 ps of hold at SS and 11 ps of each at FF, which the model does not show. The derates do
+apply to the models' clock-to-output arcs, and output setup then agrees with the netlist within
+1 ps. The models' minimum clock-to-output is 8 to 17 ps longer than the netlist's, so output hold
+read through a model is optimistic by that much. When you time ``plhd`` through its models, give its
+inputs and outputs the same allowance, or time it from its netlist and SPEF with
+``plhd_MODE.sdc``.
 
 Placement and pins
 ------------------
@@ -71,6 +88,12 @@ Clock          Period       Notes
 The three clocks are asynchronous to each other. Every crossing inside the block is synchronized,
 and the constraints bound each crossing path to one period of the faster clock.
 
+Balance your clock tree against the insertion delay from each clock port to the registers of the
+whole block, top and slices together. ``scripts/clock_insertion.tcl`` measures it on both levels'
+final netlists and SPEF, timed flat at SS and FF without on-chip variation, and lists the SRAM
+clock pins separately; ``make signoff`` runs it at both corners. The figures of the release run
+will stand here. No top has yet been finished on the current design inputs, so none is given.
+
 Resets and power-up
 -------------------
 
@@ -97,25 +120,163 @@ Bring-up
 Memory test
 -----------
 
-BIST tests all 20 SRAM macros at 1.1 GHz through the TAP:
+BIST runs March C- on all 20 SRAM macros at 1.1 GHz and is controlled through the TAP, as "PLHD
+interface", section BIST, describes. For product test, ``make gds`` writes the whole TAP sequence as
+a vector file, ``build/plhd/views/plhd_bist.vec``, with ``scripts/bist_vectors.tcl``. The script
+takes the instruction codes, register lengths and fields from the TAP table of "PLHD interface" and
+the run length from its BIST section, and it stops if either cannot be read or if the final
+netlists lack one of the 20 macros. ``scripts/gate_sim.sh bist`` replays this file on the final
+netlists, so the file that you receive is the one that passed there. ``scripts/gate_sim.sh bist
+rtl`` replays it on the RTL.
 
-1. Load IR 0x2 (TESTMODE) and shift in 0b10 (BIST mode on, scan mode off).
-2. Load IR 0x3 (BISTCTRL) and shift in 1 to start the run.
-3. Load IR 0x4 (BISTSTAT) and shift out 22 bits until bit 20 (done) is 1. Bits 19 to 0 are the
-   pass bits: bit 4s+b is bank b of slice s, bits 16 to 19 are the four history macros.
-4. Load IR 0x2 and shift in 0b00 to leave BIST mode. The core restarts its search.
+Hold the other pins as follows while the vectors run:
 
-A run takes about 5,200 ``clk`` cycles. The BIST register (0x3C) shows the same result over APB.
+======================================================  ======================================================
+Pin                                                     Setting
+======================================================  ======================================================
+``clk``                                                 909 ps period, running throughout
+``apb_pclk``                                            5 ns period, running throughout
+``rst_n``, ``apb_presetn``                              Asserted together for the times in section Resets and
+                                                        power-up, and released before the first vector
+``tap_trst_n``                                          Low at power-up, high from at least one TCK period
+                                                        before the first vector
+``tap_tck``                                             20 ns period, one vector per period
+``scan_en``, ``scan_in``, ``sym_tvalid``, ``apb_psel``  0
+======================================================  ======================================================
+
+Lines that begin with ``#`` are comments, and the line ``cycles N compared M`` gives the number of
+cycles and of compared TDO strobes. Every other line is one TCK cycle, which starts low and ends with
+the falling edge:
+
+=========  ===============================================================================
+Field      Meaning
+=========  ===============================================================================
+cycle      Cycle number, from 1
+TMS, TDI   Applied in the low phase, for the rising edge in this cycle
+TDO        Expected value, strobed in the quarter period before the rising edge
+mask       1 where TDO is compared. The first five cycles, which bring the TAP to
+           Test-Logic-Reset from any state, are not compared
+state      TAP state during the cycle
+label      ``pass[n]=INSTANCE`` on the strobe of pass bit n, ``done`` or ``running`` on
+           those BISTSTAT bits, ``-`` elsewhere
+=========  ===============================================================================
+
+The file resets the TAP by TMS and reads IDCODE. It then sets BIST mode (TESTMODE = 0b10), starts
+the run (BISTCTRL = 1) in cycle 76 and reads BISTSTAT once while the run is going, which must give
+running 1 in cycle 111 and every other bit 0. It waits in Run-Test/Idle, reads BISTSTAT again with
+done 1 and all 20 pass bits 1, clears both test modes and ends in Test-Logic-Reset. The file has
+418 cycles, 8.4 us at 50 MHz.
+
+The run takes 5,153 ``clk`` cycles from ``running`` to ``done``. It starts at most 4 ``clk`` cycles
+after the rising edge of TCK that leaves Update-DR, and ``done`` reaches the TAP through two TCK
+flops. The second BISTSTAT is captured 296 TCK cycles after the start, which covers the run for
+``clk`` periods up to 1.136 ns. If you test with a slower ``clk``, write the file again with
+``CLK_PERIOD_NS`` set to your period.
+
+The second BISTSTAT shifts out bit n in cycle 373 + n, and ``done`` in cycle 393. Bank b of a slice
+holds the window positions p with p mod 4 = b, and history macro m the symbols whose counter bits
+11:10 equal m.
+
+========  =====  ====================================================  ====================
+Pass bit  Cycle  Macro instance                                        Macro
+========  =====  ====================================================  ====================
+0         373    ``u_slice0/u_accumulator.bank[0].u_sram.u_ram``       Slice 0, bank 0
+1         374    ``u_slice0/u_accumulator.bank[1].u_sram.u_ram``       Slice 0, bank 1
+2         375    ``u_slice0/u_accumulator.bank[2].u_sram.u_ram``       Slice 0, bank 2
+3         376    ``u_slice0/u_accumulator.bank[3].u_sram.u_ram``       Slice 0, bank 3
+4         377    ``u_slice1/u_accumulator.bank[0].u_sram.u_ram``       Slice 1, bank 0
+5         378    ``u_slice1/u_accumulator.bank[1].u_sram.u_ram``       Slice 1, bank 1
+6         379    ``u_slice1/u_accumulator.bank[2].u_sram.u_ram``       Slice 1, bank 2
+7         380    ``u_slice1/u_accumulator.bank[3].u_sram.u_ram``       Slice 1, bank 3
+8         381    ``u_slice2/u_accumulator.bank[0].u_sram.u_ram``       Slice 2, bank 0
+9         382    ``u_slice2/u_accumulator.bank[1].u_sram.u_ram``       Slice 2, bank 1
+10        383    ``u_slice2/u_accumulator.bank[2].u_sram.u_ram``       Slice 2, bank 2
+11        384    ``u_slice2/u_accumulator.bank[3].u_sram.u_ram``       Slice 2, bank 3
+12        385    ``u_slice3/u_accumulator.bank[0].u_sram.u_ram``       Slice 3, bank 0
+13        386    ``u_slice3/u_accumulator.bank[1].u_sram.u_ram``       Slice 3, bank 1
+14        387    ``u_slice3/u_accumulator.bank[2].u_sram.u_ram``       Slice 3, bank 2
+15        388    ``u_slice3/u_accumulator.bank[3].u_sram.u_ram``       Slice 3, bank 3
+16        389    ``u_detector.u_history.g_bank[0].u_sram.u_ram``       History macro 0
+17        390    ``u_detector.u_history.g_bank[1].u_sram.u_ram``       History macro 1
+18        391    ``u_detector.u_history.g_bank[2].u_sram.u_ram``       History macro 2
+19        392    ``u_detector.u_history.g_bank[3].u_sram.u_ram``       History macro 3
+========  =====  ====================================================  ====================
+
+A failing macro reads 0 in its own pass bit, with done 1, so the tester sees TDO 0 against an
+expected 1 in that macro's cycle and in no other. A stuck read bit in history macro 1, for example,
+fails cycle 390 only. A run that has not ended reads done 0 in cycle 393 and every pass bit 0, which
+means that ``clk`` ran slower than the wait allows or stopped. A run that did not start reads running
+0 in cycle 111, which points to a core held in reset or a stopped ``clk``. The BIST register (0x3C) shows the same result
+over APB.
 
 Scan
 ----
 
-The block has 20 scan chains: ``scan_in[4s+c]`` to ``scan_out[4s+c]`` is chain c of slice s, and
-bits 16 to 19 are the top's own chains. Set scan mode with TESTMODE = 0b01 through the TAP, then
-shift with ``scan_en`` high at 100 MHz. ASAP7's scan flop has only an inverting output, so each
-flop inverts the bit it passes on. The chain description files give every element in shift order
-with its inversion, so that the tester's patterns can be formed from them. Lockup latches stand
-wherever a chain passes between ``clk`` and ``apb_pclk`` flops or between top and slice flops.
-Shift with ``clk`` and ``apb_pclk`` pulsed together, and capture with one of them only. The two
-trees differ by about 500 ps, so paths between the domains hold only when each capture pulses a
-single clock.
+The block has 20 scan chains. ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it. Chains 0 to
+15 run through the slices, where n = 4s + c is chain c of slice s, with top flops ahead of the
+slice's scan input. Chains 16 to 19 are the top's own. Set up the test as follows:
+
+1. Set scan mode through the TAP: load IR 0x2 (TESTMODE) and shift in 0b01. The TAP is not on the
+   chains, so scan mode stays set while you shift and capture.
+2. Shift with ``scan_en`` high at 100 MHz, with ``clk`` and ``apb_pclk`` pulsed together.
+3. Capture with ``scan_en`` low and one pulse of ``clk`` or of ``apb_pclk`` per capture, never both.
+   The ``apb_pclk`` tree is about 500 ps shorter than the ``clk`` tree, so a capture that pulsed both
+   would break hold on the paths between the domains. With one clock per pulse, a path from one
+   domain to the other is launched by the last shift edge and captured a tester period later.
+4. After leaving scan mode, assert ``rst_n`` before the next search, because scan mode leaves the
+   core's state undefined.
+
+A lockup latch (DLLx1, open while its clock is low) stands wherever a chain passes from
+``apb_pclk`` flops to ``clk`` flops, and ahead of each slice's scan input.
+
+Chain descriptions
+~~~~~~~~~~~~~~~~~~
+
+``build/plhd/views/plhd_scan.txt`` describes the 20 chains of the block, and
+``build/plhd_slice/views/plhd_slice_scan.txt`` the four chains of a slice. ``scripts/scan_description.tcl``
+writes each from the level's final database and the chain file of the placement stage. It traces
+every connection in the database through buffers and inverters and stops on any difference from the
+chain file, on an inverted clock or shift enable, and on a scan flop or lockup latch that is on no
+chain. The top's chains through the slices list the slice's elements too, named
+``u_slice<s>/INSTANCE``, so the top's file alone holds every element of the block. A slice tested
+on its own shifts with ``test_scan_mode`` held high.
+
+Lines that begin with ``#`` are comments. A chain of the top with a lockup latch reads as follows::
+
+    design plhd
+    enable scan_en 1
+    chain 16 scan_in[16] scan_out[16] length L latches K output_invert O
+    flop 1 INSTANCE CELL apb_pclk 0
+    flop 2 INSTANCE CELL apb_pclk 1
+    ...
+    flop P INSTANCE CELL apb_pclk 0
+    latch P scan_lockup_16_0 DLLx1_ASAP7_75t_R apb_pclk 1
+    flop P+1 INSTANCE CELL clk 1
+    ...
+    end 16
+
+=================  ==========================================================================
+Field              Meaning
+=================  ==========================================================================
+``design``         The level
+``enable``         The shift enable and the level at which it shifts
+``chain``          Chain number N, its ports, L flops, K lockup latches and O
+``flop``           Shift position P, from 1 at ``scan_in``, instance, cell, clock and I
+``latch``          The position of the flop before it, instance, cell, clock and I
+``end``            End of chain N
+=================  ==========================================================================
+
+CLOCK is the port that clocks the element, ``clk`` or ``apb_pclk``. I is 1 where the element's state
+is the complement of the bit applied at ``scan_in``. A flop's state is its register value, the
+complement of its QN, and a latch's state is its Q. ASAP7's scan flop SDFH has only QN, so I
+alternates from flop to flop, while a latch passes its bit on unchanged. O is 1 where ``scan_out``
+is the complement of the bit applied at ``scan_in`` L shift pulses earlier.
+
+With these, you form patterns as follows. The bit applied at ``scan_in`` before shift pulse k sits
+in the flop at position P after pulse k + P - 1, complemented where I is 1. After a capture, the
+value r of the flop at position P appears on ``scan_out`` before unload pulse L - P + 1 as
+r XOR I XOR O.
+
+``scripts/gate_sim.sh scan`` reads these files. It shifts a flush pattern through every chain and
+checks each chain's length and O at ``scan_out``. It then fills every chain from a pseudo-random
+sequence and compares the state of every flop and latch with the bit that P and I place there.

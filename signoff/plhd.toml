@@ -53,7 +53,7 @@ name = "stuck_history_bit"
 build = "tclsh tests/faults/scan_bist_stuck_bit.tcl build/plhd/final.v"
 command = "bash scripts/gate_sim.sh bist"
 says = "gate_sim bist: FAIL"
-needs = ["build/plhd/final.v", "build/plhd_slice/final.v"]
+needs = ["build/plhd/final.v", "build/plhd_slice/final.v", "build/plhd/views/plhd_bist.vec"]
 
 # The four-state run fails on an estimate valid without reset
 [[fault]]

@@ -73,7 +73,7 @@ name = "skipped_scan_flop"
 build = "tclsh tests/faults/scan_skip_flop.tcl build/plhd_slice/final.v build/plhd_slice/scan_chains.txt"
 command = "bash scripts/gate_sim.sh scan slice"
 says = "gate_sim scan: FAIL"
-needs = ["build/plhd_slice/final.v", "build/plhd_slice/scan_chains.txt"]
+needs = ["build/plhd_slice/final.v", "build/plhd_slice/scan_chains.txt", "build/plhd_slice/views/plhd_slice_scan.txt"]
 
 # The cell, hold-buffer and chain target check fails on too much SLVT, too many hold buffers and a short chain
 [[fault]]

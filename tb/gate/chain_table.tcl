@@ -1,82 +1,93 @@
-# Chain table for the scan flush bench
-lassign $argv table_file description slice_description
+# Chain tables for the scan flush bench
+lassign $argv description table_file element_file probe_file
 
-# Read one description into a dict of chains, failing on any line that is not read
-proc read_chains {path} {
-  set handle [open $path]
-  set lines [split [read $handle] \n]
-  close $handle
-  set chains {}
-  set key ""
-  set number 0
-  foreach line $lines {
-    incr number
-    if {[regexp {^\s*(#|$)} $line]} {
-      continue
-    }
-    if {[regexp {^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+)$} $line -> index port out_port length]} {
-      set key $port
-      dict set chains $key [dict create name "chain$index" port $port out_port $out_port length $length \
-        flops 0 last_flag "" slice "" slice_chain "" slice_flag 0]
-    } elseif {[regexp {^block scan_in\[(\d+)\] scan_out\[(\d+)\] (\S+) (\d+) (\d+)$} $line -> port out_port slice slice_chain length]} {
-      set key $port
-      dict set chains $key [dict create name "$slice.chain$slice_chain" port $port out_port $out_port \
-        length $length flops 0 last_flag "" slice $slice slice_chain $slice_chain slice_flag 0]
-    } elseif {$key ne "" && [regexp {^(\d+) (\S+) (\S+) (\S+) ([01])$} $line -> position instance cell clock flag]} {
-      if {[string match DLL* $cell]} {
-        continue
-      }
-      if {$cell eq "plhd_slice"} {
-        dict set chains $key slice_flag $flag
-        continue
-      }
-      dict with chains $key {
-        incr flops
-        set last_flag $flag
-      }
+# Return the bench's reference to an element's state, from an instance path with / between levels
+proc reference {path} {
+  set parts {}
+  foreach part [split $path /] {
+    if {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $part]} {
+      lappend parts $part
     } else {
-      puts "chains: $path line $number not read: $line"
-      exit 1
+      lappend parts "\\$part "
     }
   }
-  return $chains
+  return "dut.[join $parts .].state"
 }
 
-set chains [read_chains $description]
-if {$slice_description ne ""} {
-  set slice_chains [read_chains $slice_description]
+# Read the description, failing on any line that is not read
+set handle [open $description]
+set lines [split [read $handle] \n]
+close $handle
+set chains {}
+set elements {}
+set current ""
+set number 0
+set failed 0
+foreach line $lines {
+  incr number
+  if {[regexp {^\s*(#|$)} $line] || [regexp {^design \S+$} $line]} {
+    continue
+  }
+  if {[regexp {^enable (\S+) ([01])$} $line -> port level]} {
+    if {$port ne "scan_en" || $level != 1} {
+      puts "chains: the bench shifts with scan_en high, the description says $port at $level"
+      set failed 1
+    }
+  } elseif {$current eq "" && [regexp {^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] length (\d+) latches (\d+) output_invert ([01])$} $line -> current port out_port length latches invert]} {
+    if {$port != $current || $out_port != $current} {
+      puts "chains: chain $current runs from scan_in\[$port\] to scan_out\[$out_port\]"
+      set failed 1
+    }
+    dict set chains $current [dict create length $length latches $latches invert $invert flops 0 latches_seen 0]
+  } elseif {$current ne "" && [regexp {^(flop|latch) (\d+) (\S+) (\S+) (\S+) ([01])$} $line -> kind shift name cell clock invert]} {
+    set chain [dict get $chains $current]
+    dict incr chain [expr {$kind eq "flop" ? "flops" : "latches_seen"}]
+    dict set chains $current $chain
+    if {$shift != [dict get $chain flops]} {
+      puts "chains: $description line $number: $name at shift $shift, expected [dict get $chain flops]"
+      set failed 1
+    }
+    lappend elements [list $current $shift $invert $name]
+  } elseif {$current ne "" && [regexp {^end (\d+)$} $line -> ended] && $ended == $current} {
+    set current ""
+  } else {
+    puts "chains: $description line $number not read: $line"
+    exit 1
+  }
+}
+if {$current ne "" || ![dict size $chains]} {
+  puts "chains: $description ends inside a chain or holds none"
+  exit 1
 }
 
 # Write each chain's name, port, length in shift cycles, and 1 where scan_out is the complement of the bit shifted in
-# A flop's register value is the complement of its QN, so the scan output is the complement of the last flop's
-# register value. A block chain ends on the slice's scan output, whose polarity follows the slice's own table.
 set handle [open $table_file w]
-set failed 0
 dict for {port chain} $chains {
   dict with chain {
-    if {$port != $out_port} {
-      puts "chains: $name enters on scan_in\[$port\] and leaves on scan_out\[$out_port\]"
+    if {$flops != $length || $latches_seen != $latches} {
+      puts "chains: chain $port is described with $length flops and $latches latches, and lists $flops and $latches_seen"
       set failed 1
     }
-    if {$slice eq ""} {
-      set total $flops
-      set invert [expr {$last_flag eq "" ? 0 : 1 - $last_flag}]
-    } else {
-      if {![info exists slice_chains] || ![dict exists $slice_chains $slice_chain]} {
-        puts "chains: $name needs slice chain $slice_chain, which no slice description gives"
-        exit 1
-      }
-      set inner [dict get $slice_chains $slice_chain]
-      set total [expr {$flops + [dict get $inner flops]}]
-      set invert [expr {$slice_flag ^ (1 - [dict get $inner last_flag])}]
-    }
-    if {$total != $length} {
-      puts "chains: $name is described with length $length but lists $total flops"
-      set failed 1
-    }
-    puts $handle "$name $port $total $invert"
-    puts "chains: $name, scan_in\[$port\], $total flops, [expr {$invert ? "inverting" : "not inverting"}]"
+    puts $handle "chain$port $port $length $invert"
+    puts "chains: chain $port, $length flops, $latches lockup latches, [expr {$invert ? "inverting" : "not inverting"}]"
   }
 }
 close $handle
+
+# Write the element table and the bench's references to each element's state
+set table [open $element_file w]
+set probes [open $probe_file w]
+puts $probes "// Generated by tb/gate/chain_table.tcl from $description"
+puts $probes "localparam int ELEMENTS = [llength $elements];"
+puts $probes "wire \[ELEMENTS-1:0\] element_state;"
+set index 0
+foreach element $elements {
+  lassign $element port shift invert name
+  puts $table "$index $port $shift $invert $name"
+  puts $probes "assign element_state\[$index\] = [reference $name];"
+  incr index
+}
+close $table
+close $probes
+puts "chains: [dict size $chains] chains, [llength $elements] elements"
 exit $failed

@@ -3,11 +3,13 @@
 `timescale 1ns/1ps
 
 module scan_flush #(
-  parameter int PORTS = 4
+  parameter int PORTS = 4,
+  parameter int ELEMENTS = 1
 ) (
-  input  logic             clock,
-  output logic [PORTS-1:0] scan_in,
-  input  logic [PORTS-1:0] scan_out
+  input  logic                clock,
+  output logic [PORTS-1:0]    scan_in,
+  input  logic [PORTS-1:0]    scan_out,
+  input  logic [ELEMENTS-1:0] elements
 );
 
   localparam int ZERO_RUN = 64;
@@ -166,6 +168,98 @@ module scan_flush #(
       delay = found_after(port, !inverts[port]);
       if (delay >= 0)
         $display("scan:   the pattern comes out with the other polarity after %0d shifts", delay);
+    end
+  endtask
+
+  // Fill every chain from its own LFSR and take the state of every element
+  // Each port starts from its own seed, so that two chains swapped in the description give different states.
+  // The state is taken in the low phase, while the lockup latches are open.
+  logic [PORTS-1:0] filled [0:MAX_SHIFTS-1];
+  logic [ELEMENTS-1:0] taken;
+  int fills = 0;
+
+  task automatic fill();
+    logic [14:0] lfsr [0:PORTS-1];
+    for (int port = 0; port < PORTS; port++)
+      lfsr[port] = 15'(port * 2957 + 1);
+    fills = longest + 8;
+    for (int k = 0; k < fills; k++) begin
+      @(negedge clock);
+      #(1.0);
+      for (int port = 0; port < PORTS; port++) begin
+        filled[k][port] = lfsr[port][0];
+        scan_in[port] = lfsr[port][0];
+        lfsr[port] = {lfsr[port][13:0], lfsr[port][14] ^ lfsr[port][13]};
+      end
+    end
+    @(negedge clock);
+    #(1.0);
+    taken = elements;
+    scan_in = '0;
+  endtask
+
+  // Compare every element's state with the bit that the description places there
+  // An element at shift position p holds, after n shifts, the bit applied before the shift n - p + 1, inverted
+  // where the description says so.
+  task automatic check_elements(input string path, output int failures);
+    int handle;
+    int fields;
+    int index;
+    int port;
+    int position;
+    int invert;
+    string name;
+    int read;
+    int checked [0:PORTS-1];
+    int mismatches [0:PORTS-1];
+    logic expected;
+    failures = 0;
+    read = 0;
+    for (int i = 0; i < PORTS; i++) begin
+      checked[i] = 0;
+      mismatches[i] = 0;
+    end
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      $display("scan: FAIL: element table %s not found", path);
+      failures = 1;
+      return;
+    end
+    while (!$feof(handle)) begin
+      fields = $fscanf(handle, "%d %d %d %d %s\n", index, port, position, invert, name);
+      if (fields <= 0)
+        break;
+      if (fields != 5 || index != read || index >= ELEMENTS || port < 0 || port >= PORTS || !described[port]
+          || position < 1 || position > lengths[port]) begin
+        $display("scan: FAIL: element table line %0d not read", read);
+        failures = failures + 1;
+        break;
+      end
+      read = read + 1;
+      expected = filled[fills - position][port] ^ invert[0];
+      checked[port] = checked[port] + 1;
+      if (taken[index] !== expected) begin
+        mismatches[port] = mismatches[port] + 1;
+        if (mismatches[port] <= 3)
+          $display("scan:   %s, shift position %0d of %s: state %b, expected %b", name, position, names[port],
+                   taken[index], expected);
+      end
+    end
+    $fclose(handle);
+    if (read != ELEMENTS) begin
+      $display("scan: FAIL: %0d elements in the table, %0d in the bench", read, ELEMENTS);
+      failures = failures + 1;
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      if (!described[i])
+        continue;
+      if (mismatches[i] == 0 && checked[i] > 0) begin
+        $display("scan: %s: all %0d elements hold the described bit", names[i], checked[i]);
+      end else begin
+        $display("scan: %s: FAIL, %0d of %0d elements differ from the description", names[i], mismatches[i],
+                 checked[i]);
+        failures = failures + 1;
+      end
     end
   endtask
 

@@ -50,20 +50,28 @@ module scan_slice_tb;
     .scan_out(scan_out)
   );
 
-  scan_flush #(.PORTS(4)) flush (
+  // References to every chain element, written from the description
+  `include "elements.svh"
+
+  scan_flush #(.PORTS(4), .ELEMENTS(ELEMENTS)) flush (
     .clock(clk),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .elements(element_state)
   );
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
   initial begin
     string table_path;
+    string element_path;
+    int element_failures;
     int errors;
     int failures;
     if (!$value$plusargs("chains=%s", table_path))
       table_path = "";
+    if (!$value$plusargs("elements=%s", element_path))
+      element_path = "";
     flush.read_table(table_path, errors);
     $display("scan: %0d chains described, the longest of %0d flops", flush.chain_count, flush.longest);
 
@@ -77,10 +85,16 @@ module scan_slice_tb;
     $display("scan: shifting %0d cycles at %0.1f ns", flush.longest + flush.PATTERN, PERIOD_NS);
     flush.shift();
     flush.check(failures);
-    if (errors + failures == 0)
+
+    // Fill the chains and check every element
+    $display("scan: filling %0d cycles and reading %0d elements", flush.longest + 8, ELEMENTS);
+    flush.fill();
+    flush.check_elements(element_path, element_failures);
+    if (errors + failures + element_failures == 0)
       $display("SCAN PASS");
     else
-      $display("SCAN FAIL: %0d of %0d chains failed, %0d table errors", failures, flush.chain_count, errors);
+      $display("SCAN FAIL: %0d of %0d chains failed the flush, %0d the element check, %0d other errors", failures,
+               flush.chain_count, element_failures, errors);
     $finish;
   end
 
