@@ -55,6 +55,12 @@ step "flat timing" bash scripts/flat_timing.sh
 step "scan shift simulation" bash scripts/gate_sim.sh scan
 step "BIST through the TAP on the final netlists" bash scripts/gate_sim.sh bist
 step "four-state simulation" bash scripts/xcheck.sh
+step "proofs of the equivalent mutants" bash scripts/proofs.sh
+
+# Measure the clock insertion across both levels for the integration notes
+for corner in SS FF; do
+    step "clock insertion at $corner" env CORNER=$corner sta -no_init -no_splash -exit scripts/clock_insertion.tcl
+done
 
 echo "signoff: failed steps: ${names_failed[*]:-none}"
 echo "$passed passed, $failed failed"
