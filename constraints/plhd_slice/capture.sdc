@@ -36,8 +36,8 @@ set slice_inputs [get_ports {rst_n sym_* win_* cfg_center* bist_cmd_* bist_clear
 set slice_outputs [get_ports {acc_* bist_pass* scan_out*}]
 set_input_delay {*}$outside -max 6000 $slice_inputs
 # Data from the top may reach an input pin before the slice's mean clock: flat timing of run R28 read up to
-# 13.0 ps early at FF. The slice holds its inputs against 20 ps early, so that the top's hold repair at the
-# pins needs no allowance of its own.
+# 13.0 ps early at FF. The slice holds its inputs against data 20 ps early, so that its own hold repair covers
+# what the top delivers, with 7 ps to spare for a change of the top's tree.
 set_input_delay {*}$outside -min -20 $slice_inputs
 set_output_delay {*}$outside -max 6000 $slice_outputs
 set_output_delay {*}$outside -min 0 $slice_outputs

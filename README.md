@@ -17,14 +17,17 @@ puts the slice's reset and centre registers and the first register of each `bist
 their pins, the slice holds its inputs against data 20 ps early, the outline is fixed at the freeze,
 and the top's grid groups its M7 straps over the slices (own estimate: 1.80% on both rails at
 `u_slice1`, from 1.92% and 1.91%). The top has not been built to the end on these inputs: run R30
-reached detailed routing when the session's time ran out. The top's last whole run is therefore R28
+was stopped in detailed routing. The top's last whole run is therefore R28
 at commit 8899d12, on the earlier slice and grid: SIGNOFF OPEN with only the IR drop open (1.905% on
 VDD against 1.9% at `u_slice1`), and flat timing meeting setup and hold but missing its hop budgets.
-Open, each in `signoff/pending` with its figure: the top's IR drop, flat timing's hop budgets, and
-decoding of the PLS code below +4 dB.
+Closed: every sign-off check of the slice (R29), and at the top every check but the IR drop (R28,
+on the earlier inputs). Open, each in `signoff/pending` with its figure: the top's IR drop, flat
+timing's hop budgets, and decoding of the PLS code below +4 dB. The layout picture is R28's top, the
+last top that was finished.
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
-report, a review or a failing test, and is recorded in `runs/runs.rst`.
+report, a review or a failing test, and is recorded in `runs/runs.rst`. The slice's reset register
+(design review C5, flat timing of R28, run R29) is such a change.
 
 ## Status
 
@@ -39,8 +42,8 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Hold, top | 0 | +4.9 ps at FF, +7.9 ps at SS, every mode | R28 |
 | Flat timing across the levels | 0, and the hop budgets | setup +7.8 ps (SS), hold +4.9 ps (FF); hop budgets missed in all 8 sessions | R28 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
-| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R23, R28 |
-| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 on RTL (48f040f); slice netlist 14 of 14 (gatesim), top netlist not yet run on the new bench | R29, R28 |
+| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R29, R28 |
+| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 on RTL at 48f040f; on the slice's final netlist sign-off's gatesim passes 22 of 22 items (R29); the top's final netlist last ran at R28, before the new bench steps | 48f040f, R29, R28 |
 | Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 in control; slice 29 of 30, 17 of 20, the four survivors proved equivalent (`make proofs`) | 48f040f, 64bf764 |
 | RTL coverage | 90% of lines and of branches | top 99.45% of lines, 98.75% of branches; slice 98.82%, 97.81% | 48f040f, R29 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
@@ -68,8 +71,8 @@ their typical-only Liberty with a 10% derate and is an estimate, and so are powe
 count each macro at the specification's figure. Every miss stands in `signoff/pending` with its
 figure. R29 is `make slice-views` in a new build folder at commit 03e7afe, judged by `signoff run`
 in a clone of that commit, whose `lock` check read N/A (`signoff lock` in the repository passed). R30
-is `make gds` of the top in the same folder from commit 6b4702b on, stopped in detailed routing at
-the end of the session. R28 is `make gds` at commit 8899d12 from R26's routed database, and R27 is
+is `make gds` of the top in the same folder from commit 6b4702b on, stopped in detailed routing
+before the ECO. R28 is `make gds` at commit 8899d12 from R26's routed database, and R27 is
 `make signoff` from a clean clone of commit 5c03b23, which repeated R23 and R26 exactly.
 `make signoff` has not run from a clean clone of the latest commit. `runs/signoff.csv` holds R28's
 figures from a `--record` run.
