@@ -130,6 +130,11 @@ top-ir:
 	IR_DB=$(IR_DB) SLICE_DIR=$(SLICE) IR_OUT=$(TOP)/ir $(OPENROAD) -no_init -no_splash -exit -threads 1 \
 		scripts/ir_estimate.tcl 2>&1 | tee $(TOP)/ir/estimate.log
 
+# The slice's chain file is written by its global placement. The rule names that order, so that a parallel make
+# does not look for the file before the stage has run.
+$(SLICE)/scan_chains.txt: | $(SLICE)/global.odb
+	test -s $@
+
 $(TOP)/global.odb: $(TOP)/pdn.odb $(SLICE)/scan_chains.txt $(call stamp,$(TOP)/global.sources,flow/setup.tcl flow/global_place.tcl flow/scan.tcl constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/global_place.tcl,global_place)
 
@@ -244,8 +249,13 @@ check-floorplan-top: $(TOP)/placed.odb
 	LEVEL=plhd BUILD=$(BUILD) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log
 
 # Both levels to GDS with the hand-off views, then sign-off and the own checks
-signoff: gds views
-	bash scripts/signoff.sh
+# The slice's part needs only the slice, so 'make -j2 signoff' runs it beside the top's stages.
+.PHONY: signoff-slice
+signoff-slice: $(SLICE)/views/manifest.txt $(SLICE)/views/plhd_slice_scan.txt
+	bash scripts/signoff.sh slice
+
+signoff: gds views signoff-slice
+	bash scripts/signoff.sh top
 
 # Landing checks, the project's test command
 ci:

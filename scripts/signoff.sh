@@ -1,7 +1,14 @@
 #!/usr/bin/env bash
 # Sign-off of both levels and the own checks
+# With no argument both parts run in turn. 'slice' runs the slice's part and keeps its counts for 'top', which runs
+# the rest and gives the verdict of both; make runs the slice's part beside the top's stages.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+part=${1:-all}
+case "$part" in
+    all|slice|top) ;;
+    *) echo "signoff: unknown part '$part' (all, slice or top)"; exit 2 ;;
+esac
 
 cores=${NUM_CORES:-8}
 passed=0
@@ -40,17 +47,45 @@ verdict() {
     [[ "$last" =~ ^SIGNOFF\ PASS($|\ ) ]]
 }
 
-# Judge the slice first, since the top's levels check needs its pass
-step "slice sign-off" verdict build/signoff_logs/plhd_slice.log signoff run signoff/plhd_slice.toml -j "$cores"
-step "top sign-off" verdict build/signoff_logs/plhd.log signoff run signoff/plhd.toml -j "$cores"
-
 # Own checks of the targets that the sign-off command does not measure
-for level in plhd_slice plhd; do
+level_checks() {
+    local level="$1"
     step "$level floorplan and scan targets" env LEVEL=$level BUILD=build \
         openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
     step "$level cell and hold-buffer targets" env LEVEL=$level BUILD=build \
         openroad -no_init -no_splash -exit -threads 4 scripts/check_targets.tcl
-done
+}
+
+# The slice's part, judged first, since the top's levels check needs its pass
+slice_counts=build/signoff_logs/plhd_slice_steps.txt
+if [ "$part" != top ]; then
+    rm -f "$slice_counts"
+    step "slice sign-off" verdict build/signoff_logs/plhd_slice.log signoff run signoff/plhd_slice.toml -j "$cores"
+    level_checks plhd_slice
+    if [ "$part" = slice ]; then
+        # The counts go to the top's part, which gives the verdict; this part fails only if it cannot keep them.
+        printf '%s\n%s\n' "$passed $failed" "${names_failed[*]:-}" > "$slice_counts" || exit 1
+        echo "signoff: slice part $passed passed, $failed failed; the verdict follows the top's part"
+        exit 0
+    fi
+else
+    # A missing or unreadable count file fails the run: the slice's part has not run.
+    slice_passed=
+    slice_failed=
+    slice_names=
+    if ! { read -r slice_passed slice_failed && read -r slice_names; } < "$slice_counts" \
+        || ! [[ "$slice_passed" =~ ^[0-9]+$ && "$slice_failed" =~ ^[0-9]+$ ]]; then
+        echo "signoff: FAIL the slice's part has left no counts in $slice_counts"
+        exit 1
+    fi
+    passed=$slice_passed
+    failed=$slice_failed
+    [ -n "$slice_names" ] && names_failed+=("$slice_names")
+    echo "signoff: slice part $slice_passed passed, $slice_failed failed (from $slice_counts)"
+fi
+
+step "top sign-off" verdict build/signoff_logs/plhd.log signoff run signoff/plhd.toml -j "$cores"
+level_checks plhd
 step "flat timing" bash scripts/flat_timing.sh
 step "scan shift simulation" bash scripts/gate_sim.sh scan
 step "BIST through the TAP on the final netlists" bash scripts/gate_sim.sh bist

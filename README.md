@@ -92,7 +92,7 @@ passes in R21 and R24.
 | `make views` | The hand-off views of both levels: LEF, Liberty at SS, TT and FF, netlist, SPEF at maximum and minimum RC, the SDC of each mode, GDS, the scan chain descriptions and the BIST vector file, listed in `build/LEVEL/views/manifest.txt` |
 | `make top-ir` | Own estimate of the top's static IR drop per slice and rail on the grid database (or `IR_DB=` a routed one) |
 | `make proofs` | SymbiYosys proofs of the slice's four equivalent mutants, each with a control that must fail |
-| `make signoff` | `make gds` and `make views`, then `signoff run` on the slice and the top and the own checks (`scripts/signoff.sh`) |
+| `make signoff` | `make gds` and `make views`, then `signoff run` on the slice and the top and the own checks (`scripts/signoff.sh`); with `make -j2 signoff` the slice's part runs beside the top's stages |
 | `scripts/gate_sim.sh scan`, `scripts/gate_sim.sh bist` | Scan flush of every chain, and BIST through the TAP, on the final netlists |
 | `scripts/xcheck.sh` | Four-state run in Icarus: no control output unknown after reset |
 | `scripts/flat_timing.sh` | Both levels' final netlists and parasitics timed together, every mode at SS and FF, with the hop budgets |
