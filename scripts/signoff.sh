@@ -84,13 +84,31 @@ else
     echo "signoff: slice part $slice_passed passed, $slice_failed failed (from $slice_counts)"
 fi
 
-step "top sign-off" verdict build/signoff_logs/plhd.log signoff run signoff/plhd.toml -j "$cores"
+# The top's sign-off runs in the background, beside the checks that do not read its results
+# Flat timing and the clock insertion read sign-off's extraction, so they wait for it.
+top_status=build/signoff_logs/plhd.status
+top_console=build/signoff_logs/plhd_console.log
+rm -f "$top_status"
+(
+    verdict build/signoff_logs/plhd.log signoff run signoff/plhd.toml -j "$cores" > "$top_console" 2>&1
+    echo $? > "$top_status"
+) &
+top_job=$!
+echo "signoff: top sign-off started in the background, console in $top_console"
 level_checks plhd
-step "flat timing" bash scripts/flat_timing.sh
 step "scan shift simulation" bash scripts/gate_sim.sh scan
 step "BIST through the TAP on the final netlists" bash scripts/gate_sim.sh bist
 step "four-state simulation" bash scripts/xcheck.sh
 step "proofs of the equivalent mutants" bash scripts/proofs.sh
+
+# The background run passes only with its verdict's status 0; a missing status (a killed run) fails.
+top_verdict() {
+    wait "$top_job"
+    grep '^signoff: verdict ' "$top_console"
+    [ "$(cat "$top_status" 2>/dev/null)" = 0 ]
+}
+step "top sign-off" top_verdict
+step "flat timing" bash scripts/flat_timing.sh
 
 # Measure the clock insertion across both levels for the integration notes
 for corner in SS FF; do
