@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Sign-off of both levels and the own checks
 # With no argument both parts run in turn. 'slice' runs the slice's part and keeps its counts for 'top', which runs
-# the rest and gives the verdict of both; make runs the slice's part beside the top's stages.
+# the rest and gives the verdict of both; make runs the slice's part beside the top's stages. Each level's sign-off
+# run records its figures in runs/signoff.csv (--record), which a records commit then takes.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 part=${1:-all}
@@ -60,7 +61,7 @@ level_checks() {
 slice_counts=build/signoff_logs/plhd_slice_steps.txt
 if [ "$part" != top ]; then
     rm -f "$slice_counts"
-    step "slice sign-off" verdict build/signoff_logs/plhd_slice.log signoff run signoff/plhd_slice.toml -j "$cores"
+    step "slice sign-off" verdict build/signoff_logs/plhd_slice.log signoff run signoff/plhd_slice.toml -j "$cores" --record
     level_checks plhd_slice
     if [ "$part" = slice ]; then
         # The counts go to the top's part, which gives the verdict; this part fails only if it cannot keep them.
@@ -90,7 +91,7 @@ top_status=build/signoff_logs/plhd.status
 top_console=build/signoff_logs/plhd_console.log
 rm -f "$top_status"
 (
-    verdict build/signoff_logs/plhd.log signoff run signoff/plhd.toml -j "$cores" > "$top_console" 2>&1
+    verdict build/signoff_logs/plhd.log signoff run signoff/plhd.toml -j "$cores" --record > "$top_console" 2>&1
     echo $? > "$top_status"
 ) &
 top_job=$!
