@@ -16,15 +16,15 @@ plhd,timed_endpoints,53800
 plhd,wire_length_um,338448
 plhd_slice,bench_estimate_latency,31
 plhd_slice,bench_symbols_per_kcycle,1000
-plhd_slice,cell_area_um2,6465.5
+plhd_slice,cell_area_um2,6435.17
 plhd_slice,core_area_um2,13652.1
 plhd_slice,die_area_um2,14192.2
 plhd_slice,excepted_endpoints,0
 plhd_slice,exceptions,12
-plhd_slice,hold_slack_ns,0.006807
+plhd_slice,hold_slack_ns,0.00781
 plhd_slice,period_ns,0.909
-plhd_slice,power_mw,61.8511
-plhd_slice,setup_slack_ns,0.000807
-plhd_slice,synth_cells,42931
-plhd_slice,timed_endpoints,48800
-plhd_slice,wire_length_um,157943
+plhd_slice,power_mw,61.7203
+plhd_slice,setup_slack_ns,0.0187
+plhd_slice,synth_cells,42857
+plhd_slice,timed_endpoints,48808
+plhd_slice,wire_length_um,157896

@@ -11,17 +11,19 @@ memory BIST and an IEEE 1149.1 TAP.
 
 **Not signed off.** Both levels go from RTL to GDS with `make gds`, `make views` adds the hand-off
 views, and `make signoff` runs the sign-off command on each level and the project's own checks. The
-slice at the current design inputs is R29 at commit 03e7afe: SIGNOFF PASS in all four modes, with
-setup +18.7 ps and hold +7.8 ps. Since R28 the slice registers `rst_n` beside its pin, the placement
-puts the slice's reset and centre registers and the first register of each `bist_pass` return beside
-their pins, the slice holds its inputs against data 20 ps early, the outline is fixed at the freeze,
-and the top's grid groups its M7 straps over the slices (own estimate: 1.80% on both rails at
-`u_slice1`, from 1.92% and 1.91%). The top has not been built to the end on these inputs: run R30
-was stopped in detailed routing. The top's last whole run is therefore R28
-at commit 8899d12, on the earlier slice and grid: SIGNOFF OPEN with only the IR drop open (1.905% on
-VDD against 1.9% at `u_slice1`), and flat timing meeting setup and hold but missing its hop budgets.
-Closed: every sign-off check of the slice (R29), and at the top every check but the IR drop (R28,
-on the earlier inputs). Open, each in `signoff/pending` with its figure: the top's IR drop, flat
+slice at the current design inputs signs off from a clean clone: R32, the slice's part of
+`make -j2 signoff` at commit 4aa5329, SIGNOFF PASS in all four modes with setup +18.7 ps and hold
++7.8 ps, the same figures as R29. Since R28 the slice registers `rst_n` beside its pin, the
+placement puts the slice's reset and centre registers and the first register of each `bist_pass`
+return beside their pins, the slice holds its inputs against data 20 ps early, the outline is fixed
+at the freeze, and the top's grid groups its M7 straps over the slices (own estimate: 1.80% on both
+rails at `u_slice1`, from 1.92% and 1.91%). R32's top part was stopped in its tree stage: a whole
+clean run takes longer than a working session on this machine (two detailed routes of the top, about
+2 h each). The top on these inputs is R31, R30's global route finished by the stages' own commands in
+its folder; at this commit it had reached the ECO's reroute. The top's last signed-off figures are
+therefore still R28's at commit 8899d12, on the earlier slice and grid: SIGNOFF OPEN with only the IR
+drop open (1.905% on VDD against 1.9% at `u_slice1`), and flat timing meeting setup and hold but
+missing its hop budgets. Open, each in `signoff/pending` with its figure: the top's IR drop, flat
 timing's hop budgets, and decoding of the PLS code below +4 dB. The layout picture is R28's top, the
 last top that was finished.
 
@@ -36,8 +38,8 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +18.7 ps (setup slack at SS, func and bist) | R29 at 03e7afe |
-| Hold at FF and SS, slice, all four modes | 0 | +7.8 ps (FF), +23.6 ps (SS) | R29 |
+| Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +18.7 ps (setup slack at SS, func and bist) | R32 at 4aa5329 (clean clone), as R29 at 03e7afe |
+| Hold at FF and SS, slice, all four modes | 0 | +7.8 ps (FF), +23.6 ps (SS) | R32, R29 |
 | Core clock at SS, top | WNS 0 at sign-off | +7.8 ps in func and bist (earlier slice and grid) | R28 at 8899d12 |
 | Hold, top | 0 | +4.9 ps at FF, +7.9 ps at SS, every mode | R28 |
 | Flat timing across the levels | 0, and the hop budgets | setup +7.8 ps (SS), hold +4.9 ps (FF); hop budgets missed in all 8 sessions | R28 (`scripts/flat_timing.sh`) |
@@ -64,18 +66,18 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
 | Clock-pin slew at TT, top | 60 ps | 57.2 ps | R28 |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF OPEN (IR drop) on the earlier slice and grid | R29, R28 |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS from a clean clone; top SIGNOFF OPEN (IR drop) on the earlier slice and grid | R32, R28 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
 count each macro at the specification's figure. Every miss stands in `signoff/pending` with its
-figure. R29 is `make slice-views` in a new build folder at commit 03e7afe, judged by `signoff run`
-in a clone of that commit, whose `lock` check read N/A (`signoff lock` in the repository passed). R30
-is `make gds` of the top in the same folder from commit 6b4702b on, stopped in detailed routing
-before the ECO. R28 is `make gds` at commit 8899d12 from R26's routed database, and R27 is
-`make signoff` from a clean clone of commit 5c03b23, which repeated R23 and R26 exactly.
-`make signoff` has not run from a clean clone of the latest commit. `runs/signoff.csv` holds R28's
-figures from a `--record` run.
+figure. R32 is `make -j2 signoff` from a clean clone of commit 4aa5329, whose slice part passed and
+whose top part was stopped in the tree stage; R29 is `make slice-views` in a new build folder at
+commit 03e7afe, with the same slice figures. R30 is `make gds` of the top in R29's folder from commit
+6b4702b on, stopped in detailed routing, and R31 finishes it there. R28 is `make gds` at commit
+8899d12 from R26's routed database, and R27 is `make signoff` from a clean clone of commit 5c03b23,
+which repeated R23 and R26 exactly. `runs/signoff.csv` holds R32's slice figures and R28's top
+figures, each from a `--record` run.
 
 No item is open because of the sign-off command itself. The equivalence check's differences at the
 slices' scan inputs, listed as a fault of the command until R19, were mended in the configuration:
