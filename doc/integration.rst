@@ -50,9 +50,37 @@ the 5% derates on the slice's own clock tree and on the pin-to-register path cos
 and 20 ps of hold at SS and 11 ps of each at FF, which the model does not show. The derates do
 apply to the models' clock-to-output arcs, and output setup then agrees with the netlist within
 1 ps. The models' minimum clock-to-output is 8 to 17 ps longer than the netlist's, so output hold
-read through a model is optimistic by that much. When you time ``plhd`` through its models, give its
-inputs and outputs the same allowance, or time it from its netlist and SPEF with
-``plhd_MODE.sdc``.
+read through a model is optimistic by that much.
+
+The same comparison on the top of run R31 (``scripts/view_timing.tcl``, ``LEVEL=plhd``, each port
+with a delay of 0 against its clock, the global derates applied to the model's delay arcs, reports
+in ``build/view_timing/plhd_CORNER_derated.rpt``), as the model's slack less the netlist's,
+largest in each port group:
+
+==============================  ==============  ==============
+Ports and check                 SS              FF
+==============================  ==============  ==============
+``sym_*`` inputs, hold          47.3 ps         28.5 ps
+``sym_*`` inputs, setup         48.7 ps         31.5 ps
+``est_*`` outputs, setup        0.7 ps          0.7 ps
+``est_*`` outputs, hold         28.1 ps         14.3 ps
+``rpt_*`` outputs, setup        0.7 ps          0.6 ps
+``rpt_*`` outputs, hold         27.0 ps         14.2 ps
+``apb_*``, hold                 17.8 ps         9.9 ps
+``apb_presetn``, setup          118.7 ps        76.8 ps
+``tap_*``, hold (``tap_tdo``)   25.8 ps         12.3 ps
+``tap_trst_n``, setup           56.4 ps         35.0 ps
+``scan_*``, hold                49.7 ps         30.3 ps
+``scan_in``, setup              -791.3 ps       -834.6 ps
+``rst_n``, setup                730.7 ps        454.8 ps
+==============================  ==============  ==============
+
+A positive figure means that the model is optimistic by that much. Output setup agrees within 1 ps;
+every other check through the top's model is optimistic, most at the inputs, whose checks carry no
+on-chip variation over the top's clock insertion of about 800 ps at SS. The ``scan_in`` setup
+figure is pessimistic. The figures at ``rst_n`` and ``apb_presetn``, which reach reset
+synchronizers, were not traced in this run. When you time ``plhd`` through its models, give its
+ports at least these allowances, or time it from its netlist and SPEF with ``plhd_MODE.sdc``.
 
 Placement and pins
 ------------------
