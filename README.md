@@ -7,7 +7,7 @@ coarse frequency loop and a report with the header's position and PLS code to th
 synchronizer. It is four identical hardened slices under an L-shaped top, with 20 SRAM macros, scan,
 memory BIST and an IEEE 1149.1 TAP.
 
-![Routed top of run R28: four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
+![Routed top of run R31: four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
 
 **Not signed off.** Both levels go from RTL to GDS with `make gds`, `make views` adds the hand-off
 views, and `make signoff` runs the sign-off command on each level and the project's own checks. The
@@ -24,8 +24,7 @@ its folder; at this commit it had reached the ECO's reroute. The top's last sign
 therefore still R28's at commit 8899d12, on the earlier slice and grid: SIGNOFF OPEN with only the IR
 drop open (1.905% on VDD against 1.9% at `u_slice1`), and flat timing meeting setup and hold but
 missing its hop budgets. Open, each in `signoff/pending` with its figure: the top's IR drop, flat
-timing's hop budgets, and decoding of the PLS code below +4 dB. The layout picture is R28's top, the
-last top that was finished.
+timing's hop budgets, and decoding of the PLS code below +4 dB. The layout picture is R31's routed top.
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`. The slice's reset register
