@@ -273,9 +273,64 @@ foreach line [split $text "\n"] {
     }
   }
 }
+puts "trim: $restored hold swaps taken back for slew"
+
+# Give the drivers of pins still over the slew limit a faster flavour
+# The ECO upsizes slew drivers before its reroute, so a pin can come out of the reroute just over the limit (run
+# R31: u_detector.u_return.word_sum_i[76]/D at 321.8 ps against 320 at SS, and its neighbour at 320.7). A faster
+# flavour drives a sharper edge in the same footprint, so no wire changes. A swap that would leave hold through the
+# driver under the hold margin is taken back, and the pin is reported.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line found name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+set slew_swaps 0
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  set left {}
+  foreach name [slew_violators] {
+    set violator [get_pins -quiet $name]
+    if {$violator eq ""} {
+      lappend left $name
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_nets -of_objects $violator] -filter "direction == output"] {
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      set next [faster $master]
+      if {$next eq "" || [sta::is_clock $pin]} {
+        lappend left $name
+        continue
+      }
+      replace_cell $inst $next
+      if {[hold_slack $inst] < $hold_margin} {
+        replace_cell $inst $master
+        lappend left $name
+        continue
+      }
+      puts "trim: slew at $name: [get_full_name $inst] from $master to $next"
+      incr slew_swaps
+      incr changed
+    }
+  }
+  if {!$changed} break
+}
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+foreach name [lsort -unique [slew_violators]] {
+  puts "trim: slew at $name is still over the limit"
+}
 set_case_analysis 0 [lindex $test_pins 0]
 set_case_analysis 1 [lindex $test_pins 1]
-puts "trim: $restored hold swaps taken back for slew"
+puts "trim: $slew_swaps swaps for slew"
 worst_slacks "after"
 
 check_placement -verbose
