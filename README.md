@@ -19,12 +19,15 @@ return beside their pins, the slice holds its inputs against data 20 ps early, t
 at the freeze, and the top's grid groups its M7 straps over the slices (own estimate: 1.80% on both
 rails at `u_slice1`, from 1.92% and 1.91%). R32's top part was stopped in its tree stage: a whole
 clean run takes longer than a working session on this machine (two detailed routes of the top, about
-2 h each). The top on these inputs is R31, R30's global route finished by the stages' own commands in
-its folder; at this commit it had reached the ECO's reroute. The top's last signed-off figures are
-therefore still R28's at commit 8899d12, on the earlier slice and grid: SIGNOFF OPEN with only the IR
-drop open (1.905% on VDD against 1.9% at `u_slice1`), and flat timing meeting setup and hold but
-missing its hop budgets. Open, each in `signoff/pending` with its figure: the top's IR drop, flat
-timing's hop budgets, and decoding of the PLS code below +4 dB. The layout picture is R31's routed top.
+2 h each). The top on these inputs is R31, R30's global route finished by the stages' own commands in its
+folder, with every own check passing (scan flush, BIST vector replay with all 20 pass bits,
+four-state run, proofs, floorplan and target checks) and, in its sign-off as far as it had run at
+this commit, timing (`slack`), IR drop (1.78% and 1.79%), DRC and LVS passing, and two classes
+failing: data-pin slew (2 pins at most 1.8 ps over 320 ps at SS, mended in the trim since) and
+clock-pin slew (3 far registers, up to 86.7 ps at TT against 60). The top is therefore not signed
+off on the current inputs. Open, each in `signoff/pending` with its figure: flat timing's hop budgets
+(not yet timed on R31) and decoding of the PLS code below +4 dB; R31's two slew classes are open in
+its record. The layout picture is R31's routed top.
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`. The slice's reset register
@@ -56,7 +59,7 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Channels between slices | at most 12 um | 11.02 um | R28 (`check_floorplan.tcl`) |
 | SLVT share | at most 32% of cells | slice 0.9%, top 1.4% | R29, R28 |
 | Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.14%, top 7.92% | R29, R28 |
-| Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.28% (1.9 mV); top 1.905% VDD (open) and 1.896% VSS at `u_slice1` on the earlier grid; the new grid 1.798% and 1.804% by own estimate (`make top-ir`), not yet signed off | R29, R28, R30 grid |
+| Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.28% (1.9 mV); top 1.78% on VDD and 1.79% on VSS (sign-off's analysis; own estimate of the grid 1.798% and 1.804%) | R32, R31 |
 | Routing | no violation, no overflow | 0 violations and no overflow at both levels | R23, R28 |
 | DRC (sign-off deck) | no marker outside the stock rules | pass at both levels | R23, R28 |
 | Scan shift simulation, every chain | pass | pass: top 20 chains (16 through the slices) | R28, R27 |
