@@ -327,35 +327,51 @@ foreach inst [$block getInsts] {
 }
 puts "top clock tree: moved $moved_gate gates"
 
-# Give the port registers still off the mean a leaf of their own
+# Give the port registers still off the mean, and the registers still far from their leaf, a leaf of their own
 # The chains' first and last registers near the slices sat up to 70 ps off the register mean in run R21, with no
 # better leaf within reach. Each ungated leaf's group of such registers gets a new buffer, driven from the
 # register tree's net within 100 um whose sinks arrive nearest the mean less the buffer's delay. A second pass
-# moves each new buffer's input once its own delay is known.
+# moves each new buffer's input once its own delay is known. A register more than 50 um from its leaf's driver
+# after the moves above gets the same, aimed at its own leaf's arrival so that its timing stays: a BUFx16f leaf
+# left u_broadcast.stage1_slice[91] 80 um from its driver, at 86.7 ps of clock slew at TT against 60 (run R31).
 estimate_parasitics -placement
 set arrivals [clock_sink_arrivals]
 set sources [tree_nets {^clknet_(leaf_)?[0-9_f]+clk_regs$}]
+set reach_own [expr {50 * $dbu}]
 set groups {}
 foreach inst [$block getInsts] {
   set inst_name [string map {\\ {}} [$inst getName]]
-  if {![dict exists $ports $inst_name] || ![dict exists $arrivals $inst_name/CLK]} continue
-  if {abs([dict get $arrivals $inst_name/CLK] - $target) <= 20} continue
+  if {![is_register $inst] || ![dict exists $arrivals $inst_name/CLK]} continue
   set iterm [$inst findITerm CLK]
-  if {![string match clknet_*_clk_regs [[$iterm getNet] getName]]} continue
-  dict lappend groups [[$iterm getNet] getName] $iterm
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![string match clknet_*_clk_regs [[$iterm getNet] getName]]} continue
+  if {[dict exists $ports $inst_name] && abs([dict get $arrivals $inst_name/CLK] - $target) > 20} {
+    dict lappend groups "[[$iterm getNet] getName] port" $iterm
+    continue
+  }
+  set driver [lindex [lmap other [[$iterm getNet] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$iterm getAvgXY] found x y
+  if {abs($driver_x - $x) + abs($driver_y - $y) > $reach_own} {
+    dict lappend groups "[[$iterm getNet] getName] far" $iterm
+  }
 }
 set port_leaves {}
-dict for {leaf_name iterms} $groups {
+dict for {key iterms} $groups {
+  lassign $key leaf_name kind
   set x 0
   set y 0
+  set mean 0.0
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set x [expr {$x + $pin_x / [llength $iterms]}]
     set y [expr {$y + $pin_y / [llength $iterms]}]
+    set mean [expr {$mean + [dict get $arrivals "[string map {\\ {}} [[$iterm getInst] getName]]/CLK"] / [llength $iterms]}]
   }
-  set source [best_source $sources $x $y [expr {$target - 30.0}] $reach_source]
+  set wanted [expr {$kind eq "port" ? $target : $mean}]
+  set source [best_source $sources $x $y [expr {$wanted - 30.0}] $reach_source]
   if {$source eq ""} {
-    puts "top clock tree: no source within reach for the port registers on $leaf_name"
+    puts "top clock tree: no source within reach for the $kind registers on $leaf_name"
     continue
   }
   set name "clk_port_leaf_[expr {[llength $port_leaves] + 1}]"
@@ -371,21 +387,21 @@ dict for {leaf_name iterms} $groups {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/CLK"}]
-  lappend port_leaves [list $inst $x $y $pins]
-  puts "top clock tree: [llength $pins] port registers from $leaf_name to $name on [$source getName]"
+  lappend port_leaves [list $inst $x $y $pins $wanted]
+  puts "top clock tree: [llength $pins] $kind registers from $leaf_name to $name on [$source getName]"
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 set sources [tree_nets {^clknet_(leaf_)?[0-9_f]+clk_regs$}]
 foreach leaf $port_leaves {
-  lassign $leaf inst x y pins
+  lassign $leaf inst x y pins wanted
   set input [[$inst findITerm A] getNet]
   set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {pin_arrival $pin}]] / [llength $pins]}]
   set delay [expr {$mean - [net_arrival $input]}]
-  set source [best_source $sources $x $y [expr {$target - $delay}] $reach_source]
+  set source [best_source $sources $x $y [expr {$wanted - $delay}] $reach_source]
   if {$source ne "" && $source ne $input &&
-      abs([net_arrival $source] + $delay - $target) < abs($mean - $target)} {
+      abs([net_arrival $source] + $delay - $wanted) < abs($mean - $wanted)} {
     [$inst findITerm A] disconnect
     [$inst findITerm A] connect $source
     puts [format "top clock tree: %s at %.1f ps, buffer %.1f ps, input moved to %s" [$inst getName] $mean $delay [$source getName]]
