@@ -26,8 +26,8 @@ this commit, timing (`slack`), IR drop (1.78% and 1.79%), DRC and LVS passing, a
 failing: data-pin slew (2 pins at most 1.8 ps over 320 ps at SS, mended in the trim since) and
 clock-pin slew (3 far registers, up to 86.7 ps at TT against 60). The top is therefore not signed
 off on the current inputs. Open, each in `signoff/pending` with its figure: flat timing's hop budgets
-(not yet timed on R31) and decoding of the PLS code below +4 dB; R31's two slew classes are open in
-its record. The layout picture is R31's routed top.
+(not yet timed on R31 at this commit), R31's two slew classes, and decoding of the PLS code below
++4 dB. The layout picture is R31's routed top.
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`. The slice's reset register
@@ -42,33 +42,33 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 |---|---|---|---|
 | Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +18.7 ps (setup slack at SS, func and bist) | R32 at 4aa5329 (clean clone), as R29 at 03e7afe |
 | Hold at FF and SS, slice, all four modes | 0 | +7.8 ps (FF), +23.6 ps (SS) | R32, R29 |
-| Core clock at SS, top | WNS 0 at sign-off | +7.8 ps in func and bist (earlier slice and grid) | R28 at 8899d12 |
-| Hold, top | 0 | +4.9 ps at FF, +7.9 ps at SS, every mode | R28 |
+| Core clock at SS, top | WNS 0 at sign-off | +7.7 ps in func and bist | R31 (design inputs of 55bf859) |
+| Hold, top | 0 | +4.5 ps at FF, +10.6 ps at SS, every mode | R31 |
 | Flat timing across the levels | 0, and the hop budgets | setup +7.8 ps (SS), hold +4.9 ps (FF); hop budgets missed in all 8 sessions | R28 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
-| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R29, R28 |
+| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R32, R31 |
 | Bench runs on RTL and on both final netlists | every run passes | 11 of 11 on RTL at 48f040f; on the slice's final netlist sign-off's gatesim passes 22 of 22 items (R29); the top's final netlist last ran at R28, before the new bench steps | 48f040f, R29, R28 |
 | Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 in control; slice 29 of 30, 17 of 20, the four survivors proved equivalent (`make proofs`) | 48f040f, 64bf764 |
 | RTL coverage | 90% of lines and of branches | top 99.45% of lines, 98.75% of branches; slice 98.82%, 97.81% | 48f040f, R29 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
 | Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,857 | R29 |
-| Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 44,196 | R28 (sign-off's `synth_cells`) |
+| Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 44,196 | R31 (sign-off's `synth_cells`) |
 | Slice starting utilization | 54% | 53.6% in the outline fixed at the freeze (14,192 um2) | R29 (`make check-floorplan`) |
 | Slice chains | four, within 5% of the longest | four of 1,478, traced in the final database | R29 (`scripts/check_targets.tcl`) |
-| Top's own chains | no longer than a slice chain | four of 1,476, slice chains 1,477 to 1,478 | R28 |
-| Channels between slices | at most 12 um | 11.02 um | R28 (`check_floorplan.tcl`) |
-| SLVT share | at most 32% of cells | slice 0.9%, top 1.4% | R29, R28 |
-| Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.14%, top 7.92% | R29, R28 |
+| Top's own chains | no longer than a slice chain | four of 1,477, slice chains of 1,478 | R31 |
+| Channels between slices | at most 12 um | 11.02 um | R31 (`check_floorplan.tcl`) |
+| SLVT share | at most 32% of cells | slice 0.9%, top 1.8% | R32, R31 |
+| Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.14%, top 7.50% | R29, R31 |
 | Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.28% (1.9 mV); top 1.78% on VDD and 1.79% on VSS (sign-off's analysis; own estimate of the grid 1.798% and 1.804%) | R32, R31 |
-| Routing | no violation, no overflow | 0 violations and no overflow at both levels | R23, R28 |
-| DRC (sign-off deck) | no marker outside the stock rules | pass at both levels | R23, R28 |
-| Scan shift simulation, every chain | pass | pass: top 20 chains (16 through the slices) | R28, R27 |
-| BIST through the TAP, final netlists | pass from all 20 macros | pass from all 20 macros | R28, R27 |
-| Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R28, R27 |
+| Routing | no violation, no overflow | 0 violations and no overflow at both levels | R32, R31 |
+| DRC (sign-off deck) | no marker outside the stock rules | pass at both levels | R32, R31 |
+| Scan shift simulation, every chain | pass | pass: top 20 chains (16 through the slices), read from the chain description | R31 |
+| BIST through the TAP, final netlists | pass from all 20 macros | pass from all 20 macros, in the bench and in the replay of the BIST vector file | R31 |
+| Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R31 |
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
-| Clock-pin slew at TT, top | 60 ps | 57.2 ps | R28 |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS from a clean clone; top SIGNOFF OPEN (IR drop) on the earlier slice and grid | R32, R28 |
+| Clock-pin slew at TT, top | 60 ps | 86.7 ps at three far registers (open; the tree stage gives such registers a leaf of their own from commit 1579d60, not yet routed) | R31 |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS from a clean clone; top SIGNOFF FAIL, 27 passed, failed: clocks (clock-pin slew), electrical (data-pin slew at two pins, 1.8 ps over), ir (only the pending row, since removed) | R32, R31 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
@@ -78,7 +78,7 @@ whose top part was stopped in the tree stage; R29 is `make slice-views` in a new
 commit 03e7afe, with the same slice figures. R30 is `make gds` of the top in R29's folder from commit
 6b4702b on, stopped in detailed routing, and R31 finishes it there. R28 is `make gds` at commit
 8899d12 from R26's routed database, and R27 is `make signoff` from a clean clone of commit 5c03b23,
-which repeated R23 and R26 exactly. `runs/signoff.csv` holds R32's slice figures and R28's top
+which repeated R23 and R26 exactly. `runs/signoff.csv` holds R32's slice figures and R31's top
 figures, each from a `--record` run.
 
 No item is open because of the sign-off command itself. The equivalence check's differences at the
