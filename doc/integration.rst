@@ -102,6 +102,23 @@ straps of its own net; the M8 straps, 1.7 um wide, stand in pairs every 5.4 um. 
 times full-load power is shared between the levels: 1.9% at the top and 0.5% in a slice at the
 workload's power, so the two levels' drops add to 2.4%, which scales to 3% at 1.25 times that power.
 
+The latest figures are those of runs R31 (top) and R32 (slice), from the sign-off command's static
+analysis at the workload's power, with the macros counted at the specification's figure (so both
+are estimates):
+
+============================  ================  ================  ====================
+Figure                        VDD               VSS               Run
+============================  ================  ================  ====================
+Power, top with its slices    279.3 mW                            R31
+Power, one slice              61.7 mW                             R32
+Drop at the top               1.78% (12.5 mV)   1.79% (12.5 mV)   R31
+Drop in a slice               0.27% (1.9 mV)    0.28% (1.9 mV)    R32
+Sum                           2.05%             2.07%
+Sum at 1.25 times load        2.56%             2.59%             against 3% per rail
+============================  ================  ================  ====================
+
+R31 is not signed off (see the README), and its drop may move when the top is rebuilt.
+
 Clocks
 ------
 
