@@ -26,7 +26,7 @@ this commit, timing (`slack`), IR drop (1.78% and 1.79%), DRC and LVS passing, a
 failing: data-pin slew (2 pins at most 1.8 ps over 320 ps at SS, mended in the trim since) and
 clock-pin slew (3 far registers, up to 86.7 ps at TT against 60). The top is therefore not signed
 off on the current inputs. Open, each in `signoff/pending` with its figure: flat timing's hop budgets
-(not yet timed on R31 at this commit), R31's two slew classes, and decoding of the PLS code below
+(R31: setup -18.5 ps flat and three hop budgets missed), R31's two slew classes, and decoding of the PLS code below
 +4 dB. The layout picture is R31's routed top.
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
@@ -44,7 +44,7 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Hold at FF and SS, slice, all four modes | 0 | +7.8 ps (FF), +23.6 ps (SS) | R32, R29 |
 | Core clock at SS, top | WNS 0 at sign-off | +7.7 ps in func and bist | R31 (design inputs of 55bf859) |
 | Hold, top | 0 | +4.5 ps at FF, +10.6 ps at SS, every mode | R31 |
-| Flat timing across the levels | 0, and the hop budgets | setup +7.8 ps (SS), hold +4.9 ps (FF); hop budgets missed in all 8 sessions | R28 (`scripts/flat_timing.sh`) |
+| Flat timing across the levels | 0, and the hop budgets | setup -18.5 ps (SS, func and bist, into `u_slice2/cfg_center`), hold +4.9 ps (FF); hop budgets missed in 5 of 8 sessions (`cfg_center`, `acc_energy`, early data at `u_slice1/sym_i`); `rst_n` and `bist_pass` now within budget | R31 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
 | Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R32, R31 |
 | Bench runs on RTL and on both final netlists | every run passes | 11 of 11 on RTL at 48f040f; on the slice's final netlist sign-off's gatesim passes 22 of 22 items (R29); the top's final netlist last ran at R28, before the new bench steps | 48f040f, R29, R28 |
