@@ -137,7 +137,23 @@ Balance your clock tree against the insertion delay from each clock port to the 
 whole block, top and slices together. ``scripts/clock_insertion.tcl`` measures it on both levels'
 final netlists and SPEF, timed flat at SS and FF without on-chip variation, and lists the SRAM
 clock pins separately; ``make signoff`` runs it at both corners. The figures of the release run
-will stand here. No top has yet been finished on the current design inputs, so none is given.
+will stand here. Until then, those of run R31 at SS, whose top is not signed off (see the README)
+and will change when it is rebuilt, in ps from the clock port, without on-chip variation:
+
+==============  ============  ==========  =======  =======  =======  ======
+Clock           Registers     Count       Min      Mean     Max      Spread
+==============  ============  ==========  =======  =======  =======  ======
+``clk``         all           29,513      581.0    782.5    856.6    275.6
+``clk``         top's own     5,865       581.0    762.6    856.6    275.6
+``clk``         ``u_slice0``  5,912       765.4    778.3    792.9    27.5
+``clk``         ``u_slice1``  5,912       790.5    803.4    818.0    27.5
+``clk``         ``u_slice2``  5,912       788.3    801.2    815.8    27.5
+``clk``         ``u_slice3``  5,912       754.1    767.0    781.6    27.5
+``apb_pclk``    all           495         127.5    132.2    144.8    17.2
+``tap_tck``     all           55          69.4     71.0     91.4     22.0
+==============  ============  ==========  =======  =======  =======  ======
+
+The slices' ``clk`` pins see 543 to 580 ps, and the 20 SRAM clock pins 839 to 876 ps.
 
 Resets and power-up
 -------------------
