@@ -138,7 +138,9 @@ whole block, top and slices together. ``scripts/clock_insertion.tcl`` measures i
 final netlists and SPEF, timed flat at SS and FF without on-chip variation, and lists the SRAM
 clock pins separately; ``make signoff`` runs it at both corners. The figures of the release run
 will stand here. Until then, those of run R31 at SS, whose top is not signed off (see the README)
-and will change when it is rebuilt, in ps from the clock port, without on-chip variation:
+and will change when it is rebuilt, in ps from the clock port, without on-chip variation, at SS
+(the FF run of the same script gives ``clk`` 372.8 to 516.6 ps at all registers, mean 488.3, and
+``apb_pclk`` 73.7 to 86.2 ps):
 
 ==============  ============  ==========  =======  =======  =======  ======
 Clock           Registers     Count       Min      Mean     Max      Spread
