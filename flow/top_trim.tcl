@@ -296,25 +296,17 @@ set slew_swaps 0
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 for {set round 1} {$round <= 3} {incr round} {
   set changed 0
-  set left {}
   foreach name [slew_violators] {
     set violator [get_pins -quiet $name]
-    if {$violator eq ""} {
-      lappend left $name
-      continue
-    }
+    if {$violator eq ""} continue
     foreach pin [get_pins -of_objects [get_nets -of_objects $violator] -filter "direction == output"] {
       set inst [get_cells -of_objects $pin]
       set master [get_property $inst ref_name]
       set next [faster $master]
-      if {$next eq "" || [sta::is_clock $pin]} {
-        lappend left $name
-        continue
-      }
+      if {$next eq "" || [sta::is_clock $pin]} continue
       replace_cell $inst $next
       if {[hold_slack $inst] < $hold_margin} {
         replace_cell $inst $master
-        lappend left $name
         continue
       }
       puts "trim: slew at $name: [get_full_name $inst] from $master to $next"

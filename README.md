@@ -47,7 +47,7 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Flat timing across the levels | 0, and the hop budgets | setup -18.5 ps (SS, func and bist, into `u_slice2/cfg_center`), hold +4.9 ps (FF); hop budgets missed in 5 of 8 sessions (`cfg_center`, `acc_energy`, early data at `u_slice1/sym_i`); `rst_n` and `bist_pass` now within budget | R31 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
 | Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R32, R31 |
-| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 on RTL at 48f040f; on the slice's final netlist sign-off's gatesim passes 22 of 22 items (R29); the top's final netlist last ran at R28, before the new bench steps | 48f040f, R29, R28 |
+| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 on RTL at 48f040f; sign-off's gatesim passes on the slice's final netlist (R32) and 22 of 22 items on the top's (R31) | 48f040f, R32, R31 |
 | Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 in control; slice 29 of 30, 17 of 20, the four survivors proved equivalent (`make proofs`) | 48f040f, 64bf764 |
 | RTL coverage | 90% of lines and of branches | top 99.45% of lines, 98.75% of branches; slice 98.82%, 97.81% | 48f040f, R29 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
