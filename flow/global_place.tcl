@@ -77,13 +77,48 @@ if {$level eq "plhd_slice"} {
     incr moved
   }
 } else {
-  # Put the first register of each slice's BIST pass return in the spine, under the slice's pin
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == plhd_slice" *] -filter "name =~ bist_pass*"] {
-    set iterm [sta::sta_to_db_pin $pin]
+  # Put the top's register at each slice data pin beside the pin, outside the slice
+  # Every slice port's budget assumes a register beside the pin at both levels. Run R31 left the registers ahead of
+  # u_slice2's cfg_center up to 446 um away and those behind its acc outputs up to 354 um away, and the long wires
+  # took the slice's share of the hop. Buffers between register and pin go, inverters move with the register.
+  source flow/slice_ports.tcl
+  set farthest 0.0
+  dict for {name entry} [slice_pin_registers $block] {
+    lassign $entry slice iterm cells
     set box [$iterm getBBox]
-    place_at_pin [get_full_name $pin] [$iterm getNet] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2.0 * $dbu}]
+    set outline [$slice getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box yMin] <= [$outline yMin]} {
+      set y [expr {[$outline yMin] - 2 * $dbu}]
+    } elseif {[$box yMax] >= [$outline yMax]} {
+      set y [expr {[$outline yMax] + 2 * $dbu}]
+    } elseif {[$box xMin] <= [$outline xMin]} {
+      set x [expr {[$outline xMin] - 6 * $dbu}]
+    } else {
+      set x [expr {[$outline xMax] + 2 * $dbu}]
+    }
+    set register [$block findInst $name]
+    lassign [[$register findITerm CLK] getAvgXY] found old_x old_y
+    set farthest [expr {max($farthest, (abs($old_x - $x) + abs($old_y - $y)) / double($dbu))}]
+    foreach cell $cells {
+      if {[string match BUF* [[$cell getMaster] getName]]} {
+        set input [[$cell findITerm A] getNet]
+        set output [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        foreach other [$output getITerms] {
+          $other disconnect
+          $other connect $input
+        }
+        odb::dbNet_destroy $output
+      } else {
+        $cell setLocation [expr {round($x)}] [expr {round($y)}]
+      }
+    }
+    $register setLocation [expr {round($x)}] [expr {round($y)}]
     incr moved
   }
+  puts [format "placement: the farthest slice pin register moved %.1f um" $farthest]
 }
 puts "placement: moved $moved registers beside their pins"
 
