@@ -97,6 +97,11 @@ $(SLICE)/views/plhd_slice.lef: $(SLICE)/final.gds $(call stamp,$(SLICE)/views.so
 		CORNER=$$corner $(call openroad_stage,plhd_slice,M6,flow/views.tcl,views_$$corner) || exit 1; \
 	done
 
+# The slice's register clock arrival after its pin, at which the top clocks its registers at the slices' pins
+$(SLICE)/clock_arrival_SS.txt: $(SLICE)/final.gds $(call stamp,$(SLICE)/clock_arrival.sources,flow/setup.tcl flow/slice_clock.tcl constraints/plhd_slice/func.sdc)
+	CORNER=SS $(call openroad_stage,plhd_slice,M6,flow/slice_clock.tcl,slice_clock)
+	test -s $@
+
 $(SLICE)/placed.png: $(SLICE)/placed.odb $(call stamp,$(SLICE)/image.sources,flow/image.py)
 	LEVEL=plhd_slice OUT_DIR=$(SLICE) $(KLAYOUT) -zz -r flow/image.py 2>&1 | tee $(SLICE)/image.log
 
@@ -135,7 +140,7 @@ top-ir:
 $(SLICE)/scan_chains.txt: | $(SLICE)/global.odb
 	test -s $@
 
-$(TOP)/global.odb: $(TOP)/pdn.odb $(SLICE)/scan_chains.txt $(call stamp,$(TOP)/global.sources,flow/setup.tcl flow/global_place.tcl flow/scan.tcl constraints/plhd/func.sdc)
+$(TOP)/global.odb: $(TOP)/pdn.odb $(SLICE)/scan_chains.txt $(call stamp,$(TOP)/global.sources,flow/setup.tcl flow/global_place.tcl flow/scan.tcl flow/slice_ports.tcl constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/global_place.tcl,global_place)
 
 $(TOP)/placed.odb: $(TOP)/global.odb $(call stamp,$(TOP)/placed.sources,flow/setup.tcl flow/place.tcl flow/top_place.tcl constraints/plhd/func.sdc)
@@ -149,7 +154,7 @@ top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.gds
 top-views: $(TOP)/views/plhd.lef
 
-$(TOP)/cts.odb: $(TOP)/placed.odb $(call stamp,$(TOP)/cts.sources,flow/setup.tcl flow/cts.tcl flow/top_cts.tcl constraints/plhd/func.sdc)
+$(TOP)/cts.odb: $(TOP)/placed.odb $(call stamp,$(TOP)/cts.sources,flow/setup.tcl flow/cts.tcl flow/top_cts.tcl flow/slice_ports.tcl constraints/plhd/func.sdc) $(SLICE)/clock_arrival_SS.txt
 	$(call openroad_stage,plhd,M7,flow/cts.tcl,cts)
 	$(call openroad_stage,plhd,M7,flow/top_cts.tcl,top_cts)
 

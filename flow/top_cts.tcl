@@ -91,6 +91,39 @@ set outputs [ports_named {est_* rpt_* scan_out*}]
 set ports [dict merge [port_registers $inputs out] [port_registers $outputs in]]
 puts "top clock tree: [dict size $ports] port registers"
 
+# Aim the registers at the slices' pins at the slice's register mean
+# Data from a top register clocked 45 to 171 ps before u_slice1's registers reached its sym_i pins up to 40.8 ps
+# before the slice's mean clock at SS (flat timing of run R31), against the 20 ps that the slice holds for. The
+# slice's registers sit a fixed time after its clock pin, measured on the slice's own database.
+set file [open $::env(SLICE_DIR)/clock_arrival_SS.txt]
+set slice_latency [string trim [read $file]]
+close $file
+if {![string is double -strict $slice_latency] || $slice_latency <= 0} {
+  error "top clock tree: no slice clock arrival in $::env(SLICE_DIR)/clock_arrival_SS.txt"
+}
+proc pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk SS]} {
+    error "top clock tree: no clk arrival at [get_full_name $pin]"
+  }
+  expr {[dict get $found clk SS] * 1e12}
+}
+source flow/slice_ports.tcl
+set wanted [dict map {name flag} $ports {set target}]
+set slice_means {}
+dict for {name entry} [slice_pin_registers $block] {
+  set name [string map {\\ {}} $name]
+  if {[dict exists $wanted $name]} continue
+  set slice [[lindex $entry 0] getName]
+  if {![dict exists $slice_means $slice]} {
+    dict set slice_means $slice [expr {[pin_arrival [get_pins $slice/clk]] + $slice_latency}]
+    puts [format "top clock tree: %s registers at %.1f ps at SS" $slice [dict get $slice_means $slice]]
+  }
+  dict set wanted $name [dict get $slice_means $slice]
+}
+puts "top clock tree: [expr {[dict size $wanted] - [dict size $ports]}] registers at the slices' pins"
+
 # Tell a register from a clock gate or latch by its cell
 proc is_register {inst} {
   regexp {^(DFF|SDF)} [[$inst getMaster] getName]
@@ -120,7 +153,9 @@ proc best_leaf {x y wanted reach current limit} {
 # with fewer than 40 sinks whose arrival is nearest its own leaf's, and a port register more than 20 ps from the
 # mean to the leaf within 80 um with fewer than 20 sinks whose arrival is nearest the mean. Only registers move: a
 # clock gate carries its whole branch, so a far gate keeps its leaf and the leaf gets a stronger driver below. With
-# a limit of 20 sinks for far registers too, run R26 moved none of the four that broke clock slew.
+# a limit of 20 sinks for far registers too, run R26 moved none of the four that broke clock slew. A register at a
+# slice's pin looks for its slice's register mean within 40 um only, since 439 of them moved up to 80 um made 67
+# leaves far (trial on R31's tree); the rest get leaves of their own below.
 set reach_far [expr {40 * $dbu}]
 set reach_port [expr {80 * $dbu}]
 set moved_far 0
@@ -134,10 +169,12 @@ dict for {name leaf} $leaves {
     if {[dict exists $moved $inst_name]} continue
     lassign [$iterm getAvgXY] found x y
     set new ""
-    if {[dict exists $ports $inst_name] && [dict exists $arrivals $inst_name/CLK] &&
-        abs([dict get $arrivals $inst_name/CLK] - $target) > 20} {
-      set new [best_leaf $x $y $target $reach_port $name 20]
-      if {$new ne "" && abs([lindex [dict get $leaves $new] 3] - $target) >= abs([dict get $arrivals $inst_name/CLK] - $target)} {
+    if {[dict exists $wanted $inst_name] && [dict exists $arrivals $inst_name/CLK] &&
+        abs([dict get $arrivals $inst_name/CLK] - [dict get $wanted $inst_name]) > 20} {
+      set aim [dict get $wanted $inst_name]
+      set reach [expr {[dict exists $ports $inst_name] ? $reach_port : $reach_far}]
+      set new [best_leaf $x $y $aim $reach $name 20]
+      if {$new ne "" && abs([lindex [dict get $leaves $new] 3] - $aim) >= abs([dict get $arrivals $inst_name/CLK] - $aim)} {
         set new ""
       }
       if {$new ne ""} {
@@ -194,14 +231,6 @@ proc clock_sink_arrivals {} {
     dict set arrivals [sta::get_full_name $pin] [expr {[dict get $corners SS] * 1e12}]
   }
   return $arrivals
-}
-proc pin_arrival {pin} {
-  sta::worst_slack_cmd max
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $found clk SS]} {
-    error "top clock tree: no clk arrival at [get_full_name $pin]"
-  }
-  expr {[dict get $found clk SS] * 1e12}
 }
 proc net_arrival {net} {
   set times {}
@@ -344,8 +373,8 @@ foreach inst [$block getInsts] {
   if {![is_register $inst] || ![dict exists $arrivals $inst_name/CLK]} continue
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![string match clknet_*_clk_regs [[$iterm getNet] getName]]} continue
-  if {[dict exists $ports $inst_name] && abs([dict get $arrivals $inst_name/CLK] - $target) > 20} {
-    dict lappend groups "[[$iterm getNet] getName] port" $iterm
+  if {[dict exists $wanted $inst_name] && abs([dict get $arrivals $inst_name/CLK] - [dict get $wanted $inst_name]) > 20} {
+    dict lappend groups [list [[$iterm getNet] getName] port [dict get $wanted $inst_name]] $iterm
     continue
   }
   set driver [lindex [lmap other [[$iterm getNet] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
@@ -353,12 +382,12 @@ foreach inst [$block getInsts] {
   lassign [$driver getAvgXY] found driver_x driver_y
   lassign [$iterm getAvgXY] found x y
   if {abs($driver_x - $x) + abs($driver_y - $y) > $reach_own} {
-    dict lappend groups "[[$iterm getNet] getName] far" $iterm
+    dict lappend groups [list [[$iterm getNet] getName] far] $iterm
   }
 }
 set port_leaves {}
 dict for {key iterms} $groups {
-  lassign $key leaf_name kind
+  lassign $key leaf_name kind aim
   set x 0
   set y 0
   set mean 0.0
@@ -368,8 +397,8 @@ dict for {key iterms} $groups {
     set y [expr {$y + $pin_y / [llength $iterms]}]
     set mean [expr {$mean + [dict get $arrivals "[string map {\\ {}} [[$iterm getInst] getName]]/CLK"] / [llength $iterms]}]
   }
-  set wanted [expr {$kind eq "port" ? $target : $mean}]
-  set source [best_source $sources $x $y [expr {$wanted - 30.0}] $reach_source]
+  set leaf_wanted [expr {$kind eq "port" ? $aim : $mean}]
+  set source [best_source $sources $x $y [expr {$leaf_wanted - 30.0}] $reach_source]
   if {$source eq ""} {
     puts "top clock tree: no source within reach for the $kind registers on $leaf_name"
     continue
@@ -387,7 +416,7 @@ dict for {key iterms} $groups {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/CLK"}]
-  lappend port_leaves [list $inst $x $y $pins $wanted]
+  lappend port_leaves [list $inst $x $y $pins $leaf_wanted]
   puts "top clock tree: [llength $pins] $kind registers from $leaf_name to $name on [$source getName]"
 }
 global_connect
@@ -395,13 +424,13 @@ detailed_placement
 estimate_parasitics -placement
 set sources [tree_nets {^clknet_(leaf_)?[0-9_f]+clk_regs$}]
 foreach leaf $port_leaves {
-  lassign $leaf inst x y pins wanted
+  lassign $leaf inst x y pins aim
   set input [[$inst findITerm A] getNet]
   set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {pin_arrival $pin}]] / [llength $pins]}]
   set delay [expr {$mean - [net_arrival $input]}]
-  set source [best_source $sources $x $y [expr {$wanted - $delay}] $reach_source]
+  set source [best_source $sources $x $y [expr {$aim - $delay}] $reach_source]
   if {$source ne "" && $source ne $input &&
-      abs([net_arrival $source] + $delay - $wanted) < abs($mean - $wanted)} {
+      abs([net_arrival $source] + $delay - $aim) < abs($mean - $aim)} {
     [$inst findITerm A] disconnect
     [$inst findITerm A] connect $source
     puts [format "top clock tree: %s at %.1f ps, buffer %.1f ps, input moved to %s" [$inst getName] $mean $delay [$source getName]]
@@ -475,6 +504,19 @@ dict for {inst_name flag} $ports {
   }
 }
 puts [format "top clock tree: register mean %.1f ps, port registers within %.1f ps of it at SS, %d over 40 ps" $mean $worst $over]
+set worst 0
+set over 0
+dict for {inst_name aim} $wanted {
+  if {[dict exists $ports $inst_name] || ![dict exists $arrivals $inst_name/CLK]} continue
+  set error [expr {[dict get $arrivals $inst_name/CLK] - $aim}]
+  set worst [expr {max($worst, abs($error))}]
+  if {abs($error) > 40} {
+    incr over
+    puts [format "top clock tree: slice pin register %s at %.1f ps, %+.1f ps from its slice" $inst_name \
+      [dict get $arrivals $inst_name/CLK] $error]
+  }
+}
+puts [format "top clock tree: registers at the slices' pins within %.1f ps of their slice's register mean at SS, %d over 40 ps" $worst $over]
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
