@@ -70,4 +70,13 @@ C6    Slice 2's ``bist_pass`` return took 669.4 ps of the         medium    The 
 C7    Data from the top reached the slices' pins up to 13.0 ps    medium    The slice holds its inputs against data 20 ps       The slice's sign-off (hold with
       before the slice's mean clock at FF (R28), while the                  early (``set_input_delay -min -20``)                ``input_ns = [-0.02, ...]``), flat timing of the
       slice was signed off against 0 ps                                                                                         minimum input delay at each slice pin
+C8    Flat timing of the routed top (run R31) missed setup by     medium    The placement puts the top's register at every      Flat timing with the hop budgets and the earliest
+      18.5 ps into u_slice2's centre registers, the slices took             slice data pin beside the pin                       data at each slice pin
+      up to 349.1 ps of 282 at ``cfg_center`` and 291.6 ps at               (``flow/slice_ports.tcl``), and the tree stage
+      ``acc_energy``, and data reached u_slice1 up to 40.8 ps               clocks it at its slice's register mean, measured
+      before its mean clock. The top's registers ahead of the               after the slice's clock pin
+      centre pins of slices 1 and 2 sat up to 446 um away, those            (``flow/slice_clock.tcl``)
+      behind the return pins of slices 1 to 3 up to 354 um, and
+      the registers launching into u_slice1 were clocked 45 to
+      171 ps before the slice's registers
 ====  ==========================================================  ========  ==================================================  ==================================================

@@ -91,10 +91,13 @@ set outputs [ports_named {est_* rpt_* scan_out*}]
 set ports [dict merge [port_registers $inputs out] [port_registers $outputs in]]
 puts "top clock tree: [dict size $ports] port registers"
 
-# Aim the registers at the slices' pins at the slice's register mean
+# Aim the early registers ahead of the slices' inputs at the slice's register mean
 # Data from a top register clocked 45 to 171 ps before u_slice1's registers reached its sym_i pins up to 40.8 ps
 # before the slice's mean clock at SS (flat timing of run R31), against the 20 ps that the slice holds for. The
-# slice's registers sit a fixed time after its clock pin, measured on the slice's own database.
+# slice's registers sit a fixed time after its clock pin, measured on the slice's own database. Only registers more
+# than 20 ps early are aimed: aiming all 449 registers at the slices' pins, late ones and those behind the outputs
+# too, gave 71 leaves of their own and left 176 of them over 40 ps late in a trial on R31's grid, and that tree
+# stage ended at -100.1 ps of estimated setup against R31's -60.6.
 set file [open $::env(SLICE_DIR)/clock_arrival_SS.txt]
 set slice_latency [string trim [read $file]]
 close $file
@@ -112,17 +115,22 @@ proc pin_arrival {pin} {
 source flow/slice_ports.tcl
 set wanted [dict map {name flag} $ports {set target}]
 set slice_means {}
+set slice_registers 0
 dict for {name entry} [slice_pin_registers $block] {
   set name [string map {\\ {}} $name]
-  if {[dict exists $wanted $name]} continue
-  set slice [[lindex $entry 0] getName]
+  lassign $entry slice iterm
+  if {[dict exists $wanted $name] || ![$iterm isInputSignal] || ![dict exists $arrivals $name/CLK]} continue
+  incr slice_registers
+  set slice [$slice getName]
   if {![dict exists $slice_means $slice]} {
     dict set slice_means $slice [expr {[pin_arrival [get_pins $slice/clk]] + $slice_latency}]
     puts [format "top clock tree: %s registers at %.1f ps at SS" $slice [dict get $slice_means $slice]]
   }
-  dict set wanted $name [dict get $slice_means $slice]
+  if {[dict get $slice_means $slice] - [dict get $arrivals $name/CLK] > 20} {
+    dict set wanted $name [dict get $slice_means $slice]
+  }
 }
-puts "top clock tree: [expr {[dict size $wanted] - [dict size $ports]}] registers at the slices' pins"
+puts "top clock tree: [expr {[dict size $wanted] - [dict size $ports]}] of $slice_registers registers ahead of the slices' inputs more than 20 ps early"
 
 # Tell a register from a clock gate or latch by its cell
 proc is_register {inst} {
