@@ -385,6 +385,11 @@ foreach inst [$block getInsts] {
     dict lappend groups [list [[$iterm getNet] getName] port [dict get $wanted $inst_name]] $iterm
     continue
   }
+  # Keep a far port register on its leaf
+  # Own leaves hung on the register tree's nets left six far registers of the symbol input 40 to 85 ps after the
+  # register mean (first start of run R33), beyond the port skew limit, while far port registers on BUFx16f leaves
+  # passed sign-off's clock slew in run R31.
+  if {[dict exists $ports $inst_name]} continue
   set driver [lindex [lmap other [[$iterm getNet] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
   if {$driver eq ""} continue
   lassign [$driver getAvgXY] found driver_x driver_y
