@@ -7,14 +7,8 @@ set ::env(CORNERS) "SS FF"
 source flow/setup.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc constraints/$level/func.sdc
-set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 define_process_corner -ext_model_index 0 X
-
-# Free BIST mode throughout
-# Setup and hold repair then cover the BIST controller and the collars' paths, which sign-off's bist mode times.
-unset_case_analysis [bist_mode_pin]
 
 # Extract the wires and read them at both corners
 proc extract {name} {
@@ -25,6 +19,21 @@ proc extract {name} {
     read_spef -corner $corner $out/$name.spef
   }
 }
+extract top_eco_${eco_round}_before
+
+# Read the constraints on the extracted wires
+# The port delays count from the register nearest the clock's mean arrival, which the SDC picks as it is read. Read
+# before any wire, it took a register about 90 ps after the mean on R33's tree and timed the symbol inputs' paths
+# 100 ps short. The wires are read again, since a load that the SDC sets later is timed wrongly until then.
+read_sdc constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/top_eco_${eco_round}_before.spef
+}
+
+# Free BIST mode throughout
+# Setup and hold repair then cover the BIST controller and the collars' paths, which sign-off's bist mode times.
+unset_case_analysis [bist_mode_pin]
 
 # Report setup, and hold with scan_en free
 # With scan_en free, hold covers the shift paths, which sign-off's shift mode times.
@@ -37,7 +46,6 @@ proc worst_slacks {label} {
   return [list $setup $hold]
 }
 
-extract top_eco_${eco_round}_before
 lassign [worst_slacks "round $eco_round, before"] setup hold
 report_tns
 report_check_types -max_slew -max_capacitance -violators

@@ -8,9 +8,6 @@ set ::env(CORNERS) "SS FF"
 source flow/setup.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc constraints/$level/func.sdc
-set_propagated_clock [all_clocks]
-unset_case_analysis [bist_mode_pin]
 
 # Margins, in ps
 # The trim aims a little above zero: the flow's extraction read R25's final slack within 0.1 ps of sign-off's.
@@ -32,6 +29,17 @@ puts "trim: [dict size $slice_pins] slice input pins take $slice_pin_margin ps o
 # shapes missing from the DEF and 9 shapes of the database missing from the GDS). A swap keeps every wire, so the
 # ECO's parasitics stay those of the final database.
 set spef [expr {[info exists ::env(TRIM_SPEF)] ? $::env(TRIM_SPEF) : "$out/eco.spef"}]
+foreach name {SS FF} {
+  read_spef -corner $name $spef
+}
+
+# Read the constraints on the extracted wires
+# The port delays count from the register nearest the clock's mean arrival, which the SDC picks as it is read. Read
+# before any wire, it took a register about 90 ps after the mean on R33's tree and timed the symbol inputs' paths
+# 100 ps short. The wires are read again, since a load that the SDC sets later is timed wrongly until then.
+read_sdc constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [bist_mode_pin]
 foreach name {SS FF} {
   read_spef -corner $name $spef
 }
