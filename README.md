@@ -11,23 +11,21 @@ memory BIST and an IEEE 1149.1 TAP.
 
 **Not signed off.** Both levels go from RTL to GDS with `make gds`, `make views` adds the hand-off
 views, and `make signoff` runs the sign-off command on each level and the project's own checks. The
-slice at the current design inputs signs off from a clean clone: R32, the slice's part of
-`make -j2 signoff` at commit 4aa5329, SIGNOFF PASS in all four modes with setup +18.7 ps and hold
-+7.8 ps, the same figures as R29. Since R28 the slice registers `rst_n` beside its pin, the
-placement puts the slice's reset and centre registers and the first register of each `bist_pass`
-return beside their pins, the slice holds its inputs against data 20 ps early, the outline is fixed
-at the freeze, and the top's grid groups its M7 straps over the slices (own estimate: 1.80% on both
-rails at `u_slice1`, from 1.92% and 1.91%). R32's top part was stopped in its tree stage: a whole
-clean run takes longer than a working session on this machine (two detailed routes of the top, about
-2 h each). The top on these inputs is R31, R30's global route finished by the stages' own commands in its
-folder, with every own check passing (scan flush, BIST vector replay with all 20 pass bits,
-four-state run, proofs, floorplan and target checks) and, in its sign-off as far as it had run at
-this commit, timing (`slack`), IR drop (1.78% and 1.79%), DRC and LVS passing, and two classes
-failing: data-pin slew (2 pins at most 1.8 ps over 320 ps at SS, mended in the trim since) and
-clock-pin slew (3 far registers, up to 86.7 ps at TT against 60). The top is therefore not signed
-off on the current inputs. Open, each in `signoff/pending` with its figure: flat timing's hop budgets
-(R31: setup -18.5 ps flat and three hop budgets missed), R31's two slew classes, and decoding of the PLS code below
-+4 dB. The layout picture is R31's routed top.
+slice at the current design inputs signs off from a clean clone: the slice's part of R34
+(`make -j2 signoff` in a clean clone of bc6a09e) gave SIGNOFF PASS in all four modes with setup
++18.7 ps and hold +7.8 ps, the figures of R29 and R32. The top on the current inputs has not been
+signed off. Its last complete run, R31, failed sign-off on clock-pin slew at three far registers
+(86.7 ps at TT against 60) and on data-pin slew at two pins (1.8 ps over 320 ps), and its flat
+timing missed setup by 18.5 ps into `u_slice2/cfg_center` and three hop budgets. Since then the
+placement puts the top's register at every slice data pin beside the pin, the tree stage clocks
+the early registers ahead of the slices' inputs at the slice's register mean and gives far
+registers other than port registers a leaf of their own, the trim gives the drivers of pins over
+the slew limit a faster flavour, and the ECO and trim read the constraints after the extracted
+wires. R34's top part runs these changes from the tree stage on (restarted at fbc284f, the ECO and
+trim of e2cfc68); a whole clean run takes longer than a working session on this machine, since the
+top's detailed route and the ECO's reroute take about 2 h each. Open, each in `signoff/pending`
+with its figure: R31's two slew classes, flat timing, and decoding of the PLS code below +4 dB. The
+layout picture is R31's routed top.
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`. The slice's reset register
@@ -68,12 +66,14 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
 | Clock-pin slew at TT, top | 60 ps | 86.7 ps at three far registers (open; the tree stage gives such registers a leaf of their own from commit 1579d60, not yet routed) | R31 |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS from a clean clone; top SIGNOFF FAIL, 27 passed, failed: clocks (clock-pin slew), electrical (data-pin slew at two pins, 1.8 ps over), ir (only the pending row, since removed) | R32, R31 |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS from clean clones (R32, R34); top SIGNOFF FAIL, 27 passed, failed: clocks (clock-pin slew), electrical (data-pin slew at two pins, 1.8 ps over), ir (only the pending row, since removed) | R32, R34, R31 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
 count each macro at the specification's figure. Every miss stands in `signoff/pending` with its
-figure. R32 is `make -j2 signoff` from a clean clone of commit 4aa5329, whose slice part passed and
+figure. R34 is `make -j2 signoff` from a clean clone (slice at f64b2a5, its sign-off at bc6a09e, the top
+restarted at fbc284f and pulled to e2cfc68 before its ECO), R33 tried the registers at the slices'
+pins on R31's grid, and R35 tried an ECO that reroutes only the changed nets. R32 is `make -j2 signoff` from a clean clone of commit 4aa5329, whose slice part passed and
 whose top part was stopped in the tree stage; R29 is `make slice-views` in a new build folder at
 commit 03e7afe, with the same slice figures. R30 is `make gds` of the top in R29's folder from commit
 6b4702b on, stopped in detailed routing, and R31 finishes it there. R28 is `make gds` at commit
