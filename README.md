@@ -22,7 +22,7 @@ the early registers ahead of the slices' inputs at the slice's register mean and
 registers other than port registers a leaf of their own, the trim gives the drivers of pins over
 the slew limit a faster flavour, and the ECO and trim read the constraints after the extracted
 wires. R34's top part runs these changes from the tree stage on (restarted at fbc284f, the ECO and
-trim of e2cfc68); a whole clean run takes longer than a working session on this machine, since the
+trim of e2cfc68) and has routed with 0 violations; its ECO, finish and sign-off have not run yet; a whole clean run takes longer than a working session on this machine, since the
 top's detailed route and the ECO's reroute take about 2 h each. Open, each in `signoff/pending`
 with its figure: R31's two slew classes, flat timing, and decoding of the PLS code below +4 dB. The
 layout picture is R31's routed top.
