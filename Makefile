@@ -5,13 +5,17 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# Thread counts, pinned, since a stage repeats exactly only at a fixed count: the slice's stages at NUM_CORES, the
+# top's at TOP_CORES, which the top takes from the point where the slice's stages are done and only the slice's
+# sign-off (NUM_CORES) may still run beside them
 NUM_CORES ?= 8
+TOP_CORES ?= 12
 BUILD ?= build
 YOSYS ?= yosys
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 export TMPDIR := /tmp
-export NUM_CORES
+export NUM_CORES TOP_CORES
 
 SLICE := $(BUILD)/plhd_slice
 TOP := $(BUILD)/plhd
@@ -26,8 +30,9 @@ TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.v)) rtl/plhd.v
 stamp = $(shell mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new 2>&1; if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi)$(1)
 
 # Run a stage in OpenROAD with its level's settings
-openroad_stage = LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SLICE_DIR=$(SLICE) TOP_LAYER=$(2) \
-	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(3) 2>&1 | tee $(BUILD)/$(1)/$(4).log
+level_cores = $(if $(filter plhd,$(1)),$(TOP_CORES),$(NUM_CORES))
+openroad_stage = LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SLICE_DIR=$(SLICE) TOP_LAYER=$(2) NUM_CORES=$(call level_cores,$(1)) \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(call level_cores,$(1)) $(3) 2>&1 | tee $(BUILD)/$(1)/$(4).log
 
 .PHONY: all place ci ci-flow check-floorplan check-floorplan-top clean \
 	slice-synth slice-floorplan slice-pdn slice-gplace slice-place slice-cts slice-groute slice-route slice-eco \
@@ -251,7 +256,7 @@ check-floorplan: $(SLICE)/placed.odb
 	LEVEL=plhd_slice BUILD=$(BUILD) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(SLICE)/check_floorplan.log
 
 check-floorplan-top: $(TOP)/placed.odb
-	LEVEL=plhd BUILD=$(BUILD) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log
+	LEVEL=plhd BUILD=$(BUILD) $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log
 
 # Both levels to GDS with the hand-off views, then sign-off and the own checks
 # The slice's part needs only the slice, so 'make -j2 signoff' runs it beside the top's stages.

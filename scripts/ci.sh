@@ -47,9 +47,9 @@ function_pid=$!
 
 step "slice flow to global placement" make ci-flow NUM_CORES=4
 step "slice early sign-off" verdict build/ci/early_slice.log signoff run signoff/plhd_slice.toml --early build/plhd_slice/placed.odb -j 4
-step "top synthesis" make top-synth NUM_CORES=4
+step "top synthesis" make top-synth NUM_CORES=4 TOP_CORES=4
 step "top early sign-off" verdict build/ci/early_top.log signoff run signoff/plhd.toml --early build/plhd/synth.v -j 4
-step "floorplan and scan targets" make check-floorplan NUM_CORES=4
+step "floorplan and scan targets" make check-floorplan NUM_CORES=4 TOP_CORES=4
 
 # Collect the bench, coverage and mutants
 echo "ci: ---- lock, design, bench, coverage and mutants"

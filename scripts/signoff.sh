@@ -11,7 +11,9 @@ case "$part" in
     *) echo "signoff: unknown part '$part' (all, slice or top)"; exit 2 ;;
 esac
 
+# The slice signs off at NUM_CORES, the top at TOP_CORES (both pinned in the Makefile)
 cores=${NUM_CORES:-8}
+top_cores=${TOP_CORES:-12}
 passed=0
 failed=0
 names_failed=()
@@ -91,7 +93,7 @@ top_status=build/signoff_logs/plhd.status
 top_console=build/signoff_logs/plhd_console.log
 rm -f "$top_status"
 (
-    verdict build/signoff_logs/plhd.log signoff run signoff/plhd.toml -j "$cores" --record > "$top_console" 2>&1
+    verdict build/signoff_logs/plhd.log signoff run signoff/plhd.toml -j "$top_cores" --record > "$top_console" 2>&1
     echo $? > "$top_status"
 ) &
 top_job=$!
