@@ -1,19 +1,19 @@
 name,figure,value
 plhd,bench_estimate_latency,31
 plhd,bench_symbols_per_kcycle,1000
-plhd,cell_area_um2,7214.93
+plhd,cell_area_um2,7304
 plhd,core_area_um2,146081
 plhd,die_area_um2,150033
 plhd,excepted_endpoints,2519
 plhd,exceptions,65
-plhd,hold_slack_ns,0.004478
+plhd,hold_slack_ns,0.006673
 plhd,max_delays_ns,37.727
 plhd,period_ns,0.909
-plhd,power_mw,279.311
-plhd,setup_slack_ns,0.007736
+plhd,power_mw,279.607
+plhd,setup_slack_ns,0.005633
 plhd,synth_cells,44196
 plhd,timed_endpoints,53800
-plhd,wire_length_um,339474
+plhd,wire_length_um,338066
 plhd_slice,bench_estimate_latency,31
 plhd_slice,bench_symbols_per_kcycle,1000
 plhd_slice,cell_area_um2,6435.17

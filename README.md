@@ -7,25 +7,19 @@ coarse frequency loop and a report with the header's position and PLS code to th
 synchronizer. It is four identical hardened slices under an L-shaped top, with 20 SRAM macros, scan,
 memory BIST and an IEEE 1149.1 TAP.
 
-![Routed top of run R31: four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
+![Routed top of run R36: four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
 
 **Not signed off.** Both levels go from RTL to GDS with `make gds`, `make views` adds the hand-off
-views, and `make signoff` runs the sign-off command on each level and the project's own checks. The
-slice at the current design inputs signs off from a clean clone: the slice's part of R34
-(`make -j2 signoff` in a clean clone of bc6a09e) gave SIGNOFF PASS in all four modes with setup
-+18.7 ps and hold +7.8 ps, the figures of R29 and R32. The top on the current inputs has not been
-signed off. Its last complete run, R31, failed sign-off on clock-pin slew at three far registers
-(86.7 ps at TT against 60) and on data-pin slew at two pins (1.8 ps over 320 ps), and its flat
-timing missed setup by 18.5 ps into `u_slice2/cfg_center` and three hop budgets. Since then the
-placement puts the top's register at every slice data pin beside the pin, the tree stage clocks
-the early registers ahead of the slices' inputs at the slice's register mean and gives far
-registers other than port registers a leaf of their own, the trim gives the drivers of pins over
-the slew limit a faster flavour, and the ECO and trim read the constraints after the extracted
-wires. R34's top part runs these changes from the tree stage on (restarted at fbc284f, the ECO and
-trim of e2cfc68) and has routed with 0 violations; its ECO, finish and sign-off have not run yet; a whole clean run takes longer than a working session on this machine, since the
-top's detailed route and the ECO's reroute take about 2 h each. Open, each in `signoff/pending`
-with its figure: R31's two slew classes, flat timing, and decoding of the PLS code below +4 dB. The
-layout picture is R31's routed top.
+views, and `make signoff` runs the sign-off command on each level and the project's own checks. R36
+is `make -j2 signoff` from a clean clone of 67e30c0, the whole run in 2 h 33 min. The slice gives
+SIGNOFF PASS in all four modes (setup +18.7 ps, hold +7.8 ps, as R29, R32 and R34). The top gives
+SIGNOFF OPEN, 28 classes passed with setup +5.6 ps and hold +6.7 ps in every mode, and two open:
+electrical (data-pin slew up to 1,405 ps against 320 at six `u_broadcast.stage1_slice` D pins, on
+two nets of about 490 um that one buffer each drives to three slices) and clocks (clock-pin slew
+80.6 ps against 60 at TT at 7 far registers). Flat timing meets setup and hold and every slice hop
+share, and fails one check: data reaches a slice pin up to 23.4 ps before the slice's mean clock
+(`u_slice1/cfg_center[5]`, SS), against 20. Every own check other than flat timing passes. Open,
+each in `signoff/pending` with its figure: these three, and decoding of the PLS code below +4 dB.
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`. The slice's reset register
@@ -40,9 +34,9 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 |---|---|---|---|
 | Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +18.7 ps (setup slack at SS, func and bist) | R32 at 4aa5329 (clean clone), as R29 at 03e7afe |
 | Hold at FF and SS, slice, all four modes | 0 | +7.8 ps (FF), +23.6 ps (SS) | R32, R29 |
-| Core clock at SS, top | WNS 0 at sign-off | +7.7 ps in func and bist | R31 (design inputs of 55bf859) |
-| Hold, top | 0 | +4.5 ps at FF, +10.6 ps at SS, every mode | R31 |
-| Flat timing across the levels | 0, and the hop budgets | setup -18.5 ps (SS, func and bist, into `u_slice2/cfg_center`), hold +4.9 ps (FF); hop budgets missed in 5 of 8 sessions (`cfg_center`, `acc_energy`, early data at `u_slice1/sym_i`); `rst_n` and `bist_pass` now within budget | R31 (`scripts/flat_timing.sh`) |
+| Core clock at SS, top | WNS 0 at sign-off | +5.6 ps in func and bist | R36 at 67e30c0 (clean clone) |
+| Hold, top | 0 | +6.7 ps (FF), every mode | R36 |
+| Flat timing across the levels | 0, and the hop budgets | setup +5.6 ps (SS), hold +6.7 ps (FF), slice hop shares at most 271.6 of 282 ps; early data at a slice pin -23.4 ps against -20 (`u_slice1/cfg_center[5]`, SS), -20.3 ps (`u_slice2/sym_q[0]`, FF) | R36 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
 | Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R32, R31 |
 | Bench runs on RTL and on both final netlists | every run passes | 11 of 11 on RTL at 48f040f; sign-off's gatesim passes on the slice's final netlist (R32) and 22 of 22 items on the top's (R31) | 48f040f, R32, R31 |
@@ -53,33 +47,32 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 44,196 | R31 (sign-off's `synth_cells`) |
 | Slice starting utilization | 54% | 53.6% in the outline fixed at the freeze (14,192 um2) | R29 (`make check-floorplan`) |
 | Slice chains | four, within 5% of the longest | four of 1,478, traced in the final database | R29 (`scripts/check_targets.tcl`) |
-| Top's own chains | no longer than a slice chain | four of 1,477, slice chains of 1,478 | R31 |
-| Channels between slices | at most 12 um | 11.02 um | R31 (`check_floorplan.tcl`) |
-| SLVT share | at most 32% of cells | slice 0.9%, top 1.8% | R32, R31 |
-| Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.14%, top 7.50% | R29, R31 |
-| Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.28% (1.9 mV); top 1.78% on VDD and 1.79% on VSS (sign-off's analysis; own estimate of the grid 1.798% and 1.804%) | R32, R31 |
-| Routing | no violation, no overflow | 0 violations and no overflow at both levels | R32, R31 |
-| DRC (sign-off deck) | no marker outside the stock rules | pass at both levels | R32, R31 |
-| Scan shift simulation, every chain | pass | pass: top 20 chains (16 through the slices), read from the chain description | R31 |
-| BIST through the TAP, final netlists | pass from all 20 macros | pass from all 20 macros, in the bench and in the replay of the BIST vector file | R31 |
-| Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R31 |
+| Top's own chains | no longer than a slice chain | four of 1,477, slice chains of 1,478 | R36 |
+| Channels between slices | at most 12 um | 11.02 um | R36 (`check_floorplan.tcl`) |
+| SLVT share | at most 32% of cells | slice 0.9%, top 1.8% | R36 |
+| Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.14%, top 8.42% | R36 |
+| Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.28% (1.9 mV); top 1.79% (12.5 mV, sign-off's analysis) | R32, R36 |
+| Routing | no violation, no overflow | 0 violations and no overflow at both levels | R36 |
+| DRC (sign-off deck) | no marker outside the stock rules | pass at both levels | R36 |
+| Scan shift simulation, every chain | pass | pass: top 20 chains (16 through the slices), read from the chain description | R36 |
+| BIST through the TAP, final netlists | pass from all 20 macros | pass from all 20 macros, in the bench and in the replay of the BIST vector file | R36 |
+| Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R36 |
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
-| Clock-pin slew at TT, top | 60 ps | 86.7 ps at three far registers (open; the tree stage gives such registers a leaf of their own from commit 1579d60, not yet routed) | R31 |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS from clean clones (R32, R34); top SIGNOFF FAIL, 27 passed, failed: clocks (clock-pin slew), electrical (data-pin slew at two pins, 1.8 ps over), ir (only the pending row, since removed) | R32, R34, R31 |
+| Clock-pin slew at TT, top | 60 ps | 80.6 ps at 7 of 6,415 pins, worst `u_detector.u_return.word_sum_i[67]` 124.4 um from its leaf driver (open) | R36 |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF OPEN, 28 passed, open: clocks (clock-pin slew), electrical (data-pin slew at six pins) | R36 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
 count each macro at the specification's figure. Every miss stands in `signoff/pending` with its
-figure. R34 is `make -j2 signoff` from a clean clone (slice at f64b2a5, its sign-off at bc6a09e, the top
+figure. R36 is `make -j2 signoff` from a clean clone of 67e30c0, and `runs/signoff.csv` holds its figures of both levels. R34 is `make -j2 signoff` from a clean clone (slice at f64b2a5, its sign-off at bc6a09e, the top
 restarted at fbc284f and pulled to e2cfc68 before its ECO), R33 tried the registers at the slices'
 pins on R31's grid, and R35 tried an ECO that reroutes only the changed nets. R32 is `make -j2 signoff` from a clean clone of commit 4aa5329, whose slice part passed and
 whose top part was stopped in the tree stage; R29 is `make slice-views` in a new build folder at
 commit 03e7afe, with the same slice figures. R30 is `make gds` of the top in R29's folder from commit
 6b4702b on, stopped in detailed routing, and R31 finishes it there. R28 is `make gds` at commit
 8899d12 from R26's routed database, and R27 is `make signoff` from a clean clone of commit 5c03b23,
-which repeated R23 and R26 exactly. `runs/signoff.csv` holds R32's slice figures and R31's top
-figures, each from a `--record` run.
+which repeated R23 and R26 exactly. Before R36, `runs/signoff.csv` held R32's slice figures and R31's top figures.
 
 No item is open because of the sign-off command itself. The equivalence check's differences at the
 slices' scan inputs, listed as a fault of the command until R19, were mended in the configuration:
