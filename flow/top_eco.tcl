@@ -1,6 +1,8 @@
 # Top timing ECO on the routed database
-# ECO_ROUND=2 starts a second round from the first round's database. The flow runs one: a second round on run R24
-# mended 0.4 ps of hold and lost 2.2 ps of setup to its reroute (run R25).
+# ECO_ROUND=2 starts a second round from the first round's database. The flow runs both: the first round's clock
+# buffers and repeaters leave nets without extracted wires for its own hold search (run R37), and the second
+# searches hold on the rerouted wires. On run R24, without those changes, a second round had mended 0.4 ps of hold
+# and lost 2.2 ps of setup to its reroute (run R25).
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set input $::env(OUT_DIR)/[expr {$eco_round == 1 ? "routed.odb" : "eco.odb"}]
 set ::env(CORNERS) "SS FF"
@@ -174,6 +176,125 @@ dict for {name entry} $strengthen {
   $inst setPlacementStatus PLACED
   puts "top eco: [$inst getName] from $master to BUFx16f_ASAP7_75t_$vt for its far sinks"
 }
+
+# Give each register far from its leaf driver a clock buffer of its own beside it
+# On run R36 seven registers 77 to 124 um from their BUFx16f leaf drivers had 80.6 ps of clock-pin slew at TT
+# against 60; a stronger driver cannot mend the wire. A BUFx4 beside the register takes the long wire on its input,
+# which sign-off does not limit as a register's clock pin, and drives the register over a few um. The register's
+# pin stays where it is, so the new net has no long wire for the hold search below to miss. Clock gates and other
+# buffers on a leaf are left as they are.
+set far_sink_limit 60.0
+set clock_buffers 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_*_clk_regs [$net getName]]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found x y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential]} continue
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    set distance [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / double($dbu)}]
+    if {$distance <= $far_sink_limit} continue
+    incr clock_buffers
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {$sink_x / double($dbu)}] \
+      [expr {$sink_y / double($dbu)}]] -buffer_name far_clk_eco${eco_round}_$clock_buffers \
+      -net_name far_clk_eco${eco_round}_${clock_buffers}_net
+    # insert_buffer appends a number to the net name, so the new net is found from the register's pin
+    [$iterm getNet] setSigType CLOCK
+    puts [format "top eco: %s, %.1f um from its leaf driver, gets clock buffer far_clk_eco%d_%d" [$inst getName] \
+      $distance $eco_round $clock_buffers]
+  }
+}
+puts "top eco: $clock_buffers far registers got a clock buffer of their own"
+
+# Break data wires that are still over the slew limit into repeated stages
+# On run R36 two broadcast nets, each one buffer driving a register in three slices over about 490 um, reached
+# 1,405 ps of slew at SS: placement and global route had judged them on estimated wires, and upsizing the driver
+# cannot mend the wire. Each such net gets buffers every 100 um from its driver towards its farthest load, first
+# across to the loads' row and then along it; a load stays with the last buffer within 100 um of it.
+set repeat_step 100.0
+proc slew_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line found name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] eq "CLOCK"} continue
+    dict set nets [$net getName] $net
+  }
+  dict values $nets
+}
+unset_case_analysis [lindex $test_pins 0]
+unset_case_analysis [lindex $test_pins 1]
+set repeaters 0
+foreach net [slew_nets] {
+  set net_name [$net getName]
+  set source ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found px py
+    set point [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+    if {[$iterm isOutputSignal]} {
+      set source $point
+    } else {
+      lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $point]
+    }
+  }
+  if {$source eq "" || [llength [$net getBTerms]]} {
+    puts "top eco: net $net_name is over the slew limit and has no cell driver or has a port, left as it is"
+    continue
+  }
+  while 1 {
+    set far ""
+    set far_distance 0
+    foreach load $loads {
+      lassign [lindex $load 1] lx ly
+      set distance [expr {abs($lx - [lindex $source 0]) + abs($ly - [lindex $source 1])}]
+      if {$distance > $far_distance} {
+        set far_distance $distance
+        set far $load
+      }
+    }
+    if {$far_distance <= 1.2 * $repeat_step} break
+    lassign [lindex $far 1] fx fy
+    lassign $source sx sy
+    set step_y [expr {min(abs($fy - $sy), $repeat_step)}]
+    set step_x [expr {$repeat_step - $step_y}]
+    set nx [expr {$sx + ($fx > $sx ? $step_x : -$step_x)}]
+    set ny [expr {$sy + ($fy > $sy ? $step_y : -$step_y)}]
+    set beyond {}
+    set pins {}
+    foreach load $loads {
+      lassign [lindex $load 1] lx ly
+      if {abs($lx - $sx) + abs($ly - $sy) > $repeat_step} {
+        lappend beyond $load
+        lappend pins [get_pins [lindex $load 0]]
+      }
+    }
+    incr repeaters
+    insert_buffer -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_R -location [list $nx $ny] \
+      -buffer_name repeat_eco${eco_round}_$repeaters -net_name repeat_eco${eco_round}_${repeaters}_net
+    puts [format "top eco: repeater repeat_eco%d_%d on %s at (%.1f, %.1f) um drives %d loads" $eco_round $repeaters \
+      $net_name $nx $ny [llength $beyond]]
+    set source [list $nx $ny]
+    set loads $beyond
+  }
+}
+set_case_analysis 0 [lindex $test_pins 0]
+set_case_analysis 1 [lindex $test_pins 1]
+puts "top eco: $repeaters repeaters on long data wires"
 
 # Delay each short hold endpoint by a chain of buffers
 # A BUFx2 adds about 12 ps at FF and 22 ps at SS. The chain is cut short where setup at SS would keep less than
