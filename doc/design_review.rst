@@ -79,4 +79,15 @@ C8    Flat timing of the routed top (run R31) missed setup by     medium    The 
       behind the return pins of slices 1 to 3 up to 354 um, and
       the registers launching into u_slice1 were clocked 45 to
       171 ps before the slice's registers
+C9    Sign-off of the routed top (run R36) read data-pin slew     medium    The ECO breaks each data wire still over the slew   The top's sign-off (electrical, data-pin slew)
+      up to 1,405 ps against 320 at six broadcast registers: one            limit after upsizing into stages of 100 um, with a
+      buffer drove a register in each of three slices over                  BUFx4f at each step (``flow/top_eco.tcl``)
+      about 490 um, judged on estimated wires until then
+C10   Clock-pin slew of 80.6 ps against 60 at TT (R36) at seven   medium    The ECO gives every register more than 60 um from   The top's sign-off (clocks, clock-pin slew)
+      registers 77 to 124 um from their BUFx16f leaf drivers                its leaf driver a BUFx4 clock buffer of its own
+                                                                            beside it
+C11   Flat timing of R36 read data reaching u_slice1's            medium    The slice holds its inputs against data 30 ps       The slice's sign-off and flat timing of the
+      ``cfg_center[5]`` 23.4 ps before the slice's mean clock at            early (``set_input_delay -min -30``), and its       earliest data at each slice pin
+      SS (20.3 ps at FF at u_slice2), beyond the 20 ps that the             sign-off's port budget reads ``input_ns = [-0.03,
+      slice held its inputs against                                         ...]``
 ====  ==========================================================  ========  ==================================================  ==================================================

@@ -661,10 +661,10 @@ in one level, the wire and buffers in the spine, and the pin to the first flop i
 Of the 882 ps left after uncertainty, the top gets 600 ps for its own clock to output, the spine
 wire and its setup, and the slice keeps 282 ps on each side (pin to first flop, last flop to pin).
 The slice constraints therefore carry an input and an output delay of 600 ps, and the top's timing
-of the hop is checked flat. For hold, the slice takes data at its input pins up to 20 ps before its
-mean clock arrival (a minimum input delay of -20 ps). Flat timing of run R28 read data arriving up to
-13.0 ps early at FF, and the remaining 7 ps cover the change of the top's tree from one build to the
-next. The registers of ``rst_n``, ``cfg_center`` and the first register of each ``bist_pass`` return
+of the hop is checked flat. For hold, the slice takes data at its input pins up to 30 ps before its
+mean clock arrival (a minimum input delay of -30 ps). Flat timing of run R36 read data arriving up to
+23.4 ps early at SS and 20.3 ps at FF, and the remaining 6.6 ps cover the change of the top's tree
+from one build to the next (R28 had read 13.0 ps, for which -20 ps was set first). The registers of ``rst_n``, ``cfg_center`` and the first register of each ``bist_pass`` return
 are placed beside their pins by the placement script, so that these hops stay within their shares.
 
 IR drop

@@ -42,7 +42,7 @@ load_ff = 10
 [[timing.port]]
 name = ["rst_n", "sym_*", "win_*", "cfg_center*", "bist_cmd_*", "bist_clear", "scan_in*"]
 modes = ["func", "bist"]
-input_ns = [-0.02, 0.6]
+input_ns = [-0.03, 0.6]
 
 [[timing.port]]
 name = ["acc_*", "bist_pass*", "scan_out*"]
@@ -52,7 +52,7 @@ output_ns = [0.0, 0.6]
 [[timing.port]]
 name = ["rst_n", "sym_*", "win_*", "cfg_center*", "bist_cmd_*", "bist_clear", "scan_in*"]
 modes = ["shift", "capture"]
-input_ns = [-0.02, 6.0]
+input_ns = [-0.03, 6.0]
 
 [[timing.port]]
 name = ["acc_*", "bist_pass*", "scan_out*"]

@@ -35,9 +35,10 @@ set outside [at_mean_arrival clk]
 set slice_inputs [get_ports {rst_n sym_* win_* cfg_center* bist_cmd_* bist_clear scan_in*}]
 set slice_outputs [get_ports {acc_* bist_pass* scan_out*}]
 set_input_delay {*}$outside -max 6000 $slice_inputs
-# Data from the top may reach an input pin before the slice's mean clock: flat timing of run R28 read up to
-# 13.0 ps early at FF. The slice holds its inputs against data 20 ps early, so that its own hold repair covers
-# what the top delivers, with 7 ps to spare for a change of the top's tree.
-set_input_delay {*}$outside -min -20 $slice_inputs
+# Data from the top may reach an input pin before the slice's mean clock: flat timing of run R36 read up to
+# 23.4 ps early at SS (u_slice1/cfg_center[5]) and 20.3 ps at FF. The slice holds its inputs against data 30 ps
+# early, so that its own hold repair covers what the top delivers, with 6.6 ps to spare for a change of the top's
+# tree.
+set_input_delay {*}$outside -min -30 $slice_inputs
 set_output_delay {*}$outside -max 6000 $slice_outputs
 set_output_delay {*}$outside -min 0 $slice_outputs
