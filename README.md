@@ -20,6 +20,10 @@ two nets of about 490 um that one buffer each drives to three slices) and clocks
 share, and fails one check: data reaches a slice pin up to 23.4 ps before the slice's mean clock
 (`u_slice1/cfg_center[5]`, SS), against 20. Every own check other than flat timing passes. Open,
 each in `signoff/pending` with its figure: these three, and decoding of the PLS code below +4 dB.
+Since R36, the ECO gives far registers clock buffers, puts repeaters on long data wires and searches
+hold in a second round (36f64c6), and the slice holds its inputs against data 30 ps early (22e0f3a);
+R37 tried the ECO on R36's routed top and had not reached sign-off when it stopped. A whole clean run
+takes about 2 h 35 min on this machine (R36).
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`. The slice's reset register
