@@ -22,7 +22,8 @@ share, and fails one check: data reaches a slice pin up to 23.4 ps before the sl
 each in `signoff/pending` with its figure: these three, and decoding of the PLS code below +4 dB.
 Since R36, the ECO gives far registers clock buffers, puts repeaters on long data wires and searches
 hold in a second round (36f64c6), and the slice holds its inputs against data 30 ps early (22e0f3a);
-R37 tried the ECO on R36's routed top and had not reached sign-off when it stopped. A whole clean run
+R37 ran that ECO on R36's routed top: both slew classes pass there (setup +6.5 ps, hold +4.9 ps), and
+its second reroute left 4 nets open on M1, so routing, lvs and parasitics fail (SIGNOFF FAIL). A whole clean run
 takes about 2 h 35 min on this machine (R36).
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
@@ -42,13 +43,13 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Hold, top | 0 | +6.7 ps (FF), every mode | R36 |
 | Flat timing across the levels | 0, and the hop budgets | setup +5.6 ps (SS), hold +6.7 ps (FF), slice hop shares at most 271.6 of 282 ps; early data at a slice pin -23.4 ps against -20 (`u_slice1/cfg_center[5]`, SS), -20.3 ps (`u_slice2/sym_q[0]`, FF) | R36 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
-| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R32, R31 |
-| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 on RTL at 48f040f; sign-off's gatesim passes on the slice's final netlist (R32) and 22 of 22 items on the top's (R31) | 48f040f, R32, R31 |
+| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R36 |
+| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 on RTL at 48f040f; sign-off's gatesim passes on both final netlists | 48f040f, R36 |
 | Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 in control; slice 29 of 30, 17 of 20, the four survivors proved equivalent (`make proofs`) | 48f040f, 64bf764 |
 | RTL coverage | 90% of lines and of branches | top 99.45% of lines, 98.75% of branches; slice 98.82%, 97.81% | 48f040f, R29 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
 | Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,857 | R29 |
-| Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 44,196 | R31 (sign-off's `synth_cells`) |
+| Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 44,196 | R36 (sign-off's `synth_cells`) |
 | Slice starting utilization | 54% | 53.6% in the outline fixed at the freeze (14,192 um2) | R29 (`make check-floorplan`) |
 | Slice chains | four, within 5% of the longest | four of 1,478, traced in the final database | R29 (`scripts/check_targets.tcl`) |
 | Top's own chains | no longer than a slice chain | four of 1,477, slice chains of 1,478 | R36 |
@@ -63,8 +64,8 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R36 |
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
-| Clock-pin slew at TT, top | 60 ps | 80.6 ps at 7 of 6,415 pins, worst `u_detector.u_return.word_sum_i[67]` 124.4 um from its leaf driver (open) | R36 |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF OPEN, 28 passed, open: clocks (clock-pin slew), electrical (data-pin slew at six pins) | R36 |
+| Clock-pin slew at TT, top | 60 ps | 80.6 ps at 7 of 6,415 pins (R36); passes after the ECO of 36f64c6 gives far registers a clock buffer (R37, on R36's routed top) | R36, R37 |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF OPEN in R36 (28 passed, open: clock-pin and data-pin slew); R37 (ECO of 36f64c6 on R36's routed top) passes both slews and fails routing, lvs and parasitics on 4 nets left open by the ECO's reroute | R36, R37 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
