@@ -90,4 +90,8 @@ C11   Flat timing of R36 read data reaching u_slice1's            medium    The 
       ``cfg_center[5]`` 23.4 ps before the slice's mean clock at            early (``set_input_delay -min -30``), and its       earliest data at each slice pin
       SS (20.3 ps at FF at u_slice2), beyond the 20 ps that the             sign-off's port budget reads ``input_ns = [-0.03,
       slice held its inputs against                                         ...]``
+C12   Sign-off of R38 read port skew of 58.8 ps against 45.45     medium    The far register's clock buffer takes its input     The top's sign-off (clocks, port skew and
+      at SS at three ``u_search_ctrl.sym_data`` registers: the              from the net that feeds the leaf driver, and so     clock-pin slew)
+      clock buffers of C10 hung on the leaf net and added a                 stands in for that driver (``flow/top_eco.tcl``)
+      buffer stage to registers already late on a long leaf wire
 ====  ==========================================================  ========  ==================================================  ==================================================

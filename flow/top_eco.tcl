@@ -183,6 +183,11 @@ dict for {name entry} $strengthen {
 # which sign-off does not limit as a register's clock pin, and drives the register over a few um. The register's
 # pin stays where it is, so the new net has no long wire for the hold search below to miss. Clock gates and other
 # buffers on a leaf are left as they are.
+# The new buffer takes its input from the net that feeds the leaf driver, so that it stands in for the leaf driver
+# and the register keeps as many buffer stages as its leaf's other sinks. Hung on the leaf net itself, it added a
+# stage: on run R38 three port registers u_search_ctrl.sym_data[*] then arrived 58.8 ps after the port registers'
+# mean at SS, against the port skew limit of 45.45 ps. A leaf driven by anything but a buffer keeps the buffer on
+# the leaf net.
 set far_sink_limit 60.0
 set clock_buffers 0
 foreach net [$block getNets] {
@@ -207,10 +212,26 @@ foreach net [$block getNets] {
     insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {$sink_x / double($dbu)}] \
       [expr {$sink_y / double($dbu)}]] -buffer_name far_clk_eco${eco_round}_$clock_buffers \
       -net_name far_clk_eco${eco_round}_${clock_buffers}_net
-    # insert_buffer appends a number to the net name, so the new net is found from the register's pin
-    [$iterm getNet] setSigType CLOCK
-    puts [format "top eco: %s, %.1f um from its leaf driver, gets clock buffer far_clk_eco%d_%d" [$inst getName] \
-      $distance $eco_round $clock_buffers]
+    # insert_buffer appends a number to the net name, so the new net is found from the register's pin, and may
+    # append one to the buffer's name too, so the buffer is found as the new net's driver
+    set new_net [$iterm getNet]
+    $new_net setSigType CLOCK
+    set buffer ""
+    foreach new_iterm [$new_net getITerms] {
+      if {[$new_iterm isOutputSignal]} {
+        set buffer [$new_iterm getInst]
+      }
+    }
+    set source [$net getName]
+    if {$buffer ne "" && [regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
+      set upper [[[$driver getInst] findITerm A] getNet]
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $upper
+      set source [$upper getName]
+    }
+    puts [format "top eco: %s, %.1f um from its leaf driver, gets clock buffer %s on %s" [$inst getName] $distance \
+      [expr {$buffer eq "" ? "far_clk_eco${eco_round}_$clock_buffers" : [$buffer getName]}] $source]
   }
 }
 puts "top eco: $clock_buffers far registers got a clock buffer of their own"
