@@ -7,24 +7,23 @@ coarse frequency loop and a report with the header's position and PLS code to th
 synchronizer. It is four identical hardened slices under an L-shaped top, with 20 SRAM macros, scan,
 memory BIST and an IEEE 1149.1 TAP.
 
-![Routed top of run R36: four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
+![Routed top of run R38: four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
 
 **Not signed off.** Both levels go from RTL to GDS with `make gds`, `make views` adds the hand-off
-views, and `make signoff` runs the sign-off command on each level and the project's own checks. R36
-is `make -j2 signoff` from a clean clone of 67e30c0, the whole run in 2 h 33 min. The slice gives
-SIGNOFF PASS in all four modes (setup +18.7 ps, hold +7.8 ps, as R29, R32 and R34). The top gives
-SIGNOFF OPEN, 28 classes passed with setup +5.6 ps and hold +6.7 ps in every mode, and two open:
-electrical (data-pin slew up to 1,405 ps against 320 at six `u_broadcast.stage1_slice` D pins, on
-two nets of about 490 um that one buffer each drives to three slices) and clocks (clock-pin slew
-80.6 ps against 60 at TT at 7 far registers). Flat timing meets setup and hold and every slice hop
-share, and fails one check: data reaches a slice pin up to 23.4 ps before the slice's mean clock
-(`u_slice1/cfg_center[5]`, SS), against 20. Every own check other than flat timing passes. Open,
-each in `signoff/pending` with its figure: these three, and decoding of the PLS code below +4 dB.
-Since R36, the ECO gives far registers clock buffers, puts repeaters on long data wires and searches
-hold in a second round (36f64c6), and the slice holds its inputs against data 30 ps early (22e0f3a);
-R37 ran that ECO on R36's routed top: both slew classes pass there (setup +6.5 ps, hold +4.9 ps), and
-its second reroute left 4 nets open on M1, so routing, lvs and parasitics fail (SIGNOFF FAIL). A whole clean run
-takes about 2 h 35 min on this machine (R36).
+views, and `make signoff` runs the sign-off command on each level and the project's own checks. R38
+is `make -j2 signoff` from a clean clone of 2bfa50f (design inputs of 22e0f3a). The slice gives
+SIGNOFF PASS in all four modes (setup +3.4 ps, hold +8.6 ps). The top meets setup (+3.3 ps) and
+hold (+6.8 ps) in every mode, and both slew classes that R36 left open now pass; no net is open.
+Its sign-off read SIGNOFF FAIL on one class, clocks: port skew of 58.8 ps against 45.45 at three
+`u_search_ctrl.sym_data` port registers, to which the ECO had given clock buffers of their own on
+their leaf nets (routing, lvs and parasitics failed only on pending rows that R37's opens had left,
+which are now removed). Commit 4e31c7d hangs those buffers on the net that feeds the leaf driver;
+R39 runs it on R38's routed top (under way at this record). Flat timing meets setup, hold and the
+earliest data at every slice pin (-27.0 ps against -30), and misses the slice's hop share by 3.0 ps
+at SS (285.0 of 282 ps at `u_slice1/win_pos[1]`): the slice's inputs carry more hold buffers than
+they need (R38, R40). Every other own check passes. Open, each in `signoff/pending` with its
+figure: flat timing, and decoding of the PLS code below +4 dB. A whole clean run took 2 h 33 min
+(R36) to about 4 h (R38, with the two-round ECO and other work beside it) on this machine.
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`. The slice's reset register
@@ -37,47 +36,48 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +18.7 ps (setup slack at SS, func and bist) | R32 at 4aa5329 (clean clone), as R29 at 03e7afe |
-| Hold at FF and SS, slice, all four modes | 0 | +7.8 ps (FF), +23.6 ps (SS) | R32, R29 |
-| Core clock at SS, top | WNS 0 at sign-off | +5.6 ps in func and bist | R36 at 67e30c0 (clean clone) |
-| Hold, top | 0 | +6.7 ps (FF), every mode | R36 |
-| Flat timing across the levels | 0, and the hop budgets | setup +5.6 ps (SS), hold +6.7 ps (FF), slice hop shares at most 271.6 of 282 ps; early data at a slice pin -23.4 ps against -20 (`u_slice1/cfg_center[5]`, SS), -20.3 ps (`u_slice2/sym_q[0]`, FF) | R36 (`scripts/flat_timing.sh`) |
+| Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +3.4 ps (setup slack at SS, func and bist; worst at `sym_i[0]` through eight hold buffers) | R38 at 2bfa50f (clean clone) |
+| Hold at FF and SS, slice, all four modes | 0 | +8.6 ps (FF), +24.4 ps (SS) | R38 |
+| Core clock at SS, top | WNS 0 at sign-off | +3.3 ps in func and bist | R38 at 2bfa50f (clean clone) |
+| Hold, top | 0 | +6.8 ps (FF), every mode | R38 |
+| Flat timing across the levels | 0, and the hop budgets | setup +3.3 ps (SS), hold +6.8 ps (FF); earliest data at a slice pin -27.0 ps against -30; slice hop share up to 285.0 of 282 ps (`u_slice1/win_pos[1]`, SS, func and bist; open) | R38 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
-| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R36 |
-| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 on RTL at 48f040f; sign-off's gatesim passes on both final netlists | 48f040f, R36 |
+| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R38 |
+| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 on RTL at 48f040f; sign-off's gatesim passes on both final netlists | 48f040f, R38 |
 | Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 in control; slice 29 of 30, 17 of 20, the four survivors proved equivalent (`make proofs`) | 48f040f, 64bf764 |
 | RTL coverage | 90% of lines and of branches | top 99.45% of lines, 98.75% of branches; slice 98.82%, 97.81% | 48f040f, R29 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
 | Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,857 | R29 |
-| Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 44,196 | R36 (sign-off's `synth_cells`) |
+| Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 44,196 | R38 (sign-off's `synth_cells`) |
 | Slice starting utilization | 54% | 53.6% in the outline fixed at the freeze (14,192 um2) | R29 (`make check-floorplan`) |
 | Slice chains | four, within 5% of the longest | four of 1,478, traced in the final database | R29 (`scripts/check_targets.tcl`) |
-| Top's own chains | no longer than a slice chain | four of 1,477, slice chains of 1,478 | R36 |
-| Channels between slices | at most 12 um | 11.02 um | R36 (`check_floorplan.tcl`) |
-| SLVT share | at most 32% of cells | slice 0.9%, top 1.8% | R36 |
-| Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.14%, top 8.42% | R36 |
-| Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.28% (1.9 mV); top 1.79% (12.5 mV, sign-off's analysis) | R32, R36 |
-| Routing | no violation, no overflow | 0 violations and no overflow at both levels | R36 |
-| DRC (sign-off deck) | no marker outside the stock rules | pass at both levels | R36 |
-| Scan shift simulation, every chain | pass | pass: top 20 chains (16 through the slices), read from the chain description | R36 |
-| BIST through the TAP, final netlists | pass from all 20 macros | pass from all 20 macros, in the bench and in the replay of the BIST vector file | R36 |
-| Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R36 |
+| Top's own chains | no longer than a slice chain | four of 1,477, slice chains of 1,478 | R38 |
+| Channels between slices | at most 12 um | 11.02 um | R38 (`check_floorplan.tcl`) |
+| SLVT share | at most 32% of cells | slice 1.0%, top 1.4% | R38 |
+| Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.19%, top 8.39% | R38 |
+| Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.28% (1.9 mV); top 1.79% (12.5 mV, sign-off's analysis) | R38 |
+| Routing | no violation, no overflow, no open net | 0 violations, no overflow and no open net at both levels (R37's 4 opens not seen again) | R38 |
+| DRC (sign-off deck) | no marker outside the stock rules | pass at both levels | R38 |
+| Scan shift simulation, every chain | pass | pass: top 20 chains (16 through the slices), read from the chain description | R38 |
+| BIST through the TAP, final netlists | pass from all 20 macros | pass from all 20 macros, in the bench and in the replay of the BIST vector file | R38 |
+| Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R38 |
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
-| Clock-pin slew at TT, top | 60 ps | 80.6 ps at 7 of 6,415 pins (R36); passes after the ECO of 36f64c6 gives far registers a clock buffer (R37, on R36's routed top) | R36, R37 |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF OPEN in R36 (28 passed, open: clock-pin and data-pin slew); R37 (ECO of 36f64c6 on R36's routed top) passes both slews and fails routing, lvs and parasitics on 4 nets left open by the ECO's reroute | R36, R37 |
+| Clock-pin slew at TT, top | 60 ps | 56.8 ps (the ECO's clock buffers beside far registers; R36 read 80.6 ps) | R38 |
+| Port skew, top | 45.45 ps (5% of the period) | 58.8 ps at SS at `u_search_ctrl.sym_data[1]` (3 of 194 port registers over), 49.5 ps at TT; 4e31c7d hangs those registers' clock buffers ahead of the leaf driver (R39 under way) | R38 |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF FAIL, 26 passed, failed clocks (port skew) and routing, lvs and parasitics on their stale pending rows alone | R38 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
 count each macro at the specification's figure. Every miss stands in `signoff/pending` with its
-figure. R36 is `make -j2 signoff` from a clean clone of 67e30c0, and `runs/signoff.csv` holds its figures of both levels. R34 is `make -j2 signoff` from a clean clone (slice at f64b2a5, its sign-off at bc6a09e, the top
+figure. R38 is `make -j2 signoff` from a clean clone of 2bfa50f, and `runs/signoff.csv` holds its figures of both levels (`--record`); R39 reruns the top from its ECO in a copy of R38's folder at 4e31c7d, and R40 was a trial on a copy of R38's slice. R36 is `make -j2 signoff` from a clean clone of 67e30c0, and R37 its ECO of 36f64c6. R34 is `make -j2 signoff` from a clean clone (slice at f64b2a5, its sign-off at bc6a09e, the top
 restarted at fbc284f and pulled to e2cfc68 before its ECO), R33 tried the registers at the slices'
 pins on R31's grid, and R35 tried an ECO that reroutes only the changed nets. R32 is `make -j2 signoff` from a clean clone of commit 4aa5329, whose slice part passed and
 whose top part was stopped in the tree stage; R29 is `make slice-views` in a new build folder at
 commit 03e7afe, with the same slice figures. R30 is `make gds` of the top in R29's folder from commit
 6b4702b on, stopped in detailed routing, and R31 finishes it there. R28 is `make gds` at commit
 8899d12 from R26's routed database, and R27 is `make signoff` from a clean clone of commit 5c03b23,
-which repeated R23 and R26 exactly. Before R36, `runs/signoff.csv` held R32's slice figures and R31's top figures.
+which repeated R23 and R26 exactly. Before R38, `runs/signoff.csv` held R36's figures, and before R36, R32's slice figures and R31's top figures.
 
 No item is open because of the sign-off command itself. The equivalence check's differences at the
 slices' scan inputs, listed as a fault of the command until R19, were mended in the configuration:
