@@ -94,4 +94,7 @@ C12   Sign-off of R38 read port skew of 58.8 ps against 45.45     medium    The 
       at SS at three ``u_search_ctrl.sym_data`` registers: the              from the net that feeds the leaf driver, and so     clock-pin slew)
       clock buffers of C10 hung on the leaf net and added a                 stands in for that driver (``flow/top_eco.tcl``)
       buffer stage to registers already late on a long leaf wire
+C13   The top ECO's second round in R39 stopped at hold 0.0 ps    medium    The ECO stops early only when hold meets its 10 ps  The top's sign-off (hold, every mode)
+      (``u_broadcast.stage2_slice[205]/SI``): its early exit                margin (``flow/top_eco.tcl``)
+      compared hold with zero, not with the hold search's margin
 ====  ==========================================================  ========  ==================================================  ==================================================

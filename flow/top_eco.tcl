@@ -85,8 +85,12 @@ foreach net [$block getNets] {
 }
 puts "top eco: [dict size $strengthen] leaf drivers to strengthen for far sinks"
 
-# Stop here when the routed database meets timing and no leaf needs a stronger driver
-if {$setup >= 0 && $hold >= 0 && ![dict size $strengthen]} {
+# Stop here when the routed database meets setup, meets hold with the hold search's margin, and no leaf needs a
+# stronger driver
+# With a bare hold >= 0 here, run R39's second round stopped at hold 0.0 ps (u_broadcast.stage2_slice[205]/SI), and
+# the trim's swaps left that pin 2.0 ps short of its margin. The margin is the one the hold search below aims at.
+set margin 10.0
+if {$setup >= 0 && $hold >= $margin && ![dict size $strengthen]} {
   puts "top eco: nothing to repair"
   if {$eco_round == 1} {
     file copy -force $out/routed.odb $out/eco.odb
@@ -320,10 +324,9 @@ puts "top eco: $repeaters repeaters on long data wires"
 # Delay each short hold endpoint by a chain of buffers
 # A BUFx2 adds about 12 ps at FF and 22 ps at SS. The chain is cut short where setup at SS would keep less than
 # 10 ps. Endpoints are found on extracted wires, with scan_en free. Slack figures are in ps, the library's unit:
-# until this stage read -slack_max in ns, only endpoints below 0.015 ps were found (runs R24 and R25). The margin
-# covers the few ps that the reroute moves slack by; on R25's final database 313 endpoints lay under 10 ps and 812
-# under 15.
-set margin 10.0
+# until this stage read -slack_max in ns, only endpoints below 0.015 ps were found (runs R24 and R25). The margin,
+# set above, covers the few ps that the reroute moves slack by; on R25's final database 313 endpoints lay under
+# 10 ps and 812 under 15.
 # The slices' inputs take a further margin, for the reason given in flow/slice_margins.tcl
 source flow/slice_margins.tcl
 set slice_margin $slice_input_hold_margin
