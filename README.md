@@ -17,8 +17,11 @@ hold (+6.8 ps) in every mode, and both slew classes that R36 left open now pass;
 Its sign-off read SIGNOFF FAIL on one class, clocks: port skew of 58.8 ps against 45.45 at three
 `u_search_ctrl.sym_data` port registers, to which the ECO had given clock buffers of their own on
 their leaf nets (routing, lvs and parasitics failed only on pending rows that R37's opens had left,
-which are now removed). Commit 4e31c7d hangs those buffers on the net that feeds the leaf driver;
-R39 runs it on R38's routed top (under way at this record). Flat timing meets setup, hold and the
+which are now removed). Commit 4e31c7d hangs those buffers on the net that feeds the leaf driver.
+R39 reran the top from its ECO on R38's routed top: clocks pass (port skew 42.9 ps), 29 classes
+pass, and hold misses by 1.8 ps at one scan input (`u_broadcast.stage2_slice[205]/SI`), because the
+ECO's second round stopped at hold 0.0 ps without its margin; 43c1bac mends that early exit, and R41
+runs it on R39's database (under way at this record). In R38, flat timing meets setup, hold and the
 earliest data at every slice pin (-27.0 ps against -30), and misses the slice's hop share by 3.0 ps
 at SS (285.0 of 282 ps at `u_slice1/win_pos[1]`): the slice's inputs carry more hold buffers than
 they need (R38, R40). Every other own check passes. Open, each in `signoff/pending` with its
@@ -64,8 +67,8 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
 | Clock-pin slew at TT, top | 60 ps | 56.8 ps (the ECO's clock buffers beside far registers; R36 read 80.6 ps) | R38 |
-| Port skew, top | 45.45 ps (5% of the period) | 58.8 ps at SS at `u_search_ctrl.sym_data[1]` (3 of 194 port registers over), 49.5 ps at TT; 4e31c7d hangs those registers' clock buffers ahead of the leaf driver (R39 under way) | R38 |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF FAIL, 26 passed, failed clocks (port skew) and routing, lvs and parasitics on their stale pending rows alone | R38 |
+| Port skew, top | 45.45 ps (5% of the period) | 42.9 ps (R39, far registers' clock buffers ahead of the leaf driver); 58.8 ps at SS in R38 | R39 at 4e31c7d, R38 |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS (R38); top SIGNOFF FAIL in R38 (26 passed, failed clocks on port skew and routing, lvs and parasitics on stale pending rows alone) and in R39 (29 passed, failed slack: hold -1.8 ps at one scan input) | R38, R39 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
