@@ -78,21 +78,21 @@ needs = ["build/plhd_slice/final.v", "build/plhd_slice/scan_chains.txt", "build/
 # The cell, hold-buffer and chain target check fails on too much SLVT, too many hold buffers and a short chain
 [[fault]]
 name = "targets_slvt"
-build = "openroad -no_init -no_splash -exit tests/faults/targets_slvt.tcl"
+build = "env LEVEL=plhd_slice openroad -no_init -no_splash -exit tests/faults/targets_slvt.tcl"
 command = "env LEVEL=plhd_slice openroad -no_init -no_splash -exit scripts/check_targets.tcl"
 says = "over 32%"
 needs = ["build/plhd_slice/final.odb", "build/plhd_slice/scan_chains.txt"]
 
 [[fault]]
 name = "targets_hold"
-build = "openroad -no_init -no_splash -exit tests/faults/targets_hold.tcl"
+build = "env LEVEL=plhd_slice openroad -no_init -no_splash -exit tests/faults/targets_hold.tcl"
 command = "env LEVEL=plhd_slice openroad -no_init -no_splash -exit scripts/check_targets.tcl"
 says = "not under 8%"
 needs = ["build/plhd_slice/final.odb", "build/plhd_slice/scan_chains.txt"]
 
 [[fault]]
 name = "targets_chain"
-build = "openroad -no_init -no_splash -exit tests/faults/targets_chain.tcl"
+build = "env LEVEL=plhd_slice openroad -no_init -no_splash -exit tests/faults/targets_chain.tcl"
 command = "env LEVEL=plhd_slice openroad -no_init -no_splash -exit scripts/check_targets.tcl"
 says = "over 5%"
 needs = ["build/plhd_slice/final.odb", "build/plhd_slice/scan_chains.txt"]
