@@ -20,8 +20,11 @@ their leaf nets (routing, lvs and parasitics failed only on pending rows that R3
 which are now removed). Commit 4e31c7d hangs those buffers on the net that feeds the leaf driver.
 R39 reran the top from its ECO on R38's routed top: clocks pass (port skew 42.9 ps), 29 classes
 pass, and hold misses by 1.8 ps at one scan input (`u_broadcast.stage2_slice[205]/SI`), because the
-ECO's second round stopped at hold 0.0 ps without its margin; 43c1bac mends that early exit, and R41
-runs it on R39's database (under way at this record). In R38, flat timing meets setup, hold and the
+ECO's second round stopped at hold 0.0 ps without its margin; 43c1bac mends that early exit. R41,
+that round by hand on R39's database and then `make signoff` (not a clean run), passes every class
+of the top's sign-off (setup +4.8 ps, hold +4.3 ps) but levels, which failed only because that run's
+slice report failed on a fault build misled by the by-hand environment (mended in f4b9285). The
+release still needs one clean run at the closing commit. In R38, flat timing meets setup, hold and the
 earliest data at every slice pin (-27.0 ps against -30), and misses the slice's hop share by 3.0 ps
 at SS (285.0 of 282 ps at `u_slice1/win_pos[1]`): the slice's inputs carry more hold buffers than
 they need (R38, R40). Every other own check passes. Open, each in `signoff/pending` with its
@@ -41,8 +44,8 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 |---|---|---|---|
 | Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +3.4 ps (setup slack at SS, func and bist; worst at `sym_i[0]` through eight hold buffers) | R38 at 2bfa50f (clean clone) |
 | Hold at FF and SS, slice, all four modes | 0 | +8.6 ps (FF), +24.4 ps (SS) | R38 |
-| Core clock at SS, top | WNS 0 at sign-off | +3.3 ps in func and bist | R38 at 2bfa50f (clean clone) |
-| Hold, top | 0 | +6.8 ps (FF), every mode | R38 |
+| Core clock at SS, top | WNS 0 at sign-off | +3.3 ps in func and bist (R38, clean clone of 2bfa50f); +4.8 ps (R41, 43c1bac's second ECO round by hand on R39's database) | R38, R41 |
+| Hold, top | 0 | +6.8 ps (FF), every mode (R38); +4.3 ps (FF, bist; R41); R39 missed by 1.8 ps at one scan input | R38, R41 |
 | Flat timing across the levels | 0, and the hop budgets | setup +3.3 ps (SS), hold +6.8 ps (FF); earliest data at a slice pin -27.0 ps against -30; slice hop share up to 285.0 of 282 ps (`u_slice1/win_pos[1]`, SS, func and bist; open) | R38 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
 | Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R38 |
@@ -68,7 +71,7 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
 | Clock-pin slew at TT, top | 60 ps | 56.8 ps (the ECO's clock buffers beside far registers; R36 read 80.6 ps) | R38 |
 | Port skew, top | 45.45 ps (5% of the period) | 42.9 ps (R39, far registers' clock buffers ahead of the leaf driver); 58.8 ps at SS in R38 | R39 at 4e31c7d, R38 |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS (R38); top SIGNOFF FAIL in R38 (26 passed, failed clocks on port skew and routing, lvs and parasitics on stale pending rows alone) and in R39 (29 passed, failed slack: hold -1.8 ps at one scan input) | R38, R39 |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS (R38); top SIGNOFF FAIL in R38 (26 passed, failed clocks on port skew and routing, lvs and parasitics on stale pending rows alone), in R39 (29 passed, failed slack: hold -1.8 ps at one scan input), and in R41 (every class but levels, which read that run's slice report, failed by a by-hand environment) | R38, R39, R41 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
