@@ -23,7 +23,8 @@ pass, and hold misses by 1.8 ps at one scan input (`u_broadcast.stage2_slice[205
 ECO's second round stopped at hold 0.0 ps without its margin; 43c1bac mends that early exit. R41,
 that round by hand on R39's database and then `make signoff` (not a clean run), passes every class
 of the top's sign-off (setup +4.8 ps, hold +4.3 ps) but levels, which failed only because that run's
-slice report failed on a fault build misled by the by-hand environment (mended in f4b9285). The
+slice report failed on a fault build misled by the by-hand environment (mended in f4b9285; the
+slice's sign-off, run again so, gave SIGNOFF PASS). The
 release still needs one clean run at the closing commit. In R38, flat timing meets setup, hold and the
 earliest data at every slice pin (-27.0 ps against -30), and misses the slice's hop share by 3.0 ps
 at SS (285.0 of 282 ps at `u_slice1/win_pos[1]`): the slice's inputs carry more hold buffers than
