@@ -97,4 +97,11 @@ C12   Sign-off of R38 read port skew of 58.8 ps against 45.45     medium    The 
 C13   The top ECO's second round in R39 stopped at hold 0.0 ps    medium    The ECO stops early only when hold meets its 10 ps  The top's sign-off (hold, every mode)
       (``u_broadcast.stage2_slice[205]/SI``): its early exit                margin (``flow/top_eco.tcl``)
       compared hold with zero, not with the hold search's margin
+C14   Flat timing of R38 read the slice taking up to 285.0 ps of  medium    The slice's ECO reads the constraints on the        The slice's sign-off (setup and hold, every
+      its 282 ps hop share at SS (``u_slice1/win_pos[1]``): each            extracted wires, and takes off each input's chain   mode), flat timing with the hop budgets and the
+      input kept four to seven BUFx2 hold buffers from the tree             as many hold buffers as its hold slack pays for     earliest data at each slice pin
+      stage and 22.5 to 30.8 ps of hold slack over the -30 ps               above 10 ps, at 12.5 ps a buffer
+      input hold, and the slice's ECO read its constraints                  (``flow/eco.tcl``)
+      before extracting, so it timed the ports from a reference
+      register chosen on unwired timing
 ====  ==========================================================  ========  ==================================================  ==================================================
