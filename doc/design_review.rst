@@ -104,4 +104,10 @@ C14   Flat timing of R38 read the slice taking up to 285.0 ps of  medium    The 
       input hold, and the slice's ECO read its constraints                  (``flow/eco.tcl``)
       before extracting, so it timed the ports from a reference
       register chosen on unwired timing
+C15   The top ECO's early exit, even with C13's margin, looked    low       The early exit counts what the round would do: the  The top's sign-off (hold, clocks, electrical);
+      at setup, hold against 10 ps and the leaves to strengthen             hold endpoints under their targets (the slices'     the ECO log's count line before the exit
+      only: taken, it would skip the further 30 ps that the                 inputs included), the leaves to strengthen, the
+      slices' inputs take, the far registers' clock buffers and             far registers and the pins over the slew limit,
+      the repeaters on wires over the slew limit                            and stops only when all are none
+                                                                            (``flow/top_eco.tcl``)
 ====  ==========================================================  ========  ==================================================  ==================================================

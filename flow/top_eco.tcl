@@ -85,12 +85,103 @@ foreach net [$block getNets] {
 }
 puts "top eco: [dict size $strengthen] leaf drivers to strengthen for far sinks"
 
-# Stop here when the routed database meets setup, meets hold with the hold search's margin, and no leaf needs a
-# stronger driver
-# With a bare hold >= 0 here, run R39's second round stopped at hold 0.0 ps (u_broadcast.stage2_slice[205]/SI), and
-# the trim's swaps left that pin 2.0 ps short of its margin. The margin is the one the hold search below aims at.
+# The test pins that the slew and hold searches free
+set test_pins [list [get_ports scan_en] [get_pins {u_tap.test_mode[0]*/QN}]]
+proc test_modes {state} {
+  global test_pins
+  if {$state eq "free"} {
+    unset_case_analysis [lindex $test_pins 0]
+    unset_case_analysis [lindex $test_pins 1]
+  } else {
+    set_case_analysis 0 [lindex $test_pins 0]
+    set_case_analysis 1 [lindex $test_pins 1]
+  }
+}
+
+# Return the pins over the slew limit, with their names as report_check_types gives them
+proc slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line found name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Return the registers far from their leaf driver, as {leaf net, driver pin, clock pin, distance} lists
+# A register more than far_sink_limit um from the driver of its clknet_leaf_*_clk_regs net gets a clock buffer of its
+# own below.
+set far_sink_limit 60.0
+proc far_registers {} {
+  global block dbu far_sink_limit
+  set found {}
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_*_clk_regs [$net getName]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found_xy x y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {![[[$iterm getInst] getMaster] isSequential]} continue
+      lassign [$iterm getAvgXY] found_xy sink_x sink_y
+      set distance [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / double($dbu)}]
+      if {$distance > $far_sink_limit} {
+        lappend found [list $net $driver $iterm $distance]
+      }
+    }
+  }
+  return $found
+}
+
+# Return the hold endpoints under their target, as a dict of pin name to {shortfall, slack}, with scan_en free
+# With scan_en free, the search covers the shift paths, which sign-off's shift mode times. The target is the hold
+# search's margin, and the slices' inputs take a further margin, for the reason given in flow/slice_margins.tcl.
 set margin 10.0
-if {$setup >= 0 && $hold >= $margin && ![dict size $strengthen]} {
+source flow/slice_margins.tcl
+set slice_margin $slice_input_hold_margin
+set slice_pins [slice_input_pins $block]
+proc short_endpoints {} {
+  global margin slice_margin slice_pins
+  unset_case_analysis [get_ports scan_en]
+  set short {}
+  set limit [expr {$margin + $slice_margin}]
+  foreach path_end [find_timing_paths -path_delay min -slack_max $limit -group_path_count 20000 -endpoint_path_count 1 \
+                      -unique_paths_to_endpoint] {
+    set name [get_full_name [$path_end pin]]
+    set target [expr {[dict exists $slice_pins $name] ? $margin + $slice_margin : $margin}]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$slack >= $target} continue
+    if {![dict exists $short $name] || $target - $slack > [lindex [dict get $short $name] 0]} {
+      dict set short $name [list [expr {$target - $slack}] $slack]
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return $short
+}
+
+# Stop here when nothing below would change the routed database
+# That is: setup met, no hold endpoint under its target (the slices' inputs included), no leaf that needs a stronger
+# driver, no register far from its leaf driver, and no pin over the slew limit with the test modes free. With a bare
+# hold >= 0 here, run R39's second round stopped at hold 0.0 ps (u_broadcast.stage2_slice[205]/SI), and the trim's
+# swaps left that pin 2.0 ps short of its margin; and an exit that looked at timing alone would skip the clock
+# buffers and repeaters below.
+set short [short_endpoints]
+set far [far_registers]
+test_modes free
+set slew [slew_pins]
+test_modes held
+puts [format "top eco: %d hold endpoints under target, %d leaves to strengthen, %d far registers, %d pins over slew" \
+  [dict size $short] [dict size $strengthen] [llength $far] [llength $slew]]
+if {$setup >= 0 && ![dict size $short] && ![dict size $strengthen] && ![llength $far] && ![llength $slew]} {
   puts "top eco: nothing to repair"
   if {$eco_round == 1} {
     file copy -force $out/routed.odb $out/eco.odb
@@ -128,12 +219,8 @@ proc drive {master} {
   string map {p .} $strength
 }
 proc slew_drivers {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
   set drivers {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line found name]} continue
+  foreach name [slew_pins] {
     set net [get_nets -of_objects [get_pins $name]]
     foreach pin [get_pins -of_objects $net -filter "direction == output"] {
       dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
@@ -141,9 +228,7 @@ proc slew_drivers {} {
   }
   dict keys $drivers
 }
-set test_pins [list [get_ports scan_en] [get_pins {u_tap.test_mode[0]*/QN}]]
-unset_case_analysis [lindex $test_pins 0]
-unset_case_analysis [lindex $test_pins 1]
+test_modes free
 set upsized 0
 for {set round 1} {$round <= 3} {incr round} {
   set changed 0
@@ -169,8 +254,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   if {!$changed} break
 }
-set_case_analysis 0 [lindex $test_pins 0]
-set_case_analysis 1 [lindex $test_pins 1]
+test_modes held
 puts "top eco: upsized $upsized drivers for slew"
 
 # Give the leaves that keep a far sink their stronger drivers
@@ -192,51 +276,36 @@ dict for {name entry} $strengthen {
 # stage: on run R38 three port registers u_search_ctrl.sym_data[*] then arrived 58.8 ps after the port registers'
 # mean at SS, against the port skew limit of 45.45 ps. A leaf driven by anything but a buffer keeps the buffer on
 # the leaf net.
-set far_sink_limit 60.0
 set clock_buffers 0
-foreach net [$block getNets] {
-  if {![string match clknet_leaf_*_clk_regs [$net getName]]} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
+foreach entry [far_registers] {
+  lassign $entry net driver iterm distance
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found sink_x sink_y
+  incr clock_buffers
+  set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {$sink_x / double($dbu)}] \
+    [expr {$sink_y / double($dbu)}]] -buffer_name far_clk_eco${eco_round}_$clock_buffers \
+    -net_name far_clk_eco${eco_round}_${clock_buffers}_net
+  # insert_buffer appends a number to the net name, so the new net is found from the register's pin, and may
+  # append one to the buffer's name too, so the buffer is found as the new net's driver
+  set new_net [$iterm getNet]
+  $new_net setSigType CLOCK
+  set buffer ""
+  foreach new_iterm [$new_net getITerms] {
+    if {[$new_iterm isOutputSignal]} {
+      set buffer [$new_iterm getInst]
     }
   }
-  if {$driver eq ""} continue
-  lassign [$driver getAvgXY] found x y
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isSequential]} continue
-    lassign [$iterm getAvgXY] found sink_x sink_y
-    set distance [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / double($dbu)}]
-    if {$distance <= $far_sink_limit} continue
-    incr clock_buffers
-    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {$sink_x / double($dbu)}] \
-      [expr {$sink_y / double($dbu)}]] -buffer_name far_clk_eco${eco_round}_$clock_buffers \
-      -net_name far_clk_eco${eco_round}_${clock_buffers}_net
-    # insert_buffer appends a number to the net name, so the new net is found from the register's pin, and may
-    # append one to the buffer's name too, so the buffer is found as the new net's driver
-    set new_net [$iterm getNet]
-    $new_net setSigType CLOCK
-    set buffer ""
-    foreach new_iterm [$new_net getITerms] {
-      if {[$new_iterm isOutputSignal]} {
-        set buffer [$new_iterm getInst]
-      }
-    }
-    set source [$net getName]
-    if {$buffer ne "" && [regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
-      set upper [[[$driver getInst] findITerm A] getNet]
-      set input [$buffer findITerm A]
-      $input disconnect
-      $input connect $upper
-      set source [$upper getName]
-    }
-    puts [format "top eco: %s, %.1f um from its leaf driver, gets clock buffer %s on %s" [$inst getName] $distance \
-      [expr {$buffer eq "" ? "far_clk_eco${eco_round}_$clock_buffers" : [$buffer getName]}] $source]
+  set source [$net getName]
+  if {$buffer ne "" && [regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
+    set upper [[[$driver getInst] findITerm A] getNet]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $upper
+    set source [$upper getName]
   }
+  puts [format "top eco: %s, %.1f um from its leaf driver, gets clock buffer %s on %s" [$inst getName] $distance \
+    [expr {$buffer eq "" ? "far_clk_eco${eco_round}_$clock_buffers" : [$buffer getName]}] $source]
 }
 puts "top eco: $clock_buffers far registers got a clock buffer of their own"
 
@@ -247,12 +316,8 @@ puts "top eco: $clock_buffers far registers got a clock buffer of their own"
 # across to the loads' row and then along it; a load stays with the last buffer within 100 um of it.
 set repeat_step 100.0
 proc slew_nets {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
   set nets {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line found name]} continue
+  foreach name [slew_pins] {
     set pin [get_pins -quiet $name]
     if {$pin eq "" || [get_property $pin direction] ne "input"} continue
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -261,8 +326,7 @@ proc slew_nets {} {
   }
   dict values $nets
 }
-unset_case_analysis [lindex $test_pins 0]
-unset_case_analysis [lindex $test_pins 1]
+test_modes free
 set repeaters 0
 foreach net [slew_nets] {
   set net_name [$net getName]
@@ -317,8 +381,7 @@ foreach net [slew_nets] {
     set loads $beyond
   }
 }
-set_case_analysis 0 [lindex $test_pins 0]
-set_case_analysis 1 [lindex $test_pins 1]
+test_modes held
 puts "top eco: $repeaters repeaters on long data wires"
 
 # Delay each short hold endpoint by a chain of buffers
@@ -327,23 +390,9 @@ puts "top eco: $repeaters repeaters on long data wires"
 # until this stage read -slack_max in ns, only endpoints below 0.015 ps were found (runs R24 and R25). The margin,
 # set above, covers the few ps that the reroute moves slack by; on R25's final database 313 endpoints lay under
 # 10 ps and 812 under 15.
-# The slices' inputs take a further margin, for the reason given in flow/slice_margins.tcl
-source flow/slice_margins.tcl
-set slice_margin $slice_input_hold_margin
-set slice_pins [slice_input_pins $block]
+# The slices' inputs take the further margin of short_endpoints, searched again after the edits above.
 puts "top eco: [dict size $slice_pins] slice input pins take $slice_margin ps more"
-unset_case_analysis [get_ports scan_en]
-set short {}
-foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$margin + $slice_margin}] -group_path_count 20000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set name [get_full_name [$path_end pin]]
-  set target [expr {[dict exists $slice_pins $name] ? $margin + $slice_margin : $margin}]
-  set slack [sta::time_sta_ui [$path_end slack]]
-  if {$slack >= $target} continue
-  if {![dict exists $short $name] || $target - $slack > [lindex [dict get $short $name] 0]} {
-    dict set short $name [list [expr {$target - $slack}] $slack]
-  }
-}
-set_case_analysis 0 [get_ports scan_en]
+set short [short_endpoints]
 puts "top eco: [dict size $short] endpoints under $margin ps of hold slack ([expr {$margin + $slice_margin}] ps at the slices' inputs)"
 set added 0
 set cut 0
