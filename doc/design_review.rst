@@ -110,4 +110,9 @@ C15   The top ECO's early exit, even with C13's margin, looked    low       The 
       slices' inputs take, the far registers' clock buffers and             far registers and the pins over the slew limit,
       the repeaters on wires over the slew limit                            and stops only when all are none
                                                                             (``flow/top_eco.tcl``)
+C16   Sign-off of R42 read 13 open nets at the top, all on the    high      The trim swaps flavours by ``replace_cell`` alone,  The top's sign-off (routing, lvs, parasitics);
+      pins of 3 cells that the trim had swapped with                        which keeps the wires, for every setup endpoint     the trim's own wire check, seen to fail on R42's
+      ``repair_timing -sequence vt_swap``, which takes up the               under its margin, and fails on any signal net       trimmed database
+      wires of a swapped cell's nets on a routed database; no               without a wire before it writes the database
+      stage after the trim routes again                                     (``flow/top_trim.tcl``)
 ====  ==========================================================  ========  ==================================================  ==================================================

@@ -2,7 +2,8 @@
 # The ECO's reroute moves slack by a few ps (runs R24 and R25), and a second round of the ECO moves it again. A swap
 # between the R, L and SL flavours of a cell keeps its footprint and pins, so this stage changes no wire: the slack
 # that it reads on the extracted wires is the slack of the final database. Setup takes faster flavours, and hold
-# takes slower ones on cells whose setup slack can pay for them.
+# takes slower ones on cells whose setup slack can pay for them. Every swap is a replace_cell, which keeps the wires,
+# and the stage fails before it writes the database if any signal net has lost its wire.
 set input [expr {[info exists ::env(TRIM_INPUT)] ? $::env(TRIM_INPUT) : "$::env(OUT_DIR)/eco.odb"}]
 set ::env(CORNERS) "SS FF"
 source flow/setup.tcl
@@ -99,21 +100,23 @@ proc hold_slack {inst} {
   return $worst
 }
 
-# Setup endpoints of paths from the slices' outputs under their margin, worst first
-proc slice_out_endpoints {} {
+# Setup endpoints under their margin, worst first, as {slack, name, pin, target} lists
+# Paths from the slices' outputs take the larger margin.
+proc setup_endpoints {} {
   global setup_margin slice_out_margin
-  set target [expr {$setup_margin + $slice_out_margin}]
   set found {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max $target -group_path_count 5000 -endpoint_path_count 1] {
-    set from_slice 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max [expr {$setup_margin + $slice_out_margin}] \
+                      -group_path_count 5000 -endpoint_path_count 1] {
+    set target $setup_margin
     foreach pin [[$path_end path] pins] {
       if {[get_property $pin direction] eq "output" && [get_property [get_cells -of_objects $pin] ref_name] eq "plhd_slice"} {
-        set from_slice 1
+        set target [expr {$setup_margin + $slice_out_margin}]
         break
       }
     }
-    if {!$from_slice} continue
-    lappend found [list [sta::time_sta_ui [$path_end slack]] [get_full_name [$path_end pin]] [$path_end pin]]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$slack >= $target} continue
+    lappend found [list $slack [get_full_name [$path_end pin]] [$path_end pin] $target]
   }
   lsort -real -index 0 $found
 }
@@ -175,23 +178,22 @@ proc hold_path {pin} {
 global_route -start_incremental
 set hold_swaps 0
 set hold_swapped {}
-set slice_out_swaps 0
+set setup_swaps 0
 for {set round 1} {$round <= 3} {incr round} {
-  set swaps_before $slice_out_swaps
-  # Setup: repair_timing takes faster flavours only
-  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-
-  # Setup from the slices' outputs: faster flavours on the path, from its end back, on cells outside the clock tree
-  # with hold slack to spare, until the endpoint meets its larger margin
+  set swaps_before $setup_swaps
+  # Setup: faster flavours on each short endpoint's worst path, from its end back, on cells outside the clock tree
+  # with hold slack to spare, until the endpoint meets its margin
+  # repair_timing's own flavour swaps are not used here: on a routed database they take up the wires of every net
+  # on a swapped cell (run R42: 3 swaps left 13 nets open; on R42's routed top, 616 swaps left 1,530 nets without a
+  # wire), while replace_cell keeps them.
   # scan_en is freed from here to the end of the hold step, so that the hold guard of a setup swap counts the shift
   # paths too.
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   unset_case_analysis [get_ports scan_en]
-  set target [expr {$setup_margin + $slice_out_margin}]
-  set short [slice_out_endpoints]
-  puts "trim: round $round, [llength $short] endpoints of paths from the slices under $target ps of setup slack"
+  set short [setup_endpoints]
+  puts "trim: round $round, [llength $short] setup endpoints under their margin"
   foreach entry $short {
-    lassign $entry slack name endpoint
+    lassign $entry slack name endpoint target
     lassign [setup_path $endpoint] slack pins
     foreach pin [lreverse $pins] {
       if {$slack >= $target} break
@@ -206,7 +208,7 @@ for {set round 1} {$round <= 3} {incr round} {
         replace_cell $inst $master
         continue
       }
-      incr slice_out_swaps
+      incr setup_swaps
       lassign [setup_path $endpoint] slack
       puts [format "trim: setup at %s: %s from %s to %s, slack %.1f ps" $name [get_full_name $inst] $master $next $slack]
     }
@@ -253,9 +255,9 @@ for {set round 1} {$round <= 3} {incr round} {
   set_case_analysis 0 [get_ports scan_en]
   incr hold_swaps $swapped
   lassign [worst_slacks "round $round"] setup hold
-  if {!$swapped && $slice_out_swaps == $swaps_before} break
+  if {!$swapped && $setup_swaps == $swaps_before} break
 }
-puts "trim: $slice_out_swaps swaps for setup from the slices, $hold_swaps for hold"
+puts "trim: $setup_swaps swaps for setup, $hold_swaps for hold"
 
 # Take back hold swaps whose output breaks the slew limit
 # The slower flavour drives less. Slew is judged with the test modes free, as the ECO's slew repair judges it.
@@ -334,6 +336,22 @@ puts "trim: $slew_swaps swaps for slew"
 worst_slacks "after"
 
 check_placement -verbose
+
+# Fail on any signal net that has lost its wire
+# A swap must keep every wire. Run R42's trim left 13 nets without one (repair_timing's swaps, since replaced), and
+# the router never saw them again; sign-off then read them as open.
+set unwired {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unwired [$net getName]
+  }
+}
+if {[llength $unwired]} {
+  error "trim: [llength $unwired] signal nets have no wire, such as [lrange $unwired 0 4]"
+}
+puts "trim: every signal net keeps its wire"
 write_db $out/eco.odb
 puts "trim: wrote $out/eco.odb"
 report_check_types -max_slew -max_capacitance -violators
