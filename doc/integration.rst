@@ -102,22 +102,23 @@ straps of its own net; the M8 straps, 1.7 um wide, stand in pairs every 5.4 um. 
 times full-load power is shared between the levels: 1.9% at the top and 0.5% in a slice at the
 workload's power, so the two levels' drops add to 2.4%, which scales to 3% at 1.25 times that power.
 
-The latest figures are those of runs R31 (top) and R32 (slice), from the sign-off command's static
-analysis at the workload's power, with the macros counted at the specification's figure (so both
-are estimates):
+The latest figures are those of run R42 (``make -j2 signoff`` from a clean clone of 08323b2), from
+the sign-off command's static analysis at the workload's power, with the macros counted at the
+specification's figure (so both are estimates):
 
 ============================  ================  ================  ====================
 Figure                        VDD               VSS               Run
 ============================  ================  ================  ====================
-Power, top with its slices    279.3 mW                            R31
-Power, one slice              61.7 mW                             R32
-Drop at the top               1.78% (12.5 mV)   1.79% (12.5 mV)   R31
-Drop in a slice               0.27% (1.9 mV)    0.28% (1.9 mV)    R32
-Sum                           2.05%             2.07%
-Sum at 1.25 times load        2.56%             2.59%             against 3% per rail
+Power, top with its slices    279.6 mW                            R42
+Power, one slice              61.7 mW                             R42
+Drop at the top               1.78% (12.5 mV)   1.79% (12.5 mV)   R42
+Drop in a slice               0.27% (1.9 mV)    0.28% (1.9 mV)    R42
+Sum                           2.05%             2.06%
+Sum at 1.25 times load        2.56%             2.58%             against 3% per rail
 ============================  ================  ================  ====================
 
-R31 is not signed off (see the README), and its drop may move when the top is rebuilt.
+R42's top is not signed off (see the README: 13 open nets left by its trim stage), and its drop may
+move a little when the top is rebuilt; R31 and R32 read the same drops.
 
 Clocks
 ------
@@ -137,25 +138,26 @@ Balance your clock tree against the insertion delay from each clock port to the 
 whole block, top and slices together. ``scripts/clock_insertion.tcl`` measures it on both levels'
 final netlists and SPEF, timed flat at SS and FF without on-chip variation, and lists the SRAM
 clock pins separately; ``make signoff`` runs it at both corners. The figures of the release run
-will stand here. Until then, those of run R31 at SS, whose top is not signed off (see the README)
-and will change when it is rebuilt, in ps from the clock port, without on-chip variation, at SS
-(the FF run of the same script gives ``clk`` 372.8 to 516.6 ps at all registers, mean 488.3, and
-``apb_pclk`` 73.7 to 86.2 ps):
+will stand here. Until then, those of run R42 (``make -j2 signoff`` from a clean clone of 08323b2),
+whose top is not signed off (see the README) and will change a little when it is rebuilt, in ps
+from the clock port, without on-chip variation, at SS (the FF run of the same script gives ``clk``
+384.1 to 548.0 ps at all registers, mean 502.9, ``apb_pclk`` 74.1 to 86.7 ps and ``tap_tck`` 39.7
+to 48.9 ps):
 
 ==============  ============  ==========  =======  =======  =======  ======
 Clock           Registers     Count       Min      Mean     Max      Spread
 ==============  ============  ==========  =======  =======  =======  ======
-``clk``         all           29,513      581.0    782.5    856.6    275.6
-``clk``         top's own     5,865       581.0    762.6    856.6    275.6
-``clk``         ``u_slice0``  5,912       765.4    778.3    792.9    27.5
-``clk``         ``u_slice1``  5,912       790.5    803.4    818.0    27.5
-``clk``         ``u_slice2``  5,912       788.3    801.2    815.8    27.5
-``clk``         ``u_slice3``  5,912       754.1    767.0    781.6    27.5
-``apb_pclk``    all           495         127.5    132.2    144.8    17.2
-``tap_tck``     all           55          69.4     71.0     91.4     22.0
+``clk``         all           29,513      594.7    794.7    860.0    265.2
+``clk``         top's own     5,865       594.7    769.8    860.0    265.2
+``clk``         ``u_slice0``  5,912       784.7    797.5    812.3    27.7
+``clk``         ``u_slice1``  5,912       781.7    794.6    809.4    27.7
+``clk``         ``u_slice2``  5,912       821.4    834.2    849.0    27.6
+``clk``         ``u_slice3``  5,912       764.2    777.0    791.8    27.6
+``apb_pclk``    all           495         128.1    133.2    145.5    17.4
+``tap_tck``     all           55          69.3     71.1     90.7     21.4
 ==============  ============  ==========  =======  =======  =======  ======
 
-The slices' ``clk`` pins see 543 to 580 ps, and the 20 SRAM clock pins 839 to 876 ps.
+The slices' ``clk`` pins see 553.0 to 610.2 ps, and the 20 SRAM clock pins 849.3 to 907.8 ps.
 
 Resets and power-up
 -------------------

@@ -1,19 +1,19 @@
 name,figure,value
 plhd,bench_estimate_latency,31
 plhd,bench_symbols_per_kcycle,1000
-plhd,cell_area_um2,7313.91
+plhd,cell_area_um2,7318.87
 plhd,core_area_um2,146081
 plhd,die_area_um2,150033
 plhd,excepted_endpoints,2519
 plhd,exceptions,65
-plhd,hold_slack_ns,0.006752
+plhd,hold_slack_ns,0.005095
 plhd,max_delays_ns,37.727
 plhd,period_ns,0.909
-plhd,power_mw,279.582
-plhd,setup_slack_ns,0.0033
+plhd,power_mw,279.564
+plhd,setup_slack_ns,0.003133
 plhd,synth_cells,44196
 plhd,timed_endpoints,53800
-plhd,wire_length_um,337660
+plhd,wire_length_um,337182
 plhd_slice,bench_estimate_latency,31
 plhd_slice,bench_symbols_per_kcycle,1000
 plhd_slice,cell_area_um2,6438.97
