@@ -20,7 +20,7 @@ Commit 80374de makes the trim swap by `replace_cell` alone, which keeps the wire
 net without one (design review C16). Flat timing of R42 fails on those 13 nets and, as in R38, on
 the slice's hop share at SS (285.0 of 282 ps at `u_slice1/win_pos[1]`). Commit c468e10 takes the
 surplus hold buffers off the slice's inputs in its ECO (C14): on R38's routed slice (trial R43)
-the slice's setup rose from +3.4 to +15.1 ps, and flat timing under R41's top passed all eight
+the slice's setup rose from +3.4 to +15.1 ps, its whole sign-off passed (30 passed), and flat timing under R41's top passed all eight
 sessions with the hop share at most 272.0 ps. Commit 5569dc6 makes the top ECO's early exit count
 every repair (C15). These three commits change design inputs after R42 and have not yet been in a
 clean run; the next `make signoff` from a clean clone is what a release needs. Every other own
