@@ -116,3 +116,29 @@ C16   Sign-off of R42 read 13 open nets at the top, all on the    high      The 
       wires of a swapped cell's nets on a routed database; no               without a wire before it writes the database
       stage after the trim routes again                                     (``flow/top_trim.tcl``)
 ====  ==========================================================  ========  ==================================================  ==================================================
+
+Weaknesses found and not mended
+-------------------------------
+
+Each was found by reading the flow scripts or by a by-hand look at a run's databases, and none has
+a fix in the flow yet. None of them failed a sign-off class in the runs named.
+
+- The slice's tree stage (``flow/cts.tcl``) puts in most of the slice's hold buffers (3,703 in
+  R38's slice) with 15 ps of margin on placement estimates. That is where the surplus at the
+  slice's inputs comes from; C14 takes it off after routing instead of at its source.
+- ``flow/global_route.tcl`` reads the constraints before any parasitics, at both levels, so the
+  port budgets there are taken from unwired timing.
+- The slice's ECO (``flow/eco.tcl``) exits early on hold of at least 0 ps, not on the 10 ps margin
+  that the top's ECO has used since C13. Its surplus search found buffers in every run so far, so
+  the exit was not taken. The search walks single-load chains of ``hold*`` buffers from each input
+  port, so an input whose chain branches before its hold buffers is not looked at.
+- The top's ECO (``flow/top_eco.tcl``) walks the leaf nets twice, once for the leaf drivers to
+  strengthen (sinks beyond 45 um) and once for the far registers (beyond 60 um). The two searches
+  give the same answer only while the thresholds stay as they are.
+- The top ECO's first round read hold of -80.4 ps in R38 and R42; where that endpoint lies was not
+  looked up. The round mends it, and the signed-off hold comes after two rounds.
+- The far registers' clock buffers see 41.7 to 81.6 ps of slew at their inputs at TT (R41's final
+  top, read by hand). Sign-off limits the registers' clock pins only, where the buffers drive
+  9.4 to 11.6 ps.
+- The trim's wire check (C16) counts signal nets with no wire at all; a net with a broken wire is
+  left to sign-off's routing class.
