@@ -159,7 +159,7 @@ top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.gds
 top-views: $(TOP)/views/plhd.lef
 
-$(TOP)/cts.odb: $(TOP)/placed.odb $(call stamp,$(TOP)/cts.sources,flow/setup.tcl flow/cts.tcl flow/top_cts.tcl flow/slice_ports.tcl constraints/plhd/func.sdc) $(SLICE)/clock_arrival_SS.txt
+$(TOP)/cts.odb: $(TOP)/placed.odb $(call stamp,$(TOP)/cts.sources,flow/setup.tcl flow/cts.tcl flow/top_cts.tcl flow/port_registers.tcl flow/slice_ports.tcl constraints/plhd/func.sdc) $(SLICE)/clock_arrival_SS.txt
 	$(call openroad_stage,plhd,M7,flow/cts.tcl,cts)
 	$(call openroad_stage,plhd,M7,flow/top_cts.tcl,top_cts)
 
@@ -174,7 +174,7 @@ $(TOP)/routed.odb: $(TOP)/grouted.odb $(call stamp,$(TOP)/route.sources,flow/set
 # that they change, have no extracted wire until the reroute, so its hold search reads those leaves early (run R37:
 # -12.6 ps of hold after one round). A second round searches hold again on the rerouted, extracted database.
 # The trim then swaps threshold voltages on the rerouted database, which changes no wire.
-$(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,$(TOP)/eco.sources,flow/setup.tcl flow/top_eco.tcl flow/top_trim.tcl flow/slice_margins.tcl constraints/plhd/func.sdc)
+$(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,$(TOP)/eco.sources,flow/setup.tcl flow/top_eco.tcl flow/top_trim.tcl flow/slice_margins.tcl flow/port_registers.tcl constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/top_eco.tcl,top_eco)
 	ECO_ROUND=2 $(call openroad_stage,plhd,M7,flow/top_eco.tcl,top_eco_2)
 	$(call openroad_stage,plhd,M7,flow/top_trim.tcl,top_trim)

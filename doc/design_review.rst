@@ -115,6 +115,14 @@ C16   Sign-off of R42 read 13 open nets at the top, all on the    high      The 
       ``repair_timing -sequence vt_swap``, which takes up the               under its margin, and fails on any signal net       trimmed database
       wires of a swapped cell's nets on a routed database; no               without a wire before it writes the database
       stage after the trim routes again                                     (``flow/top_trim.tcl``)
+C17   Sign-off of R44 read port skew of 91.2 ps against 45.45 at  medium    The top's ECO gives each port register more than    The top's sign-off (clocks, port skew, every
+      SS: three port registers that begin or end top scan                   30 ps off the register mean at SS or FF a BUFx4     corner); the ECO log's port register lines. Not
+      chains, at the east end of the bottom leg, lay 57 to 91 ps            beside it, fed from the register tree's net within  yet in a clean run
+      after the register mean. The tree stage had found no                  150 um that brings it nearest the mean, counting
+      earlier source within its reach and left them so, and no              0.5 ps a um for the new wire (measured on trial
+      later stage looked at port skew                                       R45) and within its setup slack; its early exit
+                                                                            counts such registers (``flow/top_eco.tcl``,
+                                                                            ``flow/port_registers.tcl``)
 ====  ==========================================================  ========  ==================================================  ==================================================
 
 Weaknesses found and not mended

@@ -168,6 +168,87 @@ proc short_endpoints {} {
   return $short
 }
 
+# Find the port registers off the register mean
+# Sign-off holds the registers on port paths within 45.45 ps (5% of the period) of the register mean at every
+# corner. On run R44 the tree stage found no source within its 100 um reach for three port registers at the east
+# end of the bottom leg (u_detector.u_return.near_sum_q[59], near_sum_i[44] and [45], which end scan chains), which
+# reached sign-off 57 to 91 ps after the mean at SS; the routed tree there arrives late. Each port register more
+# than port_skew_aim ps off the mean at SS or FF, on the extracted wires, gets a BUFx4 of its own beside it (or keeps
+# the one that the far-register step or an earlier round gave it), and that buffer's input goes to the register
+# tree's net within 150 um whose arrival, plus the buffer's own delay, comes nearest the mean at SS. A move earlier
+# is limited by the setup slack at the register's inputs, and a move later by the setup slack of the paths it
+# starts, each less 10 ps; hold is repaired below. The new nets have no extracted wire until the reroute, so the
+# second round checks the result on wires again. That wire, from the source net's driver to the new buffer, counts
+# port_wire_delay ps per um: on trial R45 (this step without it, on R44's routed top) the three registers came
+# out 59 ps later than their estimates, over 118 to 124 um of such wire.
+source flow/port_registers.tcl
+set port_regs [top_port_registers $block]
+set port_skew_aim 30.0
+set port_reach [expr {150 * $dbu}]
+set port_wire_delay 0.5
+proc clk_pin_arrival {pin corner} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk $corner]} {
+    error "top eco: no clk arrival at [get_full_name $pin]"
+  }
+  expr {[dict get $found clk $corner] * 1e12}
+}
+# Return the register means at SS and FF, and the port registers off them, as {means {name {error_SS error_FF}}}
+proc skewed_port_registers {} {
+  global port_regs port_skew_aim
+  sta::worst_slack_cmd max
+  set latencies [dict get [::clock_arrival::latencies] clk]
+  set means {}
+  foreach corner {SS FF} {
+    set sum 0.0
+    dict for {pin corners} $latencies {
+      set sum [expr {$sum + [dict get $corners $corner] * 1e12}]
+    }
+    dict set means $corner [expr {$sum / [dict size $latencies]}]
+  }
+  set skewed {}
+  dict for {pin corners} $latencies {
+    set name [sta::get_full_name $pin]
+    if {![regsub {/CLK$} $name {} inst_name] || ![dict exists $port_regs $inst_name]} continue
+    set errors [lmap corner {SS FF} {expr {[dict get $corners $corner] * 1e12 - [dict get $means $corner]}}]
+    if {[lindex [lsort -real [lmap error $errors {expr {abs($error)}}]] end] > $port_skew_aim} {
+      dict set skewed $inst_name $errors
+    }
+  }
+  return [list $means $skewed]
+}
+# Return the worst setup slack in ps through the given pins, or 1e6 where no path is timed
+proc setup_slack {option pins} {
+  set worst 1e6
+  if {![llength $pins]} {
+    return $worst
+  }
+  foreach path_end [find_timing_paths $option $pins -path_delay max -group_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+  }
+  return $worst
+}
+proc port_sources {} {
+  global block
+  set found {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_(leaf_)?[0-9_f]+clk_regs$} [$net getName]]} continue
+    set driver ""
+    set times {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend times [clk_pin_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] SS]
+      }
+    }
+    if {$driver eq "" || ![llength $times]} continue
+    lassign [$driver getAvgXY] found_xy x y
+    lappend found [list $net $x $y [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+  return $found
+}
+
 # Stop here when nothing below would change the routed database
 # That is: setup met, no hold endpoint under its target (the slices' inputs included), no leaf that needs a stronger
 # driver, no register far from its leaf driver, and no pin over the slew limit with the test modes free. With a bare
@@ -179,9 +260,11 @@ set far [far_registers]
 test_modes free
 set slew [slew_pins]
 test_modes held
-puts [format "top eco: %d hold endpoints under target, %d leaves to strengthen, %d far registers, %d pins over slew" \
-  [dict size $short] [dict size $strengthen] [llength $far] [llength $slew]]
-if {$setup >= 0 && ![dict size $short] && ![dict size $strengthen] && ![llength $far] && ![llength $slew]} {
+lassign [skewed_port_registers] port_means port_skewed
+puts [format "top eco: %d hold endpoints under target, %d leaves to strengthen, %d far registers, %d pins over slew, %d port registers off the mean" \
+  [dict size $short] [dict size $strengthen] [llength $far] [llength $slew] [dict size $port_skewed]]
+if {$setup >= 0 && ![dict size $short] && ![dict size $strengthen] && ![llength $far] && ![llength $slew] &&
+    ![dict size $port_skewed]} {
   puts "top eco: nothing to repair"
   if {$eco_round == 1} {
     file copy -force $out/routed.odb $out/eco.odb
@@ -308,6 +391,83 @@ foreach entry [far_registers] {
     [expr {$buffer eq "" ? "far_clk_eco${eco_round}_$clock_buffers" : [$buffer getName]}] $source]
 }
 puts "top eco: $clock_buffers far registers got a clock buffer of their own"
+
+# Bring the port registers back within the port skew limit (see skewed_port_registers above)
+lassign [skewed_port_registers] port_means port_skewed
+puts [format "top eco: register mean %.1f ps at SS, %.1f ps at FF, %d port registers over %.1f ps from it" \
+  [dict get $port_means SS] [dict get $port_means FF] [dict size $port_skewed] $port_skew_aim]
+set port_buffers 0
+if {[dict size $port_skewed]} {
+  set sources [port_sources]
+}
+dict for {inst_name errors} $port_skewed {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "top eco: port register $inst_name not found"
+  }
+  set iterm [$inst findITerm CLK]
+  set clk_pin [get_pins "[$inst getName]/CLK"]
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^(far|port)_clk_eco} [$driver getName]] || [llength [$net getITerms]] != 2} {
+    incr port_buffers
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    insert_buffer -load_pins $clk_pin -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {$sink_x / double($dbu)}] \
+      [expr {$sink_y / double($dbu)}]] -buffer_name port_clk_eco${eco_round}_$port_buffers \
+      -net_name port_clk_eco${eco_round}_${port_buffers}_net
+    set net [$iterm getNet]
+    $net setSigType CLOCK
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+  }
+  set input [$driver findITerm A]
+  sta::worst_slack_cmd max
+  set now [clk_pin_arrival $clk_pin SS]
+  set delay [expr {$now - [clk_pin_arrival [get_pins "[$driver getName]/A"] SS]}]
+  # The move is bounded by setup: earlier by the slack into the register, later by the slack of the paths it starts
+  set wanted [dict get $port_means SS]
+  set into [setup_slack -to [get_pins -quiet "[$inst getName]/D [$inst getName]/SI"]]
+  set from [setup_slack -from $clk_pin]
+  set wanted [expr {max($wanted, $now - max(0.0, $into - 10.0))}]
+  set wanted [expr {min($wanted, $now + max(0.0, $from - 10.0))}]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_error [expr {abs($now - $wanted)}]
+  set expected $now
+  foreach source $sources {
+    lassign $source candidate driver_x driver_y arrival
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance > $port_reach} continue
+    set error [expr {abs($arrival + $delay + $port_wire_delay * $distance / $dbu - $wanted)}]
+    if {$error < $best_error} {
+      set best $candidate
+      set best_error $error
+      set expected [expr {$arrival + $delay + $port_wire_delay * $distance / $dbu}]
+    }
+  }
+  if {$best ne "" && $best ne [$input getNet]} {
+    $input disconnect
+    $input connect $best
+    set source_name [$best getName]
+  } else {
+    set source_name "[[$input getNet] getName] (kept)"
+  }
+  sta::worst_slack_cmd max
+  puts [format "top eco: port register %s, %+.1f ps at SS and %+.1f at FF, aim %.1f ps (setup %.1f in, %.1f out), buffer %s on %s, expected %.1f ps at SS with its wire" \
+    $inst_name {*}$errors $wanted $into $from [$driver getName] $source_name $expected]
+}
+puts "top eco: $port_buffers port registers got a clock buffer of their own"
 
 # Break data wires that are still over the slew limit into repeated stages
 # On run R36 two broadcast nets, each one buffer driving a register in three slices over about 490 um, reached
