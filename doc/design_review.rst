@@ -150,3 +150,9 @@ a fix in the flow yet. None of them failed a sign-off class in the runs named.
   9.4 to 11.6 ps.
 - The trim's wire check (C16) counts signal nets with no wire at all; a net with a broken wire is
   left to sign-off's routing class.
+- The top's tree stage (``flow/top_cts.tcl``) gives port registers off the mean a leaf of their own
+  only from sources within 100 um, and where the tree arrives late, as at the east end of the bottom
+  leg in R44, it leaves them late. C17 mends them in the ECO rather than at the tree.
+- C17's port skew step times each new buffer's input wire as 0.5 ps a um, a figure taken from three
+  wires in trial R45; the actual delay follows the source net's load and layer, and the ECO's second
+  round is what checks it on extracted wires.

@@ -102,23 +102,23 @@ straps of its own net; the M8 straps, 1.7 um wide, stand in pairs every 5.4 um. 
 times full-load power is shared between the levels: 1.9% at the top and 0.5% in a slice at the
 workload's power, so the two levels' drops add to 2.4%, which scales to 3% at 1.25 times that power.
 
-The latest figures are those of run R42 (``make -j2 signoff`` from a clean clone of 08323b2), from
+The latest figures are those of run R44 (``make -j2 signoff`` from a clean clone of 474f7a1), from
 the sign-off command's static analysis at the workload's power, with the macros counted at the
 specification's figure (so both are estimates):
 
 ============================  ================  ================  ====================
 Figure                        VDD               VSS               Run
 ============================  ================  ================  ====================
-Power, top with its slices    279.6 mW                            R42
-Power, one slice              61.7 mW                             R42
-Drop at the top               1.78% (12.5 mV)   1.79% (12.5 mV)   R42
-Drop in a slice               0.27% (1.9 mV)    0.28% (1.9 mV)    R42
+Power, top with its slices    279.6 mW                            R44
+Power, one slice              61.8 mW                             R44
+Drop at the top               1.78% (12.5 mV)   1.79% (12.5 mV)   R44
+Drop in a slice               0.27% (1.9 mV)    0.27% (1.9 mV)    R44
 Sum                           2.05%             2.06%
 Sum at 1.25 times load        2.56%             2.58%             against 3% per rail
 ============================  ================  ================  ====================
 
-R42's top is not signed off (see the README: 13 open nets left by its trim stage), and its drop may
-move a little when the top is rebuilt; R31 and R32 read the same drops.
+R44's top is not signed off (see the README: port skew at three registers), and its drop may move a
+little when the top is rebuilt; R31, R32 and R42 read the same drops.
 
 Clocks
 ------
@@ -138,26 +138,26 @@ Balance your clock tree against the insertion delay from each clock port to the 
 whole block, top and slices together. ``scripts/clock_insertion.tcl`` measures it on both levels'
 final netlists and SPEF, timed flat at SS and FF without on-chip variation, and lists the SRAM
 clock pins separately; ``make signoff`` runs it at both corners. The figures of the release run
-will stand here. Until then, those of run R42 (``make -j2 signoff`` from a clean clone of 08323b2),
+will stand here. Until then, those of run R44 (``make -j2 signoff`` from a clean clone of 474f7a1),
 whose top is not signed off (see the README) and will change a little when it is rebuilt, in ps
 from the clock port, without on-chip variation, at SS (the FF run of the same script gives ``clk``
-384.1 to 548.0 ps at all registers, mean 502.9, ``apb_pclk`` 74.1 to 86.7 ps and ``tap_tck`` 39.7
-to 48.9 ps):
+372.9 to 565.5 ps at all registers, mean 499.2, ``apb_pclk`` 74.0 to 86.4 ps and ``tap_tck`` 39.8
+to 49.8 ps):
 
 ==============  ============  ==========  =======  =======  =======  ======
 Clock           Registers     Count       Min      Mean     Max      Spread
 ==============  ============  ==========  =======  =======  =======  ======
-``clk``         all           29,513      594.7    794.7    860.0    265.2
-``clk``         top's own     5,865       594.7    769.8    860.0    265.2
-``clk``         ``u_slice0``  5,912       784.7    797.5    812.3    27.7
-``clk``         ``u_slice1``  5,912       781.7    794.6    809.4    27.7
-``clk``         ``u_slice2``  5,912       821.4    834.2    849.0    27.6
-``clk``         ``u_slice3``  5,912       764.2    777.0    791.8    27.6
-``apb_pclk``    all           495         128.1    133.2    145.5    17.4
-``tap_tck``     all           55          69.3     71.1     90.7     21.4
+``clk``         all           29,513      600.7    793.9    863.8    263.1
+``clk``         top's own     5,865       600.7    772.6    863.8    263.1
+``clk``         ``u_slice0``  5,912       786.2    799.5    814.0    27.8
+``clk``         ``u_slice1``  5,912       776.9    790.2    804.7    27.8
+``clk``         ``u_slice2``  5,912       814.3    827.6    842.1    27.8
+``clk``         ``u_slice3``  5,912       766.1    779.5    794.0    27.8
+``apb_pclk``    all           495         128.3    132.5    144.9    16.6
+``tap_tck``     all           55          69.3     71.1     91.6     22.3
 ==============  ============  ==========  =======  =======  =======  ======
 
-The slices' ``clk`` pins see 553.0 to 610.2 ps, and the 20 SRAM clock pins 849.3 to 907.8 ps.
+The slices' ``clk`` pins see 555.4 to 604.1 ps, and the 20 SRAM clock pins 845.4 to 900.1 ps.
 
 Resets and power-up
 -------------------

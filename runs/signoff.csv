@@ -1,30 +1,30 @@
 name,figure,value
 plhd,bench_estimate_latency,31
 plhd,bench_symbols_per_kcycle,1000
-plhd,cell_area_um2,7318.87
+plhd,cell_area_um2,7362.8
 plhd,core_area_um2,146081
 plhd,die_area_um2,150033
 plhd,excepted_endpoints,2519
 plhd,exceptions,65
-plhd,hold_slack_ns,0.005095
+plhd,hold_slack_ns,0.002092
 plhd,max_delays_ns,37.727
 plhd,period_ns,0.909
-plhd,power_mw,279.564
-plhd,setup_slack_ns,0.003133
+plhd,power_mw,279.641
+plhd,setup_slack_ns,0.005911
 plhd,synth_cells,44196
 plhd,timed_endpoints,53800
-plhd,wire_length_um,337182
+plhd,wire_length_um,337626
 plhd_slice,bench_estimate_latency,31
 plhd_slice,bench_symbols_per_kcycle,1000
-plhd_slice,cell_area_um2,6438.97
+plhd_slice,cell_area_um2,6448.81
 plhd_slice,core_area_um2,13652.1
 plhd_slice,die_area_um2,14192.2
 plhd_slice,excepted_endpoints,0
 plhd_slice,exceptions,12
-plhd_slice,hold_slack_ns,0.008551
+plhd_slice,hold_slack_ns,0.008618
 plhd_slice,period_ns,0.909
-plhd_slice,power_mw,61.7247
-plhd_slice,setup_slack_ns,0.00342
+plhd_slice,power_mw,61.7518
+plhd_slice,setup_slack_ns,0.015087
 plhd_slice,synth_cells,42857
 plhd_slice,timed_endpoints,48808
-plhd_slice,wire_length_um,157989
+plhd_slice,wire_length_um,158212
