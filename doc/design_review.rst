@@ -155,4 +155,6 @@ a fix in the flow yet. None of them failed a sign-off class in the runs named.
   leg in R44, it leaves them late. C17 mends them in the ECO rather than at the tree.
 - C17's port skew step times each new buffer's input wire as 0.5 ps a um, a figure taken from three
   wires in trial R45; the actual delay follows the source net's load and layer, and the ECO's second
-  round is what checks it on extracted wires.
+  round is what checks it on extracted wires. In R45, without the term, the step left port skew at
+  115.9 ps against R44's 91.2: its second round moved the buffers again on pin loads alone. The
+  step as committed has not run.

@@ -19,8 +19,9 @@ begin or end top scan chains, arrive up to 91.2 ps after the register mean again
 tree stage left them. Flat timing passes in all eight sessions for the first time in a clean run
 (the slice's hop share at most 273.1 of 282 ps), and every other own check passes. Commit 5e76b4c
 gives the top's ECO a port skew step (design review C17). Trial R45, an earlier form of that step on
-R44's routed top, moved the three registers but underestimated the new clock wire by about 59 ps,
-so they stayed 62 to 74 ps late after the first round; 5e76b4c counts that wire. It has not been in a
+R44's routed top, moved the three registers but underestimated each new clock wire (by about 59 ps
+in its first round and 89 ps in its second), and sign-off's timing group read port skew of 115.9 ps,
+worse than R44. 5e76b4c counts that wire in the choice; it has not been run in that form, nor in a
 clean run; the next `make signoff` from a clean clone is what a release needs. Open, in
 `signoff/pending` with its figure: decoding of the PLS code below +4 dB. A whole clean run takes
 about 4 h on this machine (R38, R42, R44).
@@ -64,7 +65,7 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
 | Clock-pin slew at TT, top | 60 ps | 56.5 ps | R44 |
-| Port skew, top | 45.45 ps (5% of the period) | 91.2 ps at SS (`u_detector.u_return.near_sum_q[59]`; 3 of 194 port registers over, left so by the tree stage); trial R45 of an earlier form of 5e76b4c's step left them 62 to 74 ps late after its first round | R44, R45 |
+| Port skew, top | 45.45 ps (5% of the period) | 91.2 ps at SS (`u_detector.u_return.near_sum_q[59]`; 3 of 194 port registers over, left so by the tree stage); trial R45 of an earlier form of 5e76b4c's step: 115.9 ps, worse | R44, R45 |
 | Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS, 29 passed; top SIGNOFF FAIL, 29 passed, failed clocks on port skew alone | R44 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
