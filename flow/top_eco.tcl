@@ -171,8 +171,8 @@ proc short_endpoints {} {
 # Find the port registers off the register mean
 # Sign-off holds the registers on port paths within 45.45 ps (5% of the period) of the register mean at every
 # corner. On run R44 the tree stage found no source within its 100 um reach for three port registers at the east
-# end of the bottom leg (u_detector.u_return.near_sum_q[59], near_sum_i[44] and [45], which end scan chains), which
-# reached sign-off 57 to 91 ps after the mean at SS; the routed tree there arrives late. Each port register more
+# end of the bottom leg (u_detector.u_return.near_sum_q[59], near_sum_i[44] and [45], which end or begin scan
+# chains), which reached sign-off 57 to 91 ps after the mean at SS; the routed tree there arrives late. Each port register more
 # than port_skew_aim ps off the mean at SS or FF, on the extracted wires, gets a BUFx4 of its own beside it (or keeps
 # the one that the far-register step or an earlier round gave it), and that buffer's input goes to the register
 # tree's net within 150 um whose arrival, plus the buffer's own delay, comes nearest the mean at SS. A move earlier
@@ -180,7 +180,9 @@ proc short_endpoints {} {
 # starts, each less 10 ps; hold is repaired below. The new nets have no extracted wire until the reroute, so the
 # second round checks the result on wires again. That wire, from the source net's driver to the new buffer, counts
 # port_wire_delay ps per um: on trial R45 (this step without it, on R44's routed top) the three registers came
-# out 59 ps later than their estimates, over 118 to 124 um of such wire.
+# out of the first round 59 ps later than their estimates, over 118 to 124 um of such wire. Its second round,
+# moving the buffers again without the term, left near_sum_q[59] 89 ps later than estimated and sign-off's port
+# skew at 115.9 ps, worse than without the step (91.2 ps); this form has not run yet.
 source flow/port_registers.tcl
 set port_regs [top_port_registers $block]
 set port_skew_aim 30.0
