@@ -23,7 +23,8 @@ R44's routed top, moved the three registers but underestimated each new clock wi
 in its first round and 89 ps in its second), and sign-off's timing group read port skew of 115.9 ps,
 worse than R44. 5e76b4c counts that wire in the choice; it has not been run in that form, nor in a
 clean run; the next `make signoff` from a clean clone is what a release needs. Open, in
-`signoff/pending` with its figure: decoding of the PLS code below +4 dB. A whole clean run takes
+`signoff/pending` with its figure: the top's port skew (R44) and decoding of the PLS code below
++4 dB. A whole clean run takes
 about 4 h on this machine (R38, R42, R44).
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
