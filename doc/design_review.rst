@@ -115,13 +115,18 @@ C16   Sign-off of R42 read 13 open nets at the top, all on the    high      The 
       ``repair_timing -sequence vt_swap``, which takes up the               under its margin, and fails on any signal net       trimmed database
       wires of a swapped cell's nets on a routed database; no               without a wire before it writes the database
       stage after the trim routes again                                     (``flow/top_trim.tcl``)
-C17   Sign-off of R44 read port skew of 91.2 ps against 45.45 at  medium    The top's ECO gives each port register more than    The top's sign-off (clocks, port skew, every
-      SS: three port registers that begin or end top scan                   30 ps off the register mean at SS or FF a BUFx4     corner); the ECO log's port register lines. Not
-      chains, at the east end of the bottom leg, lay 57 to 91 ps            beside it, fed from the register tree's net within  yet in a clean run
-      after the register mean. The tree stage had found no                  150 um that brings it nearest the mean, counting
-      earlier source within its reach and left them so, and no              0.5 ps a um for the new wire (measured on trial
-      later stage looked at port skew                                       R45) and within its setup slack; its early exit
-                                                                            counts such registers (``flow/top_eco.tcl``,
+C17   Sign-off of R44 read port skew of 91.2 ps against 45.45 at  medium    The tree stage feeds each own leaf still more than  The top's sign-off (clocks, port skew, every
+      SS: three port registers that begin or end top scan                   20 ps late through a BUFx12f tap at the nearest     corner); the tree stage's and the ECO log's port
+      chains, at the east end of the bottom leg, lay 57 to 91 ps            pin of an earlier register tree net within 160 um,  register lines. Trial T46 (tree stage on R44's
+      after the register mean. The tree stage had found no                  the leaf moved halfway to it; each choice is timed  placement): the two leaves from +63.1 and +92.2 ps
+      earlier source within its reach and left them so, and no              on estimated wires and kept only if nearer the      to -1.4 and +15.5 ps, port registers within 30.5
+      later stage looked at port skew                                       mean with clock-pin slew within 50 ps at SS         ps at SS and 27.1 at FF on estimates. Not yet in a
+                                                                            (``flow/top_cts.tcl``). The ECO then gives each     clean run
+                                                                            port register more than 35 ps off the mean at SS
+                                                                            or FF a BUFx4 beside it, fed from the tree net
+                                                                            within 150 um that brings it nearest the mean,
+                                                                            counting 0.5 ps a um for the new wire (trial R45),
+                                                                            within its setup slack (``flow/top_eco.tcl``,
                                                                             ``flow/port_registers.tcl``)
 ====  ==========================================================  ========  ==================================================  ==================================================
 
@@ -150,9 +155,13 @@ a fix in the flow yet. None of them failed a sign-off class in the runs named.
   9.4 to 11.6 ps.
 - The trim's wire check (C16) counts signal nets with no wire at all; a net with a broken wire is
   left to sign-off's routing class.
-- The top's tree stage (``flow/top_cts.tcl``) gives port registers off the mean a leaf of their own
-  only from sources within 100 um, and where the tree arrives late, as at the east end of the bottom
-  leg in R44, it leaves them late. C17 mends them in the ECO rather than at the tree.
+- The top's tree stage (``flow/top_cts.tcl``) looks for a tap only for own leaves still late after
+  its second pass, and only among nets of the register tree that arrive 20 to 200 ps before the aim
+  within 160 um; an early leaf, or a late port register on a shared leaf, is left to the ECO. Its
+  choice is timed on placement estimates, and the routed wire may differ: T46 was not routed.
+- The tree stage's port checks run at SS alone; FF is read only by sign-off and the ECO (T46's
+  tapped register, ``near_sum_q[59]``, sat +15.5 ps at SS and +24.1 ps at FF on estimates, since
+  its clock path is more wire than the tree's).
 - C17's port skew step times each new buffer's input wire as 0.5 ps a um, a figure taken from three
   wires in trial R45; the actual delay follows the source net's load and layer, and the ECO's second
   round is what checks it on extracted wires. In R45, without the term, the step left port skew at

@@ -414,6 +414,131 @@ foreach leaf $port_leaves {
   }
 }
 
+# Feed the own leaves still late from earlier register tree nets through a tap buffer
+# At the east end of the bottom leg the whole local subtree arrives late, and in run R44 two own leaves stayed 65 to
+# 78 ps after the register mean with no earlier source within 100 um of their drivers: the near_sum registers
+# that begin and end scan chains there missed the port skew limit at sign-off by up to 46 ps. Earlier nets of
+# the register tree pass 80 to 160 um away. Hung straight on such a net, an own leaf gained little (the long wire
+# loads a level-5 net whose slew is already 90 to 150 ps at SS). A BUFx12f tap at the net's nearest pin, driving
+# the own leaf moved halfway towards it, brought the leaves to within 11 to 25 ps of the mean on placement
+# estimates (trial on R44's tree). The wire is what makes such a move hard to guess, so each choice is timed:
+# every net of the register tree whose nearest pin lies within 160 um and arrives 20 to 200 ps before the aim is
+# tried with the leaf as BUFx8 or BUFx12f, at its place or halfway, the parasitics are estimated again, and the
+# choice that brings the leaf's registers nearest the aim is kept if it beats the leaf as it is and keeps the
+# clock pins' slew within 50 ps at SS (60 ps is the limit at TT).
+proc register_tree_nets {} {
+  global block
+  set found {}
+  set nets [list [[$block findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $found [$net getName]]} continue
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+proc pins_mean {pins} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins {pin_arrival $pin}]] / [llength $pins]}
+}
+proc pins_slew {pins} {
+  tcl::mathfunc::max 0.0 {*}[lmap pin $pins {get_property $pin slew_max_rise}]
+}
+set reach_tap [expr {160 * $dbu}]
+set tap_slew_limit 50.0
+set tapped 0
+foreach leaf $port_leaves {
+  lassign $leaf inst x y pins aim
+  estimate_parasitics -placement
+  set mean [pins_mean $pins]
+  if {$mean - $aim <= 20} continue
+  set leaf_net [[$inst findITerm Y] getNet]
+  set input [[$inst findITerm A] getNet]
+  set location [$inst getLocation]
+  set master [$inst getMaster]
+  lassign [[$inst findITerm Y] getAvgXY] found leaf_x leaf_y
+  set candidates {}
+  dict for {name net} [register_tree_nets] {
+    if {[regexp {^(clk_balance|clk_sram|clk_port_)} $name] || $net eq $leaf_net} continue
+    set nearest ""
+    set distance 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set here [expr {abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)}]
+      if {$nearest eq "" || $here < $distance} {
+        set nearest $iterm
+        set distance $here
+      }
+    }
+    if {$nearest eq "" || $distance > $reach_tap} continue
+    set arrival [pin_arrival [get_pins "[[$nearest getInst] getName]/[[$nearest getMTerm] getName]"]]
+    if {$arrival < $aim - 200 || $arrival > $aim - 20} continue
+    lassign [$nearest getAvgXY] found pin_x pin_y
+    lappend candidates [list $net $pin_x $pin_y]
+  }
+  set best ""
+  set best_error [expr {$mean - $aim}]
+  set name "clk_port_tap_[expr {$tapped + 1}]"
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  set tap_net [odb::dbNet_create $block ${name}_net]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  foreach candidate $candidates {
+    lassign $candidate net pin_x pin_y
+    $tap setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $tap setPlacementStatus PLACED
+    [$tap findITerm A] connect $net
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $tap_net
+    foreach cell {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      foreach share {0.0 0.5} {
+        $inst setLocation [expr {int($x + $share * ($pin_x - $x))}] [expr {int($y + $share * ($pin_y - $y))}]
+        estimate_parasitics -placement
+        set error [expr {[pins_mean $pins] - $aim}]
+        set slew [pins_slew $pins]
+        if {$slew <= $tap_slew_limit && abs($error) < abs($best_error)} {
+          set best [list $net $pin_x $pin_y $cell $share]
+          set best_error $error
+        }
+      }
+    }
+    [$tap findITerm A] disconnect
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $input
+  $inst swapMaster $master
+  $inst setLocation {*}$location
+  if {$best eq ""} {
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net
+    puts [format "top clock tree: %s at %+.1f ps from its aim, no tap among %d nets" [$inst getName] [expr {$mean - $aim}] \
+      [llength $candidates]]
+    continue
+  }
+  lassign $best net pin_x pin_y cell share
+  $tap setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect $net
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $tap_net
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  $inst setLocation [expr {int($x + $share * ($pin_x - $x))}] [expr {int($y + $share * ($pin_y - $y))}]
+  remove_unloaded $input
+  incr tapped
+  puts [format "top clock tree: %s from %+.1f to %+.1f ps of its aim, tapped from %s by %s, leaf %s at %.1f of the way" \
+    [$inst getName] [expr {$mean - $aim}] $best_error [$net getName] $name $cell $share]
+}
+puts "top clock tree: tapped $tapped late own leaves"
+estimate_parasitics -placement
+
 # Clock the lockup latches ahead of the slices from the slices' own clock nets
 # Such a latch opens on the falling edge, and in function its path to the slice's scan input is timed over half a
 # period. On a register leaf 190 ps after the register mean it missed setup by 63 ps at global route. The net at

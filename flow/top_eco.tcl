@@ -185,7 +185,10 @@ proc short_endpoints {} {
 # skew at 115.9 ps, worse than without the step (91.2 ps); this form has not run yet.
 source flow/port_registers.tcl
 set port_regs [top_port_registers $block]
-set port_skew_aim 30.0
+# The aim is 35 ps, 10 ps inside the limit: the tree stage's estimates and sign-off differed by up to 10 ps at
+# the port registers in R44 (u_search_ctrl.sym_data[8] at +30.5 and +20.3 ps), and a move here is timed on a
+# guessed wire, so the step acts only on registers that are near the limit.
+set port_skew_aim 35.0
 set port_reach [expr {150 * $dbu}]
 set port_wire_delay 0.5
 proc clk_pin_arrival {pin corner} {
