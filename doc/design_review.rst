@@ -117,7 +117,7 @@ C16   Sign-off of R42 read 13 open nets at the top, all on the    high      The 
       stage after the trim routes again                                     (``flow/top_trim.tcl``)
 C17   Sign-off of R44 read port skew of 91.2 ps against 45.45 at  medium    The tree stage feeds each own leaf still more than  The top's sign-off (clocks, port skew, every
       SS: three port registers that begin or end top scan                   20 ps late through a BUFx12f tap at the nearest     corner); the tree stage's and the ECO log's port
-      chains, at the east end of the bottom leg, lay 57 to 91 ps            pin of an earlier register tree net within 160 um,  register lines. Trial T46 (tree stage on R44's
+      chains, at the east end of the bottom leg, lay 57 to 91 ps            pin of an earlier register tree net within 160 um,  register lines. Trial R46 (tree stage on R44's
       after the register mean. The tree stage had found no                  the leaf moved halfway to it; each choice is timed  placement): the two leaves from +63.1 and +92.2 ps
       earlier source within its reach and left them so, and no              on estimated wires and kept only if nearer the      to -1.4 and +15.5 ps, port registers within 30.5
       later stage looked at port skew                                       mean with clock-pin slew within 50 ps at SS         ps at SS and 27.1 at FF on estimates. Not yet in a
@@ -158,8 +158,8 @@ a fix in the flow yet. None of them failed a sign-off class in the runs named.
 - The top's tree stage (``flow/top_cts.tcl``) looks for a tap only for own leaves still late after
   its second pass, and only among nets of the register tree that arrive 20 to 200 ps before the aim
   within 160 um; an early leaf, or a late port register on a shared leaf, is left to the ECO. Its
-  choice is timed on placement estimates, and the routed wire may differ: T46 was not routed.
-- The tree stage's port checks run at SS alone; FF is read only by sign-off and the ECO (T46's
+  choice is timed on placement estimates, and the routed wire may differ: R46 was not routed.
+- The tree stage's port checks run at SS alone; FF is read only by sign-off and the ECO (R46's
   tapped register, ``near_sum_q[59]``, sat +15.5 ps at SS and +24.1 ps at FF on estimates, since
   its clock path is more wire than the tree's).
 - C17's port skew step times each new buffer's input wire as 0.5 ps a um, a figure taken from three
