@@ -182,7 +182,10 @@ proc short_endpoints {} {
 # port_wire_delay ps per um: on trial R45 (this step without it, on R44's routed top) the three registers came
 # out of the first round 59 ps later than their estimates, over 118 to 124 um of such wire. Its second round,
 # moving the buffers again without the term, left near_sum_q[59] 89 ps later than estimated and sign-off's port
-# skew at 115.9 ps, worse than without the step (91.2 ps); this form has not run yet.
+# skew at 115.9 ps, worse than without the step (91.2 ps). In run R47's first round (clean clone of c5ea8fc)
+# no source beat the register as it was, and the BUFx4 put in for the search stayed, 17 ps later than before
+# (near_sum_q[59] +30.6 ps at SS, expected +47.9 with the buffer); so the search now starts from the arrival
+# before the buffer, and a buffer that no source justifies is taken out again.
 source flow/port_registers.tcl
 set port_regs [top_port_registers $block]
 # The aim is 35 ps, 10 ps inside the limit: the tree stage's estimates and sign-off differed by up to 10 ps at
@@ -422,7 +425,12 @@ dict for {inst_name errors} $port_skewed {
       set driver [$other getInst]
     }
   }
+  sta::worst_slack_cmd max
+  set before [clk_pin_arrival $clk_pin SS]
+  set original $net
+  set inserted 0
   if {$driver eq "" || ![regexp {^(far|port)_clk_eco} [$driver getName]] || [llength [$net getITerms]] != 2} {
+    set inserted 1
     incr port_buffers
     lassign [$iterm getAvgXY] found sink_x sink_y
     insert_buffer -load_pins $clk_pin -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {$sink_x / double($dbu)}] \
@@ -444,12 +452,12 @@ dict for {inst_name errors} $port_skewed {
   set wanted [dict get $port_means SS]
   set into [setup_slack -to [get_pins -quiet "[$inst getName]/D [$inst getName]/SI"]]
   set from [setup_slack -from $clk_pin]
-  set wanted [expr {max($wanted, $now - max(0.0, $into - 10.0))}]
-  set wanted [expr {min($wanted, $now + max(0.0, $from - 10.0))}]
+  set wanted [expr {max($wanted, $before - max(0.0, $into - 10.0))}]
+  set wanted [expr {min($wanted, $before + max(0.0, $from - 10.0))}]
   lassign [$iterm getAvgXY] found x y
   set best ""
-  set best_error [expr {abs($now - $wanted)}]
-  set expected $now
+  set best_error [expr {abs($before - $wanted)}]
+  set expected $before
   foreach source $sources {
     lassign $source candidate driver_x driver_y arrival
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
@@ -461,16 +469,27 @@ dict for {inst_name errors} $port_skewed {
       set expected [expr {$arrival + $delay + $port_wire_delay * $distance / $dbu}]
     }
   }
+  set buffer_name [$driver getName]
   if {$best ne "" && $best ne [$input getNet]} {
     $input disconnect
     $input connect $best
     set source_name [$best getName]
+  } elseif {$best eq "" && $inserted} {
+    # No source brings the register nearer the mean than it was before this round, so its new buffer goes again
+    set new_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $original
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $new_net
+    incr port_buffers -1
+    set buffer_name none
+    set source_name "[$original getName] (no buffer, left as it was)"
   } else {
     set source_name "[[$input getNet] getName] (kept)"
   }
   sta::worst_slack_cmd max
   puts [format "top eco: port register %s, %+.1f ps at SS and %+.1f at FF, aim %.1f ps (setup %.1f in, %.1f out), buffer %s on %s, expected %.1f ps at SS with its wire" \
-    $inst_name {*}$errors $wanted $into $from [$driver getName] $source_name $expected]
+    $inst_name {*}$errors $wanted $into $from $buffer_name $source_name $expected]
 }
 puts "top eco: $port_buffers port registers got a clock buffer of their own"
 
