@@ -119,14 +119,16 @@ C17   Sign-off of R44 read port skew of 91.2 ps against 45.45 at  medium    The 
       SS: three port registers that begin or end top scan                   20 ps late through a BUFx12f tap at the nearest     corner); the tree stage's and the ECO log's port
       chains, at the east end of the bottom leg, lay 57 to 91 ps            pin of an earlier register tree net within 160 um,  register lines. Trial R46 (tree stage on R44's
       after the register mean. The tree stage had found no                  the leaf moved halfway to it; each choice is timed  placement): the two leaves from +63.1 and +92.2 ps
-      earlier source within its reach and left them so, and no              on estimated wires and kept only if nearer the      to -1.4 and +15.5 ps, port registers within 30.5
-      later stage looked at port skew                                       mean with clock-pin slew within 50 ps at SS         ps at SS and 27.1 at FF on estimates. Not yet in a
-                                                                            (``flow/top_cts.tcl``). The ECO then gives each     clean run
-                                                                            port register more than 35 ps off the mean at SS
-                                                                            or FF a BUFx4 beside it, fed from the tree net
+      earlier source within its reach and left them so, and no              on estimated wires and kept only if nearer the      to -1.4 and +15.5 ps. Clean run R47: port skew
+      later stage looked at port skew                                       mean with clock-pin slew within 50 ps at SS         35.9 ps at FF, 26.3 at SS (``near_sum_q[59]``), 0
+                                                                            (``flow/top_cts.tcl``). The ECO then gives each     of 194 port registers over; its ECO moved one far-
+                                                                            port register more than 35 ps off the mean at SS    register buffer and left ``near_sum_q[59]`` as it
+                                                                            or FF a BUFx4 beside it, fed from the tree net      was
                                                                             within 150 um that brings it nearest the mean,
                                                                             counting 0.5 ps a um for the new wire (trial R45),
-                                                                            within its setup slack (``flow/top_eco.tcl``,
+                                                                            within its setup slack, and takes the buffer out
+                                                                            again when no net beats the register as it was
+                                                                            (``flow/top_eco.tcl``,
                                                                             ``flow/port_registers.tcl``)
 ====  ==========================================================  ========  ==================================================  ==================================================
 
@@ -161,7 +163,12 @@ a fix in the flow yet. None of them failed a sign-off class in the runs named.
   choice is timed on placement estimates, and the routed wire may differ: R46 was not routed.
 - The tree stage's port checks run at SS alone; FF is read only by sign-off and the ECO (R46's
   tapped register, ``near_sum_q[59]``, sat +15.5 ps at SS and +24.1 ps at FF on estimates, since
-  its clock path is more wire than the tree's).
+  its clock path is more wire than the tree's). In R47 sign-off read it at +26.3 ps at SS and
+  +35.9 ps at FF, 9.6 ps inside the limit: the routed tap wire came out later than estimated, and
+  FF binds.
+- The ECO's port skew step kept, until e7391ed, the buffer that it puts in for its search even when
+  no source beat the register as it was; R47's first round would have left ``near_sum_q[59]``
+  17 ps later. The step as mended has run once (R47), where it moved nothing at that register.
 - C17's port skew step times each new buffer's input wire as 0.5 ps a um, a figure taken from three
   wires in trial R45; the actual delay follows the source net's load and layer, and the ECO's second
   round is what checks it on extracted wires. In R45, without the term, the step left port skew at

@@ -102,23 +102,23 @@ straps of its own net; the M8 straps, 1.7 um wide, stand in pairs every 5.4 um. 
 times full-load power is shared between the levels: 1.9% at the top and 0.5% in a slice at the
 workload's power, so the two levels' drops add to 2.4%, which scales to 3% at 1.25 times that power.
 
-The latest figures are those of run R44 (``make -j2 signoff`` from a clean clone of 474f7a1), from
+The latest figures are those of run R47 (``make -j2 signoff`` from a clean clone of c5ea8fc, the top from its ECO on at e7391ed), from
 the sign-off command's static analysis at the workload's power, with the macros counted at the
 specification's figure (so both are estimates):
 
 ============================  ================  ================  ====================
 Figure                        VDD               VSS               Run
 ============================  ================  ================  ====================
-Power, top with its slices    279.6 mW                            R44
-Power, one slice              61.8 mW                             R44
-Drop at the top               1.78% (12.5 mV)   1.79% (12.5 mV)   R44
-Drop in a slice               0.27% (1.9 mV)    0.27% (1.9 mV)    R44
+Power, top with its slices    279.7 mW                            R47
+Power, one slice              61.8 mW                             R47
+Drop at the top               1.78% (12.5 mV)   1.79% (12.5 mV)   R47
+Drop in a slice               0.27% (1.9 mV)    0.27% (1.9 mV)    R47
 Sum                           2.05%             2.06%
 Sum at 1.25 times load        2.56%             2.58%             against 3% per rail
 ============================  ================  ================  ====================
 
-R44's top is not signed off (see the README: port skew at three registers), and its drop may move a
-little when the top is rebuilt; R31, R32 and R42 read the same drops.
+R47's top verdict failed on a stale pending row alone (see the README); R31, R32, R42 and R44 read
+the same drops.
 
 Clocks
 ------

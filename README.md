@@ -7,25 +7,23 @@ coarse frequency loop and a report with the header's position and PLS code to th
 synchronizer. It is four identical hardened slices under an L-shaped top, with 20 SRAM macros, scan,
 memory BIST and an IEEE 1149.1 TAP.
 
-![Routed top of run R44: four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
+![Routed top of run R47: four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
 
 **Not signed off; no release yet.** Both levels go from RTL to GDS with `make gds`, `make views`
 adds the hand-off views, and `make signoff` runs the sign-off command on each level and the
-project's own checks. R44 is `make -j2 signoff` from a clean clone of 474f7a1, the first clean run
-with design review C14, C15 and C16. The slice gives SIGNOFF PASS in all four modes (setup
-+15.1 ps, hold +8.6 ps). The top passes 29 classes (setup +5.9 ps, hold +2.1 ps, no open net) and
-fails clocks on port skew alone: three port registers at the east end of the bottom leg, which
-begin or end top scan chains, arrive up to 91.2 ps after the register mean against 45.45 ps, as the
-tree stage left them. Flat timing passes in all eight sessions for the first time in a clean run
-(the slice's hop share at most 273.1 of 282 ps), and every other own check passes. Commit 5e76b4c
-gives the top's ECO a port skew step (design review C17). Trial R45, an earlier form of that step on
-R44's routed top, moved the three registers but underestimated each new clock wire (by about 59 ps
-in its first round and 89 ps in its second), and sign-off's timing group read port skew of 115.9 ps,
-worse than R44. 5e76b4c counts that wire in the choice; it has not been run in that form, nor in a
-clean run; the next `make signoff` from a clean clone is what a release needs. Open, in
-`signoff/pending` with its figure: the top's port skew (R44) and decoding of the PLS code below
-+4 dB. A whole clean run takes
-about 4 h on this machine (R38, R42, R44).
+project's own checks. R47 is `make -j2 signoff` from a clean clone of c5ea8fc, whose top tree stage
+feeds late own leaves through tap buffers (design review C17); it was stopped in the top's first ECO
+round, and went on at e7391ed, which mends the ECO's port skew step, from the top's ECO on (no
+earlier stage's sources changed, so the top is what a clean clone of e7391ed builds). The slice
+gives SIGNOFF PASS in all four modes (setup +15.1 ps, hold +8.6 ps). The top passes every item of
+its 30 classes but one: setup +3.9 ps, hold +6.0 ps, port skew 35.9 ps against 45.45 (R44: 91.2),
+no open net, IR 1.79%. The one failing item is the `plhd:clocks` row that `signoff/pending` still
+held for R44's port skew; sign-off fails a class whose pending row no longer fails, so the verdict
+reads SIGNOFF FAIL on clocks. Commit 10f037c removes the row, and R48 runs the top's sign-off again
+on R47's build at that commit; its verdict will stand here. Every own check passed in R47 (flat
+timing was still running when this was written: see runs/runs.rst). Open, in `signoff/pending`
+with its figure: decoding of the PLS code below +4 dB. A whole clean run takes about 4 h on this
+machine (R38, R42, R44).
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`. The slice's reset register
@@ -38,14 +36,14 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +15.1 ps (setup slack at SS, `u_products.history_q[570]` to `u_products.lag[3].qq[13]`; R42: +3.4 ps at `sym_i[0]` through eight hold buffers) | R44 at 474f7a1 (clean clone) |
-| Hold at FF and SS, slice, all four modes | 0 | +8.6 ps (FF), +23.4 ps (SS) | R44 |
-| Core clock at SS, top | WNS 0 at sign-off | +5.9 ps in func and bist | R44 at 474f7a1 (clean clone) |
-| Hold, top | 0 | +2.1 ps (FF), every mode | R44 |
+| Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +15.1 ps (setup slack at SS, `u_products.history_q[570]` to `u_products.lag[3].qq[13]`; the same in R44) | R47 at c5ea8fc (clean clone) |
+| Hold at FF and SS, slice, all four modes | 0 | +8.6 ps (FF), +23.4 ps (SS) | R47 |
+| Core clock at SS, top | WNS 0 at sign-off | +3.9 ps (`u_detector.u_picker.second_energy[3]` to `job_energy[18]`; R44: +5.9) | R47: clean clone of c5ea8fc, the top's ECO on at e7391ed |
+| Hold, top | 0 | +6.0 ps, every mode (R44: +2.1) | R47 |
 | Flat timing across the levels | 0, and the hop budgets | pass in all eight sessions: setup +5.9 ps (SS), hold +2.1 ps (FF); the slice's hop share at most 273.1 of 282 ps, the top's at most 410.0 of 600; earliest data at a slice pin -15.4 ps against -30 (R42 failed on the share, 285.0 ps) | R44 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
-| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R44 |
-| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 on RTL at 48f040f; sign-off's gatesim passes on both final netlists | 48f040f, R44 |
+| Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R47 |
+| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 on RTL at 48f040f; sign-off's gatesim passes on both final netlists | 48f040f, R47 |
 | Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 in control; slice 29 of 30, 17 of 20, the four survivors proved equivalent (`make proofs`) | 48f040f, 64bf764 |
 | RTL coverage | 90% of lines and of branches | top 99.45% of lines, 98.75% of branches; slice 98.82%, 97.81% | 48f040f, R29 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
@@ -53,33 +51,33 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 44,196 | R44 (sign-off's `synth_cells`) |
 | Slice starting utilization | 54% | 53.6% in the outline fixed at the freeze (14,192 um2) | R29 (`make check-floorplan`) |
 | Slice chains | four, within 5% of the longest | four of 1,478, traced in the final database | R29 (`scripts/check_targets.tcl`) |
-| Top's own chains | no longer than a slice chain | four of 1,477, slice chains of 1,478 | R44 |
-| Channels between slices | at most 12 um | 11.02 um | R44 (`check_floorplan.tcl`) |
-| SLVT share | at most 32% of cells | slice 0.9%, top 1.7% | R44 |
-| Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.34%, top 9.01% (R42: 4.19%, 8.45%) | R44 |
-| Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.27% (1.9 mV); top 1.79% (12.5 mV, sign-off's analysis) | R44 |
-| Routing | no violation, no overflow, no open net | both levels: 0 violations, no overflow, no open net (R42 had 13 opens at the top, mended by 80374de) | R44 |
-| DRC (sign-off deck) | no marker outside the stock rules | pass at both levels | R44 |
-| Scan shift simulation, every chain | pass | pass: top 20 chains (16 through the slices), read from the chain description | R44 |
-| BIST through the TAP, final netlists | pass from all 20 macros | pass from all 20 macros, in the bench and in the replay of the BIST vector file | R44 |
-| Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R44 |
+| Top's own chains | no longer than a slice chain | four of 1,477, slice chains of 1,478 | R47 |
+| Channels between slices | at most 12 um | 11.02 um | R47 (`check_floorplan.tcl`) |
+| SLVT share | at most 32% of cells | slice 0.9%, top 1.3% | R47 |
+| Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.34%, top 9.16% (R44: 4.34%, 9.01%) | R47 |
+| Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.27% (1.9 mV); top 1.79% (12.5 mV, sign-off's analysis) | R47 |
+| Routing | no violation, no overflow, no open net | both levels: 0 violations, no overflow, no open net (R42 had 13 opens at the top, mended by 80374de) | R47 |
+| DRC (sign-off deck) | no marker outside the stock rules | pass at both levels | R47 |
+| Scan shift simulation, every chain | pass | pass: top 20 chains (16 through the slices), read from the chain description | R47 |
+| BIST through the TAP, final netlists | pass from all 20 macros | pass from all 20 macros, in the bench and in the replay of the BIST vector file | R47 |
+| Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R47 |
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
-| Clock-pin slew at TT, top | 60 ps | 56.5 ps | R44 |
-| Port skew, top | 45.45 ps (5% of the period) | 91.2 ps at SS (`u_detector.u_return.near_sum_q[59]`; 3 of 194 port registers over, left so by the tree stage); trial R45 of an earlier form of 5e76b4c's step: 115.9 ps, worse | R44, R45 |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS, 29 passed; top SIGNOFF FAIL, 29 passed, failed clocks on port skew alone | R44 |
+| Clock-pin slew at TT, top | 60 ps | 54.4 ps | R47 |
+| Port skew, top | 45.45 ps (5% of the period) | 35.9 ps at FF (`u_detector.u_return.near_sum_q[59]`; 26.3 at SS, 32.2 at TT; 0 of 194 port registers over). R44: 91.2 ps, 3 over, left so by the tree stage; trial R45 of an ECO step: 115.9 ps | R47 |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS, 29 passed; top SIGNOFF FAIL, 29 passed, clocks failed on one item alone: the `plhd:clocks` row of `signoff/pending`, which a passing class must not keep (its 44 other items passed); R48, the top's sign-off without that row on R47's build, was running when this was written | R47 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
 count each macro at the specification's figure. Every miss stands in `signoff/pending` with its
-figure. R44 is `make -j2 signoff` from a clean clone of 474f7a1, and `runs/signoff.csv` holds its figures of both levels (`--record`); R45 is a trial of the top's ECO with a port skew step (an earlier form of 5e76b4c) on a copy of R44's routed top, by hand, judged by sign-off's timing group alone. R42 is `make -j2 signoff` from a clean clone of 08323b2; R43 is a trial of c468e10 on a copy of R38's slice (timing class and flat timing only). R41 ran 43c1bac's second ECO round and trim by hand on R39's database, then `make signoff` there (not a clean run; the top failed levels alone). R38 is `make -j2 signoff` from a clean clone of 2bfa50f; R39 reruns the top from its ECO in a copy of R38's folder at 4e31c7d, and R40 was a trial on a copy of R38's slice. R36 is `make -j2 signoff` from a clean clone of 67e30c0, and R37 its ECO of 36f64c6. R34 is `make -j2 signoff` from a clean clone (slice at f64b2a5, its sign-off at bc6a09e, the top
+figure. R47 is `make -j2 signoff` from a clean clone of c5ea8fc, stopped in the top's first ECO round and gone on from the top's ECO at e7391ed, and `runs/signoff.csv` holds its figures of both levels (`--record`); R48 is the top's sign-off again on R47's build at 10f037c; R46 is a trial of c5ea8fc's tree stage on R44's placement. R44 is `make -j2 signoff` from a clean clone of 474f7a1; R45 is a trial of the top's ECO with a port skew step (an earlier form of 5e76b4c) on a copy of R44's routed top, by hand, judged by sign-off's timing group alone. R42 is `make -j2 signoff` from a clean clone of 08323b2; R43 is a trial of c468e10 on a copy of R38's slice (timing class and flat timing only). R41 ran 43c1bac's second ECO round and trim by hand on R39's database, then `make signoff` there (not a clean run; the top failed levels alone). R38 is `make -j2 signoff` from a clean clone of 2bfa50f; R39 reruns the top from its ECO in a copy of R38's folder at 4e31c7d, and R40 was a trial on a copy of R38's slice. R36 is `make -j2 signoff` from a clean clone of 67e30c0, and R37 its ECO of 36f64c6. R34 is `make -j2 signoff` from a clean clone (slice at f64b2a5, its sign-off at bc6a09e, the top
 restarted at fbc284f and pulled to e2cfc68 before its ECO), R33 tried the registers at the slices'
 pins on R31's grid, and R35 tried an ECO that reroutes only the changed nets. R32 is `make -j2 signoff` from a clean clone of commit 4aa5329, whose slice part passed and
 whose top part was stopped in the tree stage; R29 is `make slice-views` in a new build folder at
 commit 03e7afe, with the same slice figures. R30 is `make gds` of the top in R29's folder from commit
 6b4702b on, stopped in detailed routing, and R31 finishes it there. R28 is `make gds` at commit
 8899d12 from R26's routed database, and R27 is `make signoff` from a clean clone of commit 5c03b23,
-which repeated R23 and R26 exactly. Before R44, `runs/signoff.csv` held R42's figures, before R42 R38's, before R38 R36's, and before R36, R32's slice figures and R31's top figures.
+which repeated R23 and R26 exactly. Before R47, `runs/signoff.csv` held R44's figures, before R44 R42's, before R42 R38's, before R38 R36's, and before R36, R32's slice figures and R31's top figures.
 
 No item is open because of the sign-off command itself. The equivalence check's differences at the
 slices' scan inputs, listed as a fault of the command until R19, were mended in the configuration:
