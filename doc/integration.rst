@@ -138,26 +138,25 @@ Balance your clock tree against the insertion delay from each clock port to the 
 whole block, top and slices together. ``scripts/clock_insertion.tcl`` measures it on both levels'
 final netlists and SPEF, timed flat at SS and FF without on-chip variation, and lists the SRAM
 clock pins separately; ``make signoff`` runs it at both corners. The figures of the release run
-will stand here. Until then, those of run R44 (``make -j2 signoff`` from a clean clone of 474f7a1),
-whose top is not signed off (see the README) and will change a little when it is rebuilt, in ps
-from the clock port, without on-chip variation, at SS (the FF run of the same script gives ``clk``
-372.9 to 565.5 ps at all registers, mean 499.2, ``apb_pclk`` 74.0 to 86.4 ps and ``tap_tck`` 39.8
-to 49.8 ps):
+will stand here. Until then, those of run R47 (``make -j2 signoff`` from a clean clone of c5ea8fc,
+the top from its ECO on at e7391ed), in ps from the clock port, without on-chip variation, at SS
+(the FF run of the same script gives ``clk`` 385.3 to 562.7 ps at all registers, mean 506.5,
+``apb_pclk`` 73.9 to 86.5 ps and ``tap_tck`` 39.9 to 50.0 ps):
 
 ==============  ============  ==========  =======  =======  =======  ======
 Clock           Registers     Count       Min      Mean     Max      Spread
 ==============  ============  ==========  =======  =======  =======  ======
-``clk``         all           29,513      600.7    793.9    863.8    263.1
-``clk``         top's own     5,865       600.7    772.6    863.8    263.1
-``clk``         ``u_slice0``  5,912       786.2    799.5    814.0    27.8
-``clk``         ``u_slice1``  5,912       776.9    790.2    804.7    27.8
-``clk``         ``u_slice2``  5,912       814.3    827.6    842.1    27.8
-``clk``         ``u_slice3``  5,912       766.1    779.5    794.0    27.8
-``apb_pclk``    all           495         128.3    132.5    144.9    16.6
-``tap_tck``     all           55          69.3     71.1     91.6     22.3
+``clk``         all           29,513      616.3    804.9    856.8    240.5
+``clk``         top's own     5,865       616.3    773.2    856.8    240.5
+``clk``         ``u_slice0``  5,912       799.6    812.9    827.4    27.8
+``clk``         ``u_slice1``  5,912       793.6    806.9    821.4    27.8
+``clk``         ``u_slice2``  5,912       823.6    836.9    851.4    27.8
+``clk``         ``u_slice3``  5,912       781.2    794.5    809.0    27.8
+``apb_pclk``    all           495         128.0    132.5    144.9    16.9
+``tap_tck``     all           55          69.5     71.4     91.9     22.4
 ==============  ============  ==========  =======  =======  =======  ======
 
-The slices' ``clk`` pins see 555.4 to 604.1 ps, and the 20 SRAM clock pins 845.4 to 900.1 ps.
+The slices' ``clk`` pins see 570.5 to 613.3 ps, and the 20 SRAM clock pins 843.0 to 909.4 ps.
 
 Resets and power-up
 -------------------

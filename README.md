@@ -20,8 +20,8 @@ its 30 classes but one: setup +3.9 ps, hold +6.0 ps, port skew 35.9 ps against 4
 no open net, IR 1.79%. The one failing item is the `plhd:clocks` row that `signoff/pending` still
 held for R44's port skew; sign-off fails a class whose pending row no longer fails, so the verdict
 reads SIGNOFF FAIL on clocks. Commit 10f037c removes the row, and R48 runs the top's sign-off again
-on R47's build at that commit; its verdict will stand here. Every own check passed in R47 (flat
-timing was still running when this was written: see runs/runs.rst). Open, in `signoff/pending`
+on R47's build at that commit; its verdict will stand here. Every own check passed in R47, flat
+timing in all eight sessions too. Open, in `signoff/pending`
 with its figure: decoding of the PLS code below +4 dB. A whole clean run takes about 4 h on this
 machine (R38, R42, R44).
 
@@ -40,7 +40,7 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Hold at FF and SS, slice, all four modes | 0 | +8.6 ps (FF), +23.4 ps (SS) | R47 |
 | Core clock at SS, top | WNS 0 at sign-off | +3.9 ps (`u_detector.u_picker.second_energy[3]` to `job_energy[18]`; R44: +5.9) | R47: clean clone of c5ea8fc, the top's ECO on at e7391ed |
 | Hold, top | 0 | +6.0 ps, every mode (R44: +2.1) | R47 |
-| Flat timing across the levels | 0, and the hop budgets | pass in all eight sessions: setup +5.9 ps (SS), hold +2.1 ps (FF); the slice's hop share at most 273.1 of 282 ps, the top's at most 410.0 of 600; earliest data at a slice pin -15.4 ps against -30 (R42 failed on the share, 285.0 ps) | R44 (`scripts/flat_timing.sh`) |
+| Flat timing across the levels | 0, and the hop budgets | pass in all eight sessions: setup +3.9 ps (SS), hold +6.0 ps (FF); the slice's hop share at most 272.9 of 282 ps, the top's at most 410.3 of 600; earliest data at a slice pin -25.4 ps against -30 (R44: 273.1, 410.0, -15.4) | R47 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
 | Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R47 |
 | Bench runs on RTL and on both final netlists | every run passes | 11 of 11 on RTL at 48f040f; sign-off's gatesim passes on both final netlists | 48f040f, R47 |
