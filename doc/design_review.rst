@@ -171,7 +171,7 @@ a fix in the flow yet. None of them failed a sign-off class in the runs named.
   17 ps later. The step as mended has run once (R47), where it moved nothing at that register.
 - In R47 the earliest data from the top reached a slice pin 25.4 ps before the slice's mean clock,
   against the -30 ps that the slice is signed off for (R44: -15.4 ps); the slices' registers sat
-  21 to 64 ps after the top's own mean at SS (clock insertion of R47), against 6 to 54 ps in R44.
+  21 to 64 ps after the top's own mean at SS (clock insertion of R47), against 7 to 55 ps in R44.
   Flat timing passes, but with 4.6 ps to spare; why the slices moved later was not looked up.
 - C17's port skew step times each new buffer's input wire as 0.5 ps a um, a figure taken from three
   wires in trial R45; the actual delay follows the source net's load and layer, and the ECO's second
