@@ -117,8 +117,8 @@ Sum                           2.05%             2.06%
 Sum at 1.25 times load        2.56%             2.58%             against 3% per rail
 ============================  ================  ================  ====================
 
-R47's top verdict failed on a stale pending row alone (see the README); R31, R32, R42 and R44 read
-the same drops.
+R47 is the build that release 1.0 rests on (its top signed off by R48; see the README); R31, R32,
+R42 and R44 read the same drops.
 
 Clocks
 ------
@@ -137,9 +137,9 @@ and the constraints bound each crossing path to one period of the faster clock.
 Balance your clock tree against the insertion delay from each clock port to the registers of the
 whole block, top and slices together. ``scripts/clock_insertion.tcl`` measures it on both levels'
 final netlists and SPEF, timed flat at SS and FF without on-chip variation, and lists the SRAM
-clock pins separately; ``make signoff`` runs it at both corners. The figures of the release run
-will stand here. Until then, those of run R47 (``make -j2 signoff`` from a clean clone of c5ea8fc,
-the top from its ECO on at e7391ed), in ps from the clock port, without on-chip variation, at SS
+clock pins separately; ``make signoff`` runs it at both corners. The figures are those of run R47,
+the build that release 1.0 rests on (``make -j2 signoff`` from a clean clone of c5ea8fc, the top
+from its ECO on at e7391ed; see the README), in ps from the clock port, without on-chip variation, at SS
 (the FF run of the same script gives ``clk`` 385.3 to 562.7 ps at all registers, mean 506.5,
 ``apb_pclk`` 73.9 to 86.5 ps and ``tap_tck`` 39.9 to 50.0 ps):
 

@@ -9,21 +9,20 @@ memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed top of run R47: four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
 
-**Not signed off; no release yet.** Both levels go from RTL to GDS with `make gds`, `make views`
-adds the hand-off views, and `make signoff` runs the sign-off command on each level and the
-project's own checks. R47 is `make -j2 signoff` from a clean clone of c5ea8fc, whose top tree stage
-feeds late own leaves through tap buffers (design review C17); it was stopped in the top's first ECO
-round, and went on at e7391ed, which mends the ECO's port skew step, from the top's ECO on (no
-earlier stage's sources changed, so the top is what a clean clone of e7391ed builds). The slice
-gives SIGNOFF PASS in all four modes (setup +15.1 ps, hold +8.6 ps). The top passes every item of
-its 30 classes but one: setup +3.9 ps, hold +6.0 ps, port skew 35.9 ps against 45.45 (R44: 91.2),
-no open net, IR 1.79%. The one failing item is the `plhd:clocks` row that `signoff/pending` still
-held for R44's port skew; sign-off fails a class whose pending row no longer fails, so the verdict
-reads SIGNOFF FAIL on clocks. Commit 10f037c removes the row, and R48 runs the top's sign-off again
-on R47's build at that commit; its verdict will stand here. Every own check passed in R47, flat
-timing in all eight sessions too. Open, in `signoff/pending`
-with its figure: decoding of the PLS code below +4 dB. A whole clean run takes about 4 h on this
-machine (R38, R42, R44).
+**Signed off at both levels: SIGNOFF PASS for plhd_slice and plhd, all four modes.** Both levels
+go from RTL to GDS with `make gds`, `make views` adds the hand-off views, and `make signoff` runs
+the sign-off command on each level and the project's own checks. R47 is `make -j2 signoff` from a
+clean clone of c5ea8fc, whose top tree stage feeds late own leaves through tap buffers (design
+review C17); it was stopped in the top's first ECO round and went on at e7391ed, which mends the
+ECO's port skew step, from the top's ECO on (no earlier stage's sources changed). The slice gives
+SIGNOFF PASS (29 passed; setup +15.1 ps, hold +8.6 ps), and every own check passes, flat timing in
+all eight sessions too. R47's top passed every item but one: the `plhd:clocks` row that
+`signoff/pending` still held for R44's port skew, which sign-off fails once its class passes.
+Commit 10f037c removed the row, and R48, the top's sign-off on R47's build at that commit, gives
+SIGNOFF PASS plhd, 30 passed (setup +3.9 ps, hold +6.0 ps, port skew 35.9 ps against 45.45, IR
+1.79%). See Release 1.0 below for what that rests on and what has not run. Open, in
+`signoff/pending` with its figure: decoding of the PLS code below +4 dB. A whole clean run takes
+about 4 h on this machine (R38, R42, R44, R47).
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`. The slice's reset register
@@ -48,7 +47,7 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | RTL coverage | 90% of lines and of branches | top 99.45% of lines, 98.75% of branches; slice 98.82%, 97.81% | 48f040f, R29 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
 | Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,857 | R29 |
-| Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 44,196 | R44 (sign-off's `synth_cells`) |
+| Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 44,196 | R47 (sign-off's `synth_cells`) |
 | Slice starting utilization | 54% | 53.6% in the outline fixed at the freeze (14,192 um2) | R29 (`make check-floorplan`) |
 | Slice chains | four, within 5% of the longest | four of 1,478, traced in the final database | R29 (`scripts/check_targets.tcl`) |
 | Top's own chains | no longer than a slice chain | four of 1,477, slice chains of 1,478 | R47 |
@@ -65,12 +64,12 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
 | Clock-pin slew at TT, top | 60 ps | 54.4 ps | R47 |
 | Port skew, top | 45.45 ps (5% of the period) | 35.9 ps at FF (`u_detector.u_return.near_sum_q[59]`; 26.3 at SS, 32.2 at TT; 0 of 194 port registers over). R44: 91.2 ps, 3 over, left so by the tree stage; trial R45 of an ECO step: 115.9 ps | R47 |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS, 29 passed; top SIGNOFF FAIL, 29 passed, clocks failed on one item alone: the `plhd:clocks` row of `signoff/pending`, which a passing class must not keep (its 44 other items passed); R48, the top's sign-off without that row on R47's build, was running when this was written | R47 |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS, 29 passed (R47); top SIGNOFF PASS, 30 passed (R48, on R47's build at 10f037c; R47's own verdict failed on the stale `plhd:clocks` pending row alone) | R47, R48 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
 count each macro at the specification's figure. Every miss stands in `signoff/pending` with its
-figure. R47 is `make -j2 signoff` from a clean clone of c5ea8fc, stopped in the top's first ECO round and gone on from the top's ECO at e7391ed, and `runs/signoff.csv` holds its figures of both levels (`--record`); R48 is the top's sign-off again on R47's build at 10f037c; R46 is a trial of c5ea8fc's tree stage on R44's placement. R44 is `make -j2 signoff` from a clean clone of 474f7a1; R45 is a trial of the top's ECO with a port skew step (an earlier form of 5e76b4c) on a copy of R44's routed top, by hand, judged by sign-off's timing group alone. R42 is `make -j2 signoff` from a clean clone of 08323b2; R43 is a trial of c468e10 on a copy of R38's slice (timing class and flat timing only). R41 ran 43c1bac's second ECO round and trim by hand on R39's database, then `make signoff` there (not a clean run; the top failed levels alone). R38 is `make -j2 signoff` from a clean clone of 2bfa50f; R39 reruns the top from its ECO in a copy of R38's folder at 4e31c7d, and R40 was a trial on a copy of R38's slice. R36 is `make -j2 signoff` from a clean clone of 67e30c0, and R37 its ECO of 36f64c6. R34 is `make -j2 signoff` from a clean clone (slice at f64b2a5, its sign-off at bc6a09e, the top
+figure. R47 is `make -j2 signoff` from a clean clone of c5ea8fc, stopped in the top's first ECO round and gone on from the top's ECO at e7391ed, and `runs/signoff.csv` holds its figures of both levels (`--record`); R48 is the top's sign-off again on R47's build at 10f037c (SIGNOFF PASS); R46 is a trial of c5ea8fc's tree stage on R44's placement. R44 is `make -j2 signoff` from a clean clone of 474f7a1; R45 is a trial of the top's ECO with a port skew step (an earlier form of 5e76b4c) on a copy of R44's routed top, by hand, judged by sign-off's timing group alone. R42 is `make -j2 signoff` from a clean clone of 08323b2; R43 is a trial of c468e10 on a copy of R38's slice (timing class and flat timing only). R41 ran 43c1bac's second ECO round and trim by hand on R39's database, then `make signoff` there (not a clean run; the top failed levels alone). R38 is `make -j2 signoff` from a clean clone of 2bfa50f; R39 reruns the top from its ECO in a copy of R38's folder at 4e31c7d, and R40 was a trial on a copy of R38's slice. R36 is `make -j2 signoff` from a clean clone of 67e30c0, and R37 its ECO of 36f64c6. R34 is `make -j2 signoff` from a clean clone (slice at f64b2a5, its sign-off at bc6a09e, the top
 restarted at fbc284f and pulled to e2cfc68 before its ECO), R33 tried the registers at the slices'
 pins on R31's grid, and R35 tried an ECO that reroutes only the changed nets. R32 is `make -j2 signoff` from a clean clone of commit 4aa5329, whose slice part passed and
 whose top part was stopped in the tree stage; R29 is `make slice-views` in a new build folder at
@@ -83,6 +82,26 @@ No item is open because of the sign-off command itself. The equivalence check's 
 slices' scan inputs, listed as a fault of the command until R19, were mended in the configuration:
 `[[inserted]]` holds the slices' `scan_in` pins at 0 in the functional comparison, and `equiv`
 passes in R21 and R24.
+
+## Release 1.0
+
+Release 1.0 is commit 10f037c's design, with the records of the commits after it. Both levels are
+signed off on one build: run R47, `make -j2 signoff` from a clean clone of c5ea8fc, brought to
+e7391ed from the top's ECO on (the stages before it have the same sources at both commits), gave
+SIGNOFF PASS plhd_slice (29 passed) and passed every own check: floorplan and scan targets, cell
+and hold-buffer targets, the scan flush of all 20 chains from the chain description, BIST through
+the TAP by the vector file from all 20 macros, the four-state run, the proofs of the equivalent
+mutants, and flat timing with its hop budgets in all eight sessions. Run R48, the top's sign-off
+on that build at 10f037c, which differs from e7391ed only in `signoff/pending`, gave SIGNOFF PASS
+plhd (30 passed). The hand-off views and the test descriptions are `make views`' (see Use), and
+doc/integration.rst holds R47's power, IR drop and clock insertion.
+
+What this does not include: no single `make signoff` from a clean clone of 10f037c has run in one
+piece; it is expected to give the same databases and verdicts, since no design input differs and
+the thread counts are pinned, and it is the next `make signoff`. Open at 1.0: `pls_decode_min_snr`
+(the PLS code is decoded reliably only from +4 dB; 15 of 300 at -10 dB), in `signoff/pending`, so
+`signoff run --release`, which fails on an open item, would not pass. The commits after 10f037c
+change records alone (README, doc/, runs/), no design, flow or sign-off input.
 
 ## Use
 
