@@ -173,6 +173,18 @@ a fix in the flow yet. None of them failed a sign-off class in the runs named.
   against the -30 ps that the slice is signed off for (R44: -15.4 ps); the slices' registers sat
   21 to 64 ps after the top's own mean at SS (clock insertion of R47), against 7 to 55 ps in R44.
   Flat timing passes, but with 4.6 ps to spare; why the slices moved later was not looked up.
+- The register tree's nets are now listed three ways: ``tree_nets`` in ``flow/top_cts.tcl`` (by
+  name), ``register_tree_nets`` there (a walk from the clock port through buffers, for the taps),
+  and ``port_sources`` in ``flow/top_eco.tcl`` (by name again). They can disagree on repeater nets
+  such as ``net11756``, which only the walk finds.
+- The top ECO's far-register step left ``near_energy[34]`` 67 ps before the register mean at SS in
+  R47 (and 65.7 ps in R45); the port skew step of the same round then moved that buffer to another
+  leaf. The far-register step does not look at port skew, so the second step mends what the
+  first one did.
+- The ECO's port skew step bounds its aim by setup slacks that it reads after putting in its
+  buffer, while it now measures from the arrival before the buffer; and when the best source is the
+  register's own net, the 0.5 ps a um wire term is added to an arrival that already includes that
+  net's extracted wire. Neither case came up in R47.
 - C17's port skew step times each new buffer's input wire as 0.5 ps a um, a figure taken from three
   wires in trial R45; the actual delay follows the source net's load and layer, and the ECO's second
   round is what checks it on extracted wires. In R45, without the term, the step left port skew at

@@ -101,7 +101,9 @@ piece; it is expected to give the same databases and verdicts, since no design i
 the thread counts are pinned, and it is the next `make signoff`. Open at 1.0: `pls_decode_min_snr`
 (the PLS code is decoded reliably only from +4 dB; 15 of 300 at -10 dB), in `signoff/pending`, so
 `signoff run --release`, which fails on an open item, would not pass. The commits after 10f037c
-change records alone (README, doc/, runs/), no design, flow or sign-off input.
+change records alone (README, doc/, runs/), no design, flow or sign-off input. Thin margins in R47, listed
+with the other weaknesses in doc/design_review.rst: port skew 9.6 ps inside its limit at FF, the
+earliest data at a slice pin 4.6 ps, and the top's hold buffers at 9.16% of cell area against 10%.
 
 ## Use
 
