@@ -205,6 +205,7 @@ module plhd (
         .commit           (commit),
         .commit_busy      (commit_busy),
         .core_in_reset    (core_in_reset),
+        .core_reset_seen  (core_reset_seen),
         .configured       (apb_configured),
         .symbol_count     (apb_symbol_count),
         .search_count     (apb_search_count),

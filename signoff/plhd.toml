@@ -96,7 +96,7 @@ reason = "the APB reset is synchronized for assertion and release"
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.registered.reset_stage_n"]
-reason = "the core's reset enters a plhd_sync2 on the APB side, used only to clear both handshakes"
+reason = "the core's reset enters a plhd_sync2 on the APB side, which clears both handshakes with the APB reset and refuses commits"
 
 [[crossing]]
 scheme = "other"

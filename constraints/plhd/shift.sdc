@@ -80,7 +80,9 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {apb_prdata* apb_pready apb_psl
 # TAP
 set_input_delay {*}$tap_clock -max 10000 [get_ports {tap_tms tap_tdi}]
 set_input_delay {*}$tap_clock -min 0 [get_ports {tap_tms tap_tdi}]
-# TDO changes on the falling edge of TCK, as IEEE 1149.1 requires, so its output delay counts from that edge.
-# From the rising edge the 10 ns budget would leave no time for the clock-to-output path.
-set_output_delay {*}$tap_clock -clock_fall -max 10000 [get_ports tap_tdo]
-set_output_delay {*}$tap_clock -clock_fall -min 0 [get_ports tap_tdo]
+# TDO changes on the falling edge of TCK, as IEEE 1149.1 requires, and the tester strobes it in the quarter period
+# before the rising edge. The output delay counts from that rising edge: 3.5 ns from the pin to the earliest strobe
+# and the 5 ns from there to the edge. It falls short of the 10 ns TAP budget, which a TDO launched half a period
+# before its capture cannot meet. The hold check counts from the same edge, where the strobe window ends.
+set_output_delay {*}$tap_clock -max 8500 [get_ports tap_tdo]
+set_output_delay {*}$tap_clock -min 0 [get_ports tap_tdo]

@@ -23,6 +23,7 @@ module plhd_apb_regs (
     output reg         commit,
     input  wire        commit_busy,
     input  wire        core_in_reset,
+    input  wire        core_reset_seen,
     input  wire        configured,
     input  wire [31:0] symbol_count,
     input  wire [31:0] search_count,
@@ -64,10 +65,12 @@ module plhd_apb_regs (
     wire read_access = access & ~pwrite;
 
     // Check the commit
+    // A commit is also refused while the APB side still sees the core reset, because the power-up clear of the
+    // handshake acts in that time and would withdraw a commit accepted then if the APB reset began.
     wire [20:0] window_end = {1'b0, staged_window} + 21'd1024;
     wire staged_set_valid = (staged_period >= 20'd1024) & (window_end <= {1'b0, staged_period}) & (staged_passes != 7'd0) & (staged_passes <= 7'd64);
     wire commit_write = write_access & (word == CTRL) & pwdata[1];
-    wire commit_accepted = commit_write & staged_set_valid & ~commit_busy & ~core_in_reset;
+    wire commit_accepted = commit_write & staged_set_valid & ~commit_busy & ~core_in_reset & ~core_reset_seen;
     wire commit_refused = commit_write & ~commit_accepted;
 
     // Refuse unmapped addresses, writes to read-only registers and reads of
