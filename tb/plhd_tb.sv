@@ -1620,6 +1620,7 @@ module plhd_tb;
   task automatic test_resets();
     logic [31:0] data;
     logic error;
+    int accepted;
     power_up(1'b1);
     load_case(resets_case);
 
@@ -1698,6 +1699,112 @@ module plhd_tb;
     finish_case();
     apb_expect(STATUS, STATUS_CONFIGURED, "STATUS after the stream");
     tap_reset_after_bist_mode();
+
+    // Commit in APB cycle a + 1 of an APB reset that starts around the end of a core reset
+    note("apb_presetn from 3 ns before to 2.5 ns after rst_n rises, commit in APB cycle a + 1");
+    apb_write(PERIOD, 32'd1024);
+    apb_write(WINDOW, 32'd0);
+    apb_write(PASSES, 32'd1);
+    apb_write(THRESHOLD, 32'h800);
+    accepted = 0;
+    commit_after_core_reset(-3.0, 4, accepted);
+    commit_after_core_reset(-1.5, 5, accepted);
+    for (int step = 0; step <= 10; step++)
+      commit_after_core_reset(0.25 * step, 4 + (step + 2) % 6, accepted);
+    note($sformatf("%0d of 13 commits answered OKAY, the others PSLVERR", accepted));
+
+    // Commit again once the core is out of reset
+    apb_write(CTRL, 32'h3);
+    wait_status(STATUS_BUSY | STATUS_CONFIGURED | STATUS_ERROR, STATUS_CONFIGURED, 20, "commit after the sweep");
+  endtask
+
+  // Core reset of 12 cycles, then an APB reset offset_ns after rst_n rises (before it if negative),
+  // with a commit whose setup phase is in APB cycle a + 1. apb_presetn falls 0.4 ns ahead of edge a,
+  // and lead_cycles moves edge a across the 6-cycle snapshot period. An accepted commit must be loaded.
+  // A refused one commits nothing, and the APB reset clears STATUS[3] before any read can see it.
+  task automatic commit_after_core_reset(input real offset_ns, input int lead_cycles, inout int accepted);
+    localparam real PRESETN_LEAD_NS = 0.4;
+    string placement;
+    string answer;
+    real edge_ns;
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] unused;
+    logic error;
+    int waits;
+    int first_symbol;
+    if (offset_ns < 0.0)
+      placement = $sformatf("apb_presetn %0.2f ns before rst_n rises", -offset_ns);
+    else
+      placement = $sformatf("apb_presetn %0.2f ns after rst_n rises", offset_ns);
+
+    // Start idle, out of an earlier core reset
+    core_reset(12);
+    wait_status(32'hFFFF_FFFF, 32'h0, 20, {placement, ": STATUS before the resets"});
+
+    // Place edge a, and both resets and the commit around it
+    @(apb_pre);
+    edge_ns = $realtime + APB_LEAD_NS + lead_cycles * APB_PERIOD_NS;
+    fork
+      begin
+        #(edge_ns - PRESETN_LEAD_NS - offset_ns - 12.0 * clk_period_ns - $realtime);
+        rst_n = 1'b0;
+        #(12.0 * clk_period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        #(edge_ns - PRESETN_LEAD_NS - $realtime);
+        apb_presetn = 1'b0;
+        @(posedge apb_pclk);
+        fork
+          begin
+            repeat (6)
+              @(apb_fall);
+            apb_presetn = 1'b1;
+          end
+          begin
+            @(apb_fall);
+            apb_access(1'b1, CTRL, 32'h3, unused, error, 1'b1);
+            waits = apb_waits;
+          end
+        join
+      end
+    join
+    if (waits != 0)
+      fail($sformatf("%s: commit in APB cycle a + 1 took %0d wait states", placement, waits));
+    answer = (error === 1'b0) ? "OKAY" : "PSLVERR";
+    if (error === 1'b0)
+      accepted = accepted + 1;
+
+    // Read STATUS from a snapshot taken after the handshake has ended
+    wait_status(STATUS_BUSY | STATUS_CORE_RESET, 32'h0, 20, {placement, ": handshake and core reset"});
+    repeat (12)
+      @(apb_fall);
+    apb_read(STATUS, status);
+    expected = (error === 1'b0) ? STATUS_CONFIGURED : 32'h0;
+    if (status !== expected)
+      fail($sformatf("%s: commit answered %s, then STATUS reads 0x%08x, expected 0x%08x", placement, answer,
+                     status, expected));
+    if (error !== 1'b0) begin
+      note($sformatf("%s: commit answered PSLVERR, STATUS 0x%08x", placement, status));
+      return;
+    end
+
+    // Send 1,024 zeros: the loaded set gives one report without detection, 20 cycles after position 1023
+    clear_logs();
+    output_mode = OUTPUT_LOG;
+    @(core_fall);
+    first_symbol = cycle + 2;
+    schedule_fill(first_symbol, 1024, 16'h0);
+    wait_core_cycles(1024 + 40);
+    output_mode = OUTPUT_NONE;
+    if (report_log_count != 1 || estimate_log_count != 0)
+      fail($sformatf("%s: commit answered OKAY, then %0d reports and %0d estimates from 1,024 zeros, expected 1 and 0",
+                     placement, report_log_count, estimate_log_count));
+    else if (report_log[0] !== 64'h0 || report_log_cycle[0] != first_symbol + 1043)
+      fail($sformatf("%s: report 0x%016x in cycle %0d, expected 0 in cycle %0d", placement, report_log[0],
+                     report_log_cycle[0], first_symbol + 1043));
+    note($sformatf("%s: commit answered OKAY, STATUS 0x%08x, reports seen %0d", placement, status, report_log_count));
   endtask
 
   // Set BIST mode at a TCK edge 50 ps ahead of a core clock edge and assert tap_trst_n 0.4 ns after
