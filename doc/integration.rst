@@ -134,6 +134,13 @@ Clock          Period       Notes
 The three clocks are asynchronous to each other. Every crossing inside the block is synchronized,
 and the constraints bound each crossing path to one period of the faster clock.
 
+``tap_tdo`` changes on the falling edge of ``tap_tck`` and is strobed in the quarter period before
+the rising edge (section Memory test), so from the earliest strobe only 5 ns remain after the
+falling edge. The constraints hold the block to 1.5 ns from the falling edge at its TAP registers
+(the ``tap_tck`` insertion is in the table below), which leaves an output budget of 3.5 ns for
+your wiring and the tester. That is less than the 10 ns TAP I/O delay of the specification, which
+no TDO launched half a period before its capture can meet. The other TAP ports have their 10 ns.
+
 Balance your clock tree against the insertion delay from each clock port to the registers of the
 whole block, top and slices together. ``scripts/clock_insertion.tcl`` measures it on both levels'
 final netlists and SPEF, timed flat at SS and FF without on-chip variation, and lists the SRAM

@@ -219,11 +219,17 @@ Commit (CTRL[1] written 1)     The staged set is invalid: P < 1,024, W + 1,024 >
                                                                                      is set
 Commit (CTRL[1] written 1)     ``STATUS[1]`` reads 1 (commit busy)                   As above
 Commit (CTRL[1] written 1)     ``STATUS[2]`` reads 1 (core in reset)                 As above
+Commit (CTRL[1] written 1)     The APB logic sees the core reset (below)             As above
 =============================  ====================================================  =============================
 
 The RO, core registers are SEARCHES, LAST_EST, LAST_RPT_LO, LAST_RPT_HI and SYMBOLS. A refused
 commit commits nothing, and the core keeps searching with the set it has. Reads of STATUS, BIST,
 ID and the staged registers are never refused.
+
+The APB logic sees the core reset through a synchronizer of its own, so a commit is refused when
+its setup phase ends from the third rising edge of ``apb_pclk`` after ``clk`` cycle a + 2 of
+``rst_n`` up to the second after cycle 2 (section Resets). Either end can come one edge later. This
+holds also for a core reset that falls between two snapshots, which ``STATUS[2]`` never shows.
 
 Commit
 ~~~~~~
@@ -343,7 +349,7 @@ Commit during a busy commit             Refused with PSLVERR and ``STATUS[3]`` s
 Commit of an invalid set                Refused with PSLVERR and ``STATUS[3]`` set. ``CTRL[0]`` takes the new
                                         enable bit. The core keeps its set and the search in progress goes on
 Commit during core reset                Refused with PSLVERR and ``STATUS[3]`` set, as long as ``STATUS[2]``
-                                        reads 1
+                                        reads 1 or the APB logic sees the core reset (section Transfers)
 Commit during a search                  The core loads the set, drops the search and every job without a report
                                         and starts a new search (section Commit)
 Commit and BIST                         The core loads the set, and the BIST run goes on. The search waits for
