@@ -20,9 +20,9 @@ View                                      Use
 ========================================  ============================================================
 ``LEVEL.gds``                             Layout. The top's GDS holds the slices as cells
 ``LEVEL.lef``                             Abstract. Signal pins are on M4 (west edge) and M5 (south
-                                          edge) at the top and on M6 at the slice. Every routing
-                                          layer is blocked over the whole outline, and the top's
-                                          supply pins are its M9 straps
+                                          edge) at the top and on M5 at the slice. Every routing
+                                          layer is blocked over the whole outline. The supply pins
+                                          are the M9 straps at the top and the M6 straps at the slice
 ``LEVEL_{slow,typical,fast}.lib``         Timing models at SS, TT and FF, each written in a session
                                           with only its corner loaded, from the functional SDC
                                           without ``set_driving_cell``
@@ -295,7 +295,10 @@ slice's scan input. Chains 16 to 19 are the top's own. Set up the test as follow
    would break hold on the paths between the domains. With one clock per pulse, a path from one
    domain to the other is launched by the last shift edge and captured a tester period later.
 4. After leaving scan mode, assert ``rst_n`` before the next search, because scan mode leaves the
-   core's state undefined.
+   core's state undefined. Assert ``apb_presetn`` together with it, as at power-up (section Resets
+   and power-up). Every ``clk`` and ``apb_pclk`` flop is on a chain, so a shift leaves chain data in
+   the APB registers and in the handshakes between the two domains, which clear only with both
+   resets. Without a shift the APB registers keep their values, and ``rst_n`` alone is enough.
 
 A lockup latch (DLLx1, open while its clock is low) stands wherever a chain passes from
 ``apb_pclk`` flops to ``clk`` flops, and ahead of each slice's scan input.

@@ -54,7 +54,8 @@ Port                    Dir   Width  Clock           Function
                                                      flow stitches the chains
 ======================  ====  =====  ==============  ====================================================
 
-``est_tdata`` and ``rpt_tdata`` hold their last value between pulses and are 0 after a core reset.
+``est_tdata`` and ``rpt_tdata`` hold their last value between pulses and are cleared by a core reset
+(section Resets).
 
 Estimate
 ~~~~~~~~
@@ -234,31 +235,35 @@ holds also for a core reset that falls between two snapshots, which ``STATUS[2]`
 Commit
 ~~~~~~
 
-An accepted commit copies the staged set, as it stands after the write to ``CTRL``, into a held
-copy and clears ``STATUS[3]``. ``STATUS[1]`` is then set until the core has loaded the copy and
-the handshake has returned, which takes about 5 APB cycles at the rated clocks. ``STATUS[0]`` reads
-1 once a status snapshot taken after the load has arrived, within about 10 APB cycles of the commit.
-The staged registers can be written again at once, because the held copy does not change until the
-next accepted commit.
+An accepted commit copies the staged set, as it stands after the write to ``CTRL``, into a held copy
+and clears ``STATUS[3]``. ``STATUS[1]`` is then set until the core has loaded the copy and the
+handshake has returned. ``STATUS[0]`` reads 1 once a status snapshot taken after the load has
+arrived. At the rated clocks, with APB cycles counted from the one in which the commit is performed
+(cycle 0, the edge that ends its setup phase), ``STATUS[1]`` reads 1 in every read performed up to
+cycle 6 and 0 from cycle 7, and ``STATUS[0]`` reads 1 from cycle 11 at the latest. The staged
+registers can be written again at once, because the held copy does not change until the next
+accepted commit.
 
-In the cycle L in which the core loads the set, the search in progress and every queued or running
-job are dropped without a report, and every estimate or report that would leave after cycle L + 1 is
-dropped. The new band centers step the NCOs from the symbol of cycle L on, and the NCO phases are
-not cleared. With enable set, the new search starts with the first valid symbol in cycle L + 2 or
-later, and that symbol is also the new history origin, so no copy of a header received before it is
-combined. With enable clear, no search runs. Cycle L is not visible at the ports, so if you need to
-know which symbol starts the search, hold ``sym_tvalid`` low from the commit until ``STATUS`` reads
-configured and not busy.
+In the cycle L in which the core loads the set, the search in progress is dropped without a report.
+Every queued or running job whose report would leave after cycle L + 1 is dropped, and so is every
+other estimate or report that would leave after cycle L + 1. An estimate or report due in cycle L or
+L + 1 is still sent. The new band centers step the NCOs from the symbol of cycle L on, and the NCO
+phases are not cleared. With enable set, the new search starts with the first valid symbol in cycle
+L + 2 or later, and that symbol is also the new history origin, so no copy of a header received
+before it is combined. With enable clear, no search runs. Cycle L is not visible at the ports, so if
+you need to know which symbol starts the search, hold ``sym_tvalid`` low from the commit until
+``STATUS`` reads configured and not busy.
 
 Status registers
 ~~~~~~~~~~~~~~~~
 
 STATUS bits 0 and 2, the RO, core registers and BIST come from one snapshot of the core's state,
 which crosses to the APB clock as a whole. At the rated clocks a new snapshot arrives every 6 APB
-cycles (30 ns), and a value read is at most about 45 ns old. Two reads can come from different
-snapshots, so a report that arrives between reads of LAST_RPT_LO and LAST_RPT_HI gives a mixed pair.
-To read a pair from one report, read LAST_RPT_HI before and after LAST_RPT_LO and repeat if the
-two differ (bits 63:59 change with every report).
+cycles (30 ns), and a value read is at most 50 ns old, counted from the symbol, estimate or report
+at the pins to the rising edge of ``apb_pclk`` that completes the read. Two reads can come from
+different snapshots, so a report that arrives between reads of LAST_RPT_LO and LAST_RPT_HI gives a
+mixed pair. To read a pair from one report, read LAST_RPT_HI before and after LAST_RPT_LO and repeat
+if the two differ (bits 63:59 change with every report).
 
 ``STATUS[2]`` reads 1 from the first snapshot taken while the core is in reset. It reads 0 again
 only in a snapshot taken in cycle 18 or later after the release (cycle 0 is the first edge that
@@ -288,9 +293,10 @@ IR    Name        Length  Capture-DR                                 Update-DR
 Every other instruction code selects a 1-bit register that captures 0, as BYPASS does.
 Test-Logic-Reset, entered with ``tap_trst_n`` low (asynchronously) or with five rising edges of
 ``tap_tck`` with ``tap_tms`` high, selects IDCODE, clears both test modes and withdraws a BIST start
-that the core has not yet taken. The instruction, TESTMODE and a BIST start take effect at the rising
-edge of ``tap_tck`` that leaves Update-IR or Update-DR, half a period later than in IEEE 1149.1, which
-no pin shows.
+that the core has not yet taken. The instruction, TESTMODE and a BIST start take effect at the
+rising edge of ``tap_tck`` that leaves Update-IR or Update-DR, half a period later than in IEEE
+1149.1, which no pin shows. Entered by ``tap_tms``, Test-Logic-Reset does so at the next rising edge
+of ``tap_tck``, half a period later than in IEEE 1149.1.
 
 ``tap_tdo`` changes on the falling edge of ``tap_tck``. In Shift-IR and Shift-DR it carries bit 0 of
 the register being shifted, and in every other state it is 0. It is 0 while ``tap_trst_n`` is low.
@@ -298,8 +304,12 @@ the register being shifted, and in every other state it is 0. It is 0 while ``ta
 Scan mode (TESTMODE[0]) enables every clock gate and keeps the collars in function, for scan shift
 and capture with ``scan_en``. Because the clock gates are open, every register behind one takes its
 input in every cycle, so ``est_tdata``, ``rpt_tdata`` and the core's state are undefined while scan
-mode is set and after it, even without a shift. You must assert ``rst_n`` after clearing scan mode
-and before the next search. BIST mode (TESTMODE[1]) gives the collars the 20 macros, as described below.
+mode is set and after it, even without a shift. Every ``clk`` and ``apb_pclk`` flop is on a scan
+chain, so after a shift the staged registers, ``STATUS[3]`` and the APB side of the commit and
+snapshot handshakes also hold chain data, which ``rst_n`` does not clear. After scan mode, assert
+``rst_n`` and ``apb_presetn`` together, as at power-up (section Power-up), before the next search.
+Without a shift the APB registers keep their values, so asserting ``rst_n`` alone is then enough.
+BIST mode (TESTMODE[1]) gives the collars the 20 macros, as described below.
 
 BIST
 ----
@@ -312,25 +322,30 @@ core clock. To run it:
 3. Scan IR 0x4 and shift out 22 bits until bit 20 (done) is 1, or poll the BIST register.
 4. Scan IR 0x2 and DR 0b00 to leave BIST mode.
 
-The run starts a few core cycles after Update-DR, when ``running`` rises. ``done`` rises 5,153
-core cycles after ``running`` (one cycle to clear the fail bits, 5,120 March commands, 32 cycles to
-drain the pipeline), which is 4.7 us at 1.1 GHz, and ``running`` falls one cycle after ``done``
-rises. The pass bits then hold the result until the next run starts or the core is reset. Bit
-4s + b is bank b of slice s (window positions p with p mod 4 = b), and bit 16 + m is history macro
-m (symbol counter bits 11:10 equal to m). A 1 means that the macro passed.
+The run starts when ``running`` rises, at most 4 ``clk`` cycles after the rising edge of ``tap_tck``
+that leaves Update-DR. ``done`` rises 5,153 core cycles after ``running`` (one cycle to clear the
+fail bits, 5,120 March commands, 32 cycles to drain the pipeline), which is 4.7 us at 1.1 GHz, and
+``running`` falls one cycle after ``done`` rises. The pass bits then hold the result until the next
+run starts or the core is reset. Bit 4s + b is bank b of slice s (window positions p with
+p mod 4 = b), and bit 16 + m is history macro m (symbol counter bits 11:10 equal to m). A 1 means that the
+macro passed.
 
-Setting BIST mode drops the search in progress and every queued or running job without a report.
-No search runs while BIST mode is set or a run is going. Symbols are still taken and counted in
-SYMBOLS, but they are not written into the history, and a run leaves March patterns in the banks
-and the history. When BIST mode is clear and no run is
-going, a search starts at the next valid symbol with enable set, and the history origin moves to
-it, so no copy written before BIST ends is combined.
+Setting BIST mode drops the search in progress, jobs, estimates and reports as a commit does
+(section Commit), with L the cycle in which BIST mode reaches the core. That cycle comes at most 4
+``clk`` cycles after the rising edge of ``tap_tck`` that sets BIST mode, and an estimate or report
+due in cycle L or L + 1 is still sent. No search runs while BIST mode is set or a run is going.
+Symbols are still taken and counted in SYMBOLS, but they are not written into the history, and a run
+leaves March patterns in the banks and the history. When BIST mode is clear and no run is going, a
+search starts at the next valid symbol with enable set, and the history origin moves to it, so no
+copy written before BIST ends is combined. With enable set, the search takes every valid symbol from
+the sixth rising edge of ``clk`` after the rising edge of ``tap_tck`` that clears BIST mode, or from
+the seventh if a run was going.
 
 A start without BIST mode, a start while a run is going, and a start while the core is in reset are
 ignored. A start after a finished run, with BIST mode still set, starts a new run. Clearing BIST
-mode or entering Test-Logic-Reset during a run stops it, and then ``done`` and the pass bits read 0.
-With scan mode also set, the collars stay in function, so the run tests nothing and still reads a
-pass from every macro. Clear scan mode before a BIST run.
+mode or entering Test-Logic-Reset during a run stops it at once, and then ``done`` and the pass bits
+read 0. With scan mode also set, the collars stay in function, so the run tests nothing and still
+reads a pass from every macro. Clear scan mode before a BIST run.
 
 Requests that meet
 ------------------
@@ -398,14 +413,15 @@ after its release gets.
 Reset alone         Effect in mid-traffic                              First access after release
 ==================  =================================================  ==================================================
 ``rst_n``           From cycle a + 4 on, ``est_tvalid`` and            Symbols in cycles 0 to 3 are dropped. The symbol
-                    ``rpt_tvalid`` stay low and symbols are dropped.   in cycle 4 or later is the first taken (symbol 0,
-                    Every core register returns to its reset value:    NCO phase 0, no earlier symbol in any sum), and
-                    the committed copy (enable 0, ``STATUS[0]`` 0),    ``SYMBOLS`` counts from it. No search runs until
-                    counters, last estimate and report, NCO phases,    you commit. A commit request still high when the
-                    queue, history origin and BIST results. The        core leaves reset is acknowledged without being
-                    search, the jobs and a BIST run in progress are    loaded, so you must commit again. RO, core reads
-                    dropped without a report. The APB registers keep   and commits answer PSLVERR until ``STATUS[2]``
-                    their values, ``STATUS[3]`` included               reads 0
+                    ``rpt_tvalid`` stay low, ``est_tdata`` and         in cycle 4 or later is the first taken (symbol 0,
+                    ``rpt_tdata`` read 0 and symbols are dropped.      NCO phase 0, no earlier symbol in any sum), and
+                    Every core register returns to its reset value:    ``SYMBOLS`` counts from it. No search runs until
+                    the committed copy (enable 0, ``STATUS[0]`` 0),    you commit. A commit request still high when the
+                    counters, last estimate and report, NCO phases,    core leaves reset is acknowledged without being
+                    queue, history origin and BIST results. The        loaded, so you must commit again. RO, core reads
+                    search, the jobs and a BIST run in progress are    and commits answer PSLVERR until ``STATUS[2]``
+                    dropped without a report. The APB registers keep   reads 0
+                    their values, ``STATUS[3]`` included
 ``apb_presetn``     Every APB register returns to its reset value,     A transfer whose setup phase ends by APB cycle 2
                     ``STATUS[3]`` included. The core keeps its         waits and completes in APB cycle 3. Writes take
                     committed copy and goes on searching. The          effect, and configuration registers read their

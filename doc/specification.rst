@@ -52,12 +52,13 @@ takes K·P symbols, and searches follow each other without a gap while enable is
 When the core loads a committed set in cycle L, the symbol of cycle L and the one of cycle L + 1
 belong to no search, and the new search starts with the first valid symbol from cycle L + 2 on. The
 band centers change with the symbol of cycle L, so the NCOs step by the new centers from that symbol
-on, without a phase reset. The old search is aborted in cycle L + 1. Estimates and reports due from
-cycle L + 2 on are dropped, and so are the queued and running jobs. The slices' words of symbols
-tagged before the abort still leave the broadcast and slice pipelines in the 14 cycles after it, so
-the top masks ``acc_valid`` for those 14 cycles, and the picker also discards for 16 cycles the words
-of symbols taken before the abort. A BIST start aborts the search in the same way, and the end of
-BIST restarts it like a load.
+on, without a phase reset. The old search is aborted in cycle L + 1. Every estimate due from cycle
+L + 2 on is dropped, and so is every job whose report is due from then on. An estimate or report due
+in cycle L or L + 1 is still sent. The slices' words of symbols tagged before the abort still leave
+the broadcast and slice pipelines in the 14 cycles after it, so the top masks ``acc_valid`` for
+those 14 cycles, and the picker also discards for 16 cycles the words of symbols taken before the
+abort. Setting BIST mode aborts the search in the same way, with L the cycle in which BIST mode
+reaches the core, and the end of BIST restarts it like a load.
 
 The window position of a header is the position of its last symbol (header symbol 90). You choose W
 so that the frame's header falls in the window. The frame period of DVB-S2X varies with the
@@ -256,11 +257,12 @@ in cycle t_s + 191. A report-only job lasts one cycle and drives it in t_s. A on
 the job that waits. The queue never overflows, because a search covers at least 1,024 symbols
 (1,024 cycles) and a job at most 192 cycles.
 
-A commit, BIST start or core reset drops the queued and the running job without a report. The
-search count counts the reports sent, so a search whose job is dropped is not counted, and each
-report carries the count of the reports before it. The output registers of ``est_tdata`` and
-``rpt_tdata`` are also the core's last estimate and last report, which ``LAST_EST`` and
-``LAST_RPT_*`` read. Both are 0 after reset and hold between pulses.
+A commit or the setting of BIST mode drops without a report every job whose report is due from cycle
+L + 2 on (section Searches), and a core reset drops the queued and the running job. The search count
+counts the reports sent, so a search whose job is dropped is not counted, and each report carries
+the count of the reports before it. The output registers of ``est_tdata`` and ``rpt_tdata`` are also
+the core's last estimate and last report, which ``LAST_EST`` and ``LAST_RPT_*`` read. Both are 0
+after reset and hold between pulses.
 
 Operating range
 ---------------
@@ -512,7 +514,11 @@ capture that pulsed both clocks at once would break hold on those paths.
 
 Scan mode opens every clock gate, so the delay lines and the accumulator pipeline take whatever is
 on their inputs in every cycle. The core's state is therefore undefined after scan mode, even if no
-shift took place, so you must assert ``rst_n`` after leaving scan mode and before the next search.
+shift took place. A shift also leaves chain data in the APB registers, ``STATUS[3]`` included, and
+in the APB side of the commit and snapshot handshakes, which clear only while both resets are
+asserted. After scan mode, assert ``rst_n`` and ``apb_presetn`` together, as at power-up, before
+the next search. Without a shift the APB registers keep their values, because no clock gate is in
+their domain, so asserting ``rst_n`` alone is then enough.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -564,7 +570,8 @@ facing the spine. The channels between slices are at most 12 um. In a slice the 
 two mirrored pairs along the north edge with their pins facing each pair's channel, and the
 correlators lie between the ports and the macros. Long east-west nets (symbol broadcast, result
 return, BIST command bus and scan) run in the spine below the slices, with their pipeline registers
-placed by script. Slices route on M1 to M6 with their power grid on M1, M2, M5 and M6 and pins on M6.
+placed by script. Slices route on M1 to M6 with their power grid on M1, M2, M5 and M6. Their signal
+pins are on M5 and their supply pins on M6.
 The top routes on M1 to M7, and its grid is on M8 and M9, fed by bumps on a 50 um array. Each bump
 sits on a 16 um square pad over the M9 straps. The M9 straps (2.0 um wide) stand in VDD and VSS
 pairs every 6.25 um, with a strap of one net centred on every bump column (VSS west of the channel
