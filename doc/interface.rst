@@ -365,16 +365,16 @@ Commit of an invalid set                Refused with PSLVERR and ``STATUS[3]`` s
                                         enable bit. The core keeps its set and the search in progress goes on
 Commit during core reset                Refused with PSLVERR and ``STATUS[3]`` set, as long as ``STATUS[2]``
                                         reads 1 or the APB logic sees the core reset (section Transfers)
-Commit during a search                  The core loads the set, drops the search and every job without a report
-                                        and starts a new search (section Commit)
+Commit during a search                  The core loads the set, drops the search and every job whose output is
+                                        due after cycle L + 1, and starts a new search (section Commit)
 Commit and BIST                         The core loads the set, and the BIST run goes on. The search waits for
                                         the end of BIST and then starts with the new set. The order is free
 Core reset during a busy commit         The commit is lost. ``STATUS[1]`` clears, ``STATUS[0]`` reads 0, and you
                                         must commit again
 APB reset during a busy commit          The core loads the set and the handshake completes. ``STATUS[1]`` reads
                                         1 until then, and the APB registers read their reset values
-BIST mode set during a search           The search and every job are dropped without a report. A new search
-                                        starts after BIST (section BIST)
+BIST mode set during a search           The search and every job whose output is due after cycle L + 1 are
+                                        dropped. A new search starts after BIST (section BIST)
 TAP access during a BIST run            IDCODE, BYPASS, BISTSTAT and BISTCTRL scans do not disturb the run, and
                                         a start during the run is ignored. TESTMODE with bit 1 clear, or
                                         Test-Logic-Reset, stops the run with ``done`` 0. TESTMODE with both bits
