@@ -112,6 +112,7 @@ top_verdict() {
 }
 step "top sign-off" top_verdict
 step "flat timing" bash scripts/flat_timing.sh
+step "scan enable timing" bash scripts/scan_enable_timing.sh
 
 # Measure the clock insertion across both levels for the integration notes
 for corner in SS FF; do
