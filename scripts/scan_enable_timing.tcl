@@ -249,6 +249,7 @@ if {[llength $opened]} {
 # Find the scan_en delay in the port section
 # The slice's SDC gives scan_en no delay, because every mode holds it by case analysis, so it takes the delay of
 # the scan inputs, which the tester drives in the same way.
+set before $failures
 set references {}
 set port_sets {}
 set delays {}
@@ -312,7 +313,7 @@ foreach side {max min} {
     fail "$sdc gives $source_ports no $side input delay against clk"
   }
 }
-if {$failures} {
+if {$failures > $before} {
   finish
 }
 
