@@ -540,7 +540,7 @@ dict for {name sides} $others {
 }
 close $handle
 
-# Summarize slack and settling
+# Return the lowest or highest value in one column of a dict of rows, with its key
 proc worst {rows index sense} {
   set best {}
   dict for {name row} $rows {
@@ -552,6 +552,7 @@ proc worst {rows index sense} {
   return $best
 }
 
+# Report the worst slack and the latest settling, for scan_en rising and falling
 foreach transition {rise fall} {
   set label [expr {$transition eq "rise" ? "rising" : "falling"}]
   foreach side {max min} {
