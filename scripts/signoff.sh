@@ -88,7 +88,7 @@ else
 fi
 
 # The top's sign-off runs in the background, beside the checks that do not read its results
-# Flat timing and the clock insertion read sign-off's extraction, so they wait for it.
+# Flat timing, scan enable timing and the clock insertion read sign-off's extraction, so they wait for it.
 top_status=build/signoff_logs/plhd.status
 top_console=build/signoff_logs/plhd_console.log
 rm -f "$top_status"
