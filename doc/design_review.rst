@@ -130,6 +130,26 @@ C17   Sign-off of R44 read port skew of 91.2 ps against 45.45 at  medium    The 
                                                                             again when no net beats the register as it was
                                                                             (``flow/top_eco.tcl``,
                                                                             ``flow/port_registers.tcl``)
+C18   An APB reset that began within about 13 ns after a core     high      A commit is refused with PSLVERR and STATUS[3]      +test=resets, 13 commits in APB cycle a + 1 of an
+      reset ended withdrew a commit answered OKAY (8 of 12 tries            while core_reset_seen is high                       APB reset placed from 3 ns before to 2.5 ns after
+      in one run): the power-up clear of the commit handshake               (rtl/top/plhd_apb_regs.v), so no request rises      rst_n rises: 9 lost before the fix, all refused
+      acts on the APB reset and core_reset_seen, the APB side's             while the clear can act unless a new core reset     after it. Clean run R49
+      synchronized view of the core reset, which stays high for             begins, which loses the commit as the interface
+      up to three APB cycles after the core has left reset, and             states. The snapshot handshake keeps the same
+      it took priority over the new request                                 clear (see the weaknesses below)
+C19   tap_tdo was timed to the next falling edge of TCK less 10   medium    Timed to the earliest strobe in every mode: -max    Sign-off's sdc class (open on the pending row) and
+      ns, that is to the rising edge, the late end of the strobe            8.5 ns against the rising edge, which gives the     slack class, every mode and corner. Clean run R49
+      window that the BIST vector file gives. A TDO at the pin 7            outside 3.5 ns and the block 1.5 ns. That misses
+      ns after the falling edge passed and fails a tester that              the 10 ns TAP I/O delay, which a TDO launched half
+      strobes 5 ns after it                                                 a period before its capture cannot meet, and
+                                                                            stands in signoff/pending
+C20   scan_en was held constant by case analysis in every mode    medium    scripts/scan_enable_timing.tcl frees scan_en in     make signoff (scan enable timing). A cut SE pin
+      at both levels, so its 4 ns input delay timed no path, and            shift mode and times it from its port to every SE   fails it at both levels
+      nothing checked that the enable tree, about 30,000 SE pins            pin, rising and falling, at SS and FF, flat at the  (tests/faults/scan_enable_cut.tcl, by hand). R49:
+      as far as slice 2, settles within the 10 ns tester period             top and at a slice alone, against the input delays  setup holds with more than 2.4 ns, hold fails near
+                                                                            of the level's shift constraints. The hold it       the port (signoff/pending)
+                                                                            finds missing is open: no constraint that hold
+                                                                            repair reads gives scan_en an earliest change
 ====  ==========================================================  ========  ==================================================  ==================================================
 
 Weaknesses found and not mended
@@ -173,6 +193,20 @@ a fix in the flow yet. None of them failed a sign-off class in the runs named.
   against the -30 ps that the slice is signed off for (R44: -15.4 ps); the slices' registers sat
   21 to 64 ps after the top's own mean at SS (clock insertion of R47), against 7 to 55 ps in R44.
   Flat timing passes, but with 4.6 ps to spare; why the slices moved later was not looked up.
+- The snapshot handshake keeps the power-up clear of C18, so an APB reset up to three APB cycles
+  after a core reset ends can clear a snapshot request raised after the release. It then sets the
+  APB copy to the core's reset values, which a snapshot taken in the first 15 cycles after a
+  release also gives (core in reset, configured 0, BIST 0), and RO, core reads are refused while
+  ``STATUS[2]`` reads 1. This was worked out from the RTL, not simulated.
+- Sign-off names its port budget items by mode (``output_delay/func``), so the pending row for the
+  TDO budget would also cover another output port's miss in the same mode.
+- The TDO constraint counts the block's 1.5 ns from the mean TCK arrival at the TAP's registers, as
+  sign-off's port budgets do, while the tester strobes against TCK at the pin, so the TCK insertion
+  (tens of ps) comes out of the outside's 3.5 ns.
+- The slice alone is given ``scan_en``'s earliest change from the line of its constraints that
+  names ``scan_in*`` (-30 ps), since they give ``scan_en`` none. The cut SE pin fault runs by hand
+  only: sign-off runs a fault only against a design that passes its command, and the design fails
+  the check's hold.
 - The register tree's nets are now listed three ways: ``tree_nets`` in ``flow/top_cts.tcl`` (by
   name), ``register_tree_nets`` there (a walk from the clock port through buffers, for the taps),
   and ``port_sources`` in ``flow/top_eco.tcl`` (by name again). They can disagree on repeater nets

@@ -400,8 +400,8 @@ Core to APB            status snapshot      Four-phase handshake, the core's cop
                                             acknowledge. It carries configured, core in reset, the
                                             counters, the last estimate and report, and BIST running,
                                             done and pass bits
-Core to APB            core reset           ``plhd_sync2``, used only to clear both handshakes while
-                                            both resets are asserted
+Core to APB            core reset           ``plhd_sync2``, which clears both handshakes while both
+                                            resets are asserted and refuses commits while it is high
 TCK to core            BIST start           Four-phase request and acknowledge, ``plhd_sync2`` each way
 Core to TCK            BIST done, running   ``plhd_sync2`` each. Pass bits are read only while done is
                                             set, when they are stable
@@ -425,7 +425,10 @@ section Power-up).
 The snapshot reports the core as out of reset only when it is taken 15 or more cycles after the
 core's own reset ends (cycle 18 counted from the first edge that samples ``rst_n`` high), so that the
 counters in that snapshot already include the first symbols after the release. ``STATUS[2]``, the
-refusal of RO, core reads and the refusal of commits all use this view. BIST running falls one cycle
+refusal of RO, core reads and the refusal of commits all use this view. Commits are refused as well
+while the APB side's own synchronizer of the core reset is high, because the clear of the
+handshakes can act in that time, and a commit accepted then would be withdrawn if the APB reset
+began. A short core reset can fall between two snapshots, and this refusal covers it too. BIST running falls one cycle
 after done rises, so a reader that synchronizes the two bits apart never sees both low at the end of
 a run. The BIST register and BISTSTAT show running as running and not done.
 
@@ -445,7 +448,10 @@ builder make the tree fit the design:
   arrival at SS of the ungated registers. A slice counts with its insertion delay, the mean of the
   minimum and maximum clock tree path in its slow view.
 * Hold is repaired at SS and FF with ``scan_en`` free, so that shift paths get their hold buffers
-  too. Sign-off's shift mode times them with ``scan_en`` high.
+  too. Sign-off's shift mode times them with ``scan_en`` high. The paths of ``scan_en`` itself to
+  the SE pins are timed by ``scripts/scan_enable_timing.tcl``. No constraint that hold repair reads
+  gives ``scan_en`` an earliest change, so their hold is not repaired, which that check reports as
+  a miss.
 
 At the top more corrections follow. A register more than 40 um from its leaf driver moves to a
 nearer leaf of similar arrival. A gated branch whose registers arrive more than 20 ps after the

@@ -9,24 +9,26 @@ memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed top of run R47: four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
 
-**Signed off at both levels: SIGNOFF PASS for plhd_slice and plhd, all four modes.** Both levels
-go from RTL to GDS with `make gds`, `make views` adds the hand-off views, and `make signoff` runs
-the sign-off command on each level and the project's own checks. R47 is `make -j2 signoff` from a
-clean clone of c5ea8fc, whose top tree stage feeds late own leaves through tap buffers (design
-review C17); it was stopped in the top's first ECO round and went on at e7391ed, which mends the
-ECO's port skew step, from the top's ECO on (no earlier stage's sources changed). The slice gives
-SIGNOFF PASS (29 passed; setup +15.1 ps, hold +8.6 ps), and every own check passes, flat timing in
-all eight sessions too. R47's top passed every item but one: the `plhd:clocks` row that
-`signoff/pending` still held for R44's port skew, which sign-off fails once its class passes.
-Commit 10f037c removed the row, and R48, the top's sign-off on R47's build at that commit, gives
-SIGNOFF PASS plhd, 30 passed (setup +3.9 ps, hold +6.0 ps, port skew 35.9 ps against 45.45, IR
-1.79%). See Release 1.0 below for what that rests on and what has not run. Open, in
-`signoff/pending` with its figure: decoding of the PLS code below +4 dB. A whole clean run takes
-about 4 h on this machine (R38, R42, R44, R47).
+**Not signed off.** Release 1.0 (commit 10f037c, built by run R47 and signed off at both levels by
+R47 and R48) carries three faults found at its ports and in its constraints, cases C18 to C20 of
+doc/design_review.rst: a commit answered OKAY was lost when an APB reset began just after a core
+reset ended, `tap_tdo` was timed to the late end of the tester's strobe window, and `scan_en` was
+timed nowhere. Commit 54ccb43 refuses a commit while the APB side still sees the core reset and
+times `tap_tdo` to the earliest strobe, and `scripts/scan_enable_timing.sh` times `scan_en` to every
+SE pin. Run R49, `make -j2 signoff` from a clean clone of 54ccb43, rebuilds both levels. Its clone
+was brought to d874be8 (the bench's new test) before the slice's sign-off and to a90ce1b (the
+documents and the scan enable check) before the top's, and neither changes an input of a layout
+stage. R49's slice gives SIGNOFF PASS
+(29 passed, R47's figures). Open in `signoff/pending`: the TDO output budget (3.5 ns against the
+specification's 10 ns TAP I/O delay, which a TDO launched half a period before its capture cannot
+meet, so the top's best verdict is SIGNOFF OPEN), `scan_en` hold at the SE pins (see Status), and
+decoding of the PLS code below +4 dB. A whole clean run takes about 4 to 5.5 h on this machine (R38,
+R42, R44, R47, R49).
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`. The slice's reset register
-(design review C5, flat timing of R28, run R29) is such a change.
+(design review C5, flat timing of R28, run R29) is such a change, and so is the commit refusal of
+54ccb43 (C18, the bench's `resets` test).
 
 ## Status
 
@@ -64,6 +66,8 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
 | Clock-pin slew at TT, top | 60 ps | 54.4 ps | R47 |
 | Port skew, top | 45.45 ps (5% of the period) | 35.9 ps at FF (`u_detector.u_return.near_sum_q[59]`; 26.3 at SS, 32.2 at TT; 0 of 194 port registers over). R44: 91.2 ps, 3 over, left so by the tree stage; trial R45 of an ECO step: 115.9 ps | R47 |
+| TAP I/O delay | 10 ns in and out | `tap_tms`, `tap_tdi` 10 ns in; `tap_tdo` 3.5 ns out to the earliest strobe, 5 ns after the falling edge of TCK (miss, in `signoff/pending`) | 54ccb43 (constraints) |
+| `scan_en` to every SE pin, 4 ns in, 10 ns tester period | slack 0, rise and fall, SS and FF | slice alone (-30 ps earliest change, as its other inputs): setup +2,444.4 ps, hold -29.1 ps at FF (42 SE pins on the first `scan_en` buffer; -19.5 at SS), settled 1,435.0 ps after the pin at SS (miss, in `signoff/pending`); top flat: not in yet | R49 (`scripts/scan_enable_timing.sh`) |
 | Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS, 29 passed (R47); top SIGNOFF PASS, 30 passed (R48, on R47's build at 10f037c; R47's own verdict failed on the stale `plhd:clocks` pending row alone) | R47, R48 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
@@ -83,27 +87,19 @@ slices' scan inputs, listed as a fault of the command until R19, were mended in 
 `[[inserted]]` holds the slices' `scan_in` pins at 0 in the functional comparison, and `equiv`
 passes in R21 and R24.
 
-## Release 1.0
+## Release
 
-Release 1.0 is commit 10f037c's design, with the records of the commits after it. Both levels are
-signed off on one build: run R47, `make -j2 signoff` from a clean clone of c5ea8fc, brought to
-e7391ed from the top's ECO on (the stages before it have the same sources at both commits), gave
-SIGNOFF PASS plhd_slice (29 passed) and passed every own check: floorplan and scan targets, cell
-and hold-buffer targets, the scan flush of all 20 chains from the chain description, BIST through
-the TAP by the vector file from all 20 macros, the four-state run, the proofs of the equivalent
-mutants, and flat timing with its hop budgets in all eight sessions. Run R48, the top's sign-off
-on that build at 10f037c, which differs from e7391ed only in `signoff/pending`, gave SIGNOFF PASS
-plhd (30 passed). The hand-off views and the test descriptions are `make views`' (see Use), and
-doc/integration.rst holds R47's power, IR drop and clock insertion.
+Release 1.0 is commit 10f037c's design. Run R47, `make -j2 signoff` from a clean clone of c5ea8fc
+brought to e7391ed from the top's ECO on, gave SIGNOFF PASS plhd_slice and passed every own check,
+and R48, the top's sign-off on that build at 10f037c, gave SIGNOFF PASS plhd. It carries faults
+C18 to C20 of the design review, so it must not be used where an APB reset can follow a core reset
+within about 13 ns, and its constraints give neither the TDO budget nor any `scan_en` timing.
 
-What this does not include: no single `make signoff` from a clean clone of 10f037c has run in one
-piece; it is expected to give the same databases and verdicts, since no design input differs and
-the thread counts are pinned, and it is the next `make signoff`. Open at 1.0: `pls_decode_min_snr`
-(the PLS code is decoded reliably only from +4 dB; 15 of 300 at -10 dB), in `signoff/pending`, so
-`signoff run --release`, which fails on an open item, would not pass. The commits after 10f037c
-change records alone (README, doc/, runs/), no design, flow or sign-off input. Thin margins in R47, listed
-with the other weaknesses in doc/design_review.rst: port skew 9.6 ps inside its limit at FF, the
-earliest data at a slice pin 4.6 ps, and the top's hold buffers at 9.16% of cell area against 10%.
+No later release stands. The design after 54ccb43 mends C18 and C19 and checks C20, and R49 builds
+it, but it is not signed off: the TDO output budget cannot reach the specification's 10 ns, and
+`scan_en` misses hold at SE pins near its port at both levels, because no constraint that hold
+repair reads gives `scan_en` an earliest change. Repairing that hold needs a flow change and a new
+clean run of both levels.
 
 ## Use
 
