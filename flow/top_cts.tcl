@@ -481,8 +481,13 @@ foreach leaf $port_leaves {
     set arrival [pin_arrival [get_pins "[[$nearest getInst] getName]/[[$nearest getMTerm] getName]"]]
     if {$arrival < $aim - 200 || $arrival > $aim - 20} continue
     lassign [$nearest getAvgXY] found pin_x pin_y
-    lappend candidates [list $net $pin_x $pin_y]
+    lappend candidates [list $net $pin_x $pin_y $distance]
   }
+
+  # Try the eight nearest sources only
+  # Each choice costs a timing update of the whole top, about 12 s, and a leaf in the middle of the top has up to
+  # 90 sources within reach (run R49, where one leaf took 70 minutes).
+  set candidates [lrange [lsort -real -index 3 $candidates] 0 7]
   set best ""
   set best_error [expr {$mean - $aim}]
   set name "clk_port_tap_[expr {$tapped + 1}]"

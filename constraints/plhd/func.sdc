@@ -78,6 +78,9 @@ set_input_delay {*}$core_clock -max 10 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 10 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+# The flow frees scan_en for hold repair. Its earliest change at the tester's rate, at the clock edge, lets that
+# repair cover the paths to the SE pins, and without a -max delay their setup is left to scan enable timing.
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 # A chain may start on an apb_pclk register. The crossing bound above ignores clock latency, but the scan ports'
 # delays count from the clk tree's mean arrival, so such a path keeps only the period less that arrival
 # (scan_in[16] to u_apb_regs.prdata[0] missed by 70 ps after the tree in run R24). The ports carry no data in this

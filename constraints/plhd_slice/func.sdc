@@ -44,3 +44,6 @@ set_input_delay {*}$outside -max 600 $slice_inputs
 set_input_delay {*}$outside -min -30 $slice_inputs
 set_output_delay {*}$outside -max 600 $slice_outputs
 set_output_delay {*}$outside -min 0 $slice_outputs
+# The flow frees scan_en for hold repair. The earliest change of the other inputs lets that repair cover the paths
+# to the SE pins, and without a -max delay their setup is left to scan enable timing.
+set_input_delay {*}$outside -min -30 [get_ports scan_en]
