@@ -146,10 +146,17 @@ C19   tap_tdo was timed to the next falling edge of TCK less 10   medium    Time
 C20   scan_en was held constant by case analysis in every mode    medium    scripts/scan_enable_timing.tcl frees scan_en in     make signoff (scan enable timing). A cut SE pin
       at both levels, so its 4 ns input delay timed no path, and            shift mode and times it from its port to every SE   fails it at both levels
       nothing checked that the enable tree, about 30,000 SE pins            pin, rising and falling, at SS and FF, flat at the  (tests/faults/scan_enable_cut.tcl, by hand). R49:
-      as far as slice 2, settles within the 10 ns tester period             top and at a slice alone, against the input delays  setup holds with more than 2.4 ns, hold fails near
-                                                                            of the level's shift constraints. The hold it       the port (signoff/pending)
-                                                                            finds missing is open: no constraint that hold
-                                                                            repair reads gives scan_en an earliest change
+      as far as slice 2, settles within the 10 ns tester period             top and at a slice alone, against the input delays  hold -29.1 ps at FF (slice) and -56.5 ps at SS
+                                                                            of the level's shift constraints. Each level's      (top tree). Trials R51 and R52 at the tree stage:
+                                                                            func.sdc now gives scan_en its earliest change      slice +20.0 ps at FF; top -15.0 ps at FF before
+                                                                            (-min alone: 0 ps at the top, -30 ps at the         the later hold repairs (from -43.5). No routed or
+                                                                            slice), so that the hold repair that frees scan_en  signed-off run yet
+                                                                            covers these paths
+C21   R49's top tree stage timed every source within 160 um for   medium    The tap step tries the eight nearest sources of     Trial R50 on R49's tree: 25 minutes for the stage,
+      a late own leaf, four choices each with a timing update of            each late leaf (flow/top_cts.tcl)                   three leaves tapped to -1.6 to -6.9 ps of their
+      the whole top (about 12 s): 90 sources for one leaf took                                                                  aims, port registers within 39.9 ps at SS. No
+      70 minutes, and the four late leaves would have taken                                                                     routed run yet
+      about five hours
 ====  ==========================================================  ========  ==================================================  ==================================================
 
 Weaknesses found and not mended
@@ -205,8 +212,8 @@ a fix in the flow yet. None of them failed a sign-off class in the runs named.
   (tens of ps) comes out of the outside's 3.5 ns.
 - The slice alone is given ``scan_en``'s earliest change from the line of its constraints that
   names ``scan_in*`` (-30 ps), since they give ``scan_en`` none. The cut SE pin fault runs by hand
-  only: sign-off runs a fault only against a design that passes its command, and the design fails
-  the check's hold.
+  only: sign-off runs a fault only against a design that passes its command, and R49's design
+  fails the check's hold.
 - The register tree's nets are now listed three ways: ``tree_nets`` in ``flow/top_cts.tcl`` (by
   name), ``register_tree_nets`` there (a walk from the clock port through buffers, for the taps),
   and ``port_sources`` in ``flow/top_eco.tcl`` (by name again). They can disagree on repeater nets

@@ -15,15 +15,19 @@ doc/design_review.rst: a commit answered OKAY was lost when an APB reset began j
 reset ended, `tap_tdo` was timed to the late end of the tester's strobe window, and `scan_en` was
 timed nowhere. Commit 54ccb43 refuses a commit while the APB side still sees the core reset and
 times `tap_tdo` to the earliest strobe, and `scripts/scan_enable_timing.sh` times `scan_en` to every
-SE pin. Run R49, `make -j2 signoff` from a clean clone of 54ccb43, rebuilds both levels. Its clone
-was brought to d874be8 (the bench's new test) before the slice's sign-off and to a90ce1b (the
-documents and the scan enable check) before the top's, and neither changes an input of a layout
-stage. R49's slice gives SIGNOFF PASS
-(29 passed, R47's figures). Open in `signoff/pending`: the TDO output budget (3.5 ns against the
-specification's 10 ns TAP I/O delay, which a TDO launched half a period before its capture cannot
-meet, so the top's best verdict is SIGNOFF OPEN), `scan_en` hold at the SE pins (see Status), and
-decoding of the PLS code below +4 dB. A whole clean run takes about 4 to 5.5 h on this machine (R38,
-R42, R44, R47, R49).
+SE pin. Run R49, `make -j2 signoff` from a clean clone of 54ccb43, rebuilt the slice with SIGNOFF
+PASS (29 passed, R47's figures) and was stopped in the top's tree stage, whose tap search would have
+taken about five hours on the new placement (C21). By hand on R49's databases, the new check found
+`scan_en` missing hold at SE pins near its port at both levels, because no constraint that hold
+repair reads gave it an earliest change. 90096bf cuts the tap search to the eight nearest sources
+(trial R50: the tree stage in 25 minutes) and gives `scan_en` its earliest change in each level's
+`func.sdc` (trials at the tree stage: the slice meets hold at its SE pins, R51, and the top's worst
+goes from -43.5 to -15.0 ps at FF before its later hold repairs, R52). No clean `make signoff`
+has run at 90096bf, so nothing of the top after its placement exists for the current design. Open
+in `signoff/pending`: the TDO output budget (3.5 ns against the specification's 10 ns TAP I/O
+delay, which a TDO launched half a period before its capture cannot meet, so the top's best verdict
+is SIGNOFF OPEN), `scan_en` hold until a routed run shows it met, and decoding of the PLS code below
++4 dB. A whole clean run takes about 4 to 5 h on this machine (R38, R42, R44, R47).
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`. The slice's reset register
@@ -32,8 +36,10 @@ report, a review or a failing test, and is recorded in `runs/runs.rst`. The slic
 
 ## Status
 
-Each figure names the commit and run that made it. The checks that CI runs on every landing are in
-`scripts/ci.sh`; `make signoff` runs `scripts/signoff.sh`.
+Each figure names the commit and run that made it. Figures of R47 and R48 are release 1.0's design
+(10f037c). R49 built 54ccb43's slice, which is release 1.0's, and stopped before routing the top.
+Neither level has been routed with the constraints of 90096bf. The checks that CI runs on every
+landing are in `scripts/ci.sh`; `make signoff` runs `scripts/signoff.sh`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -67,13 +73,13 @@ Each figure names the commit and run that made it. The checks that CI runs on ev
 | Clock-pin slew at TT, top | 60 ps | 54.4 ps | R47 |
 | Port skew, top | 45.45 ps (5% of the period) | 35.9 ps at FF (`u_detector.u_return.near_sum_q[59]`; 26.3 at SS, 32.2 at TT; 0 of 194 port registers over). R44: 91.2 ps, 3 over, left so by the tree stage; trial R45 of an ECO step: 115.9 ps | R47 |
 | TAP I/O delay | 10 ns in and out | `tap_tms`, `tap_tdi` 10 ns in; `tap_tdo` 3.5 ns out to the earliest strobe, 5 ns after the falling edge of TCK (miss, in `signoff/pending`) | 54ccb43 (constraints) |
-| `scan_en` to every SE pin, 4 ns in, 10 ns tester period | slack 0, rise and fall, SS and FF | slice alone (-30 ps earliest change, as its other inputs): setup +2,444.4 ps, hold -29.1 ps at FF (42 SE pins on the first `scan_en` buffer; -19.5 at SS), settled 1,435.0 ps after the pin at SS (miss, in `signoff/pending`); top flat: not in yet | R49 (`scripts/scan_enable_timing.sh`) |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | slice SIGNOFF PASS, 29 passed (R47); top SIGNOFF PASS, 30 passed (R48, on R47's build at 10f037c; R47's own verdict failed on the stale `plhd:clocks` pending row alone) | R47, R48 |
+| `scan_en` to every SE pin, 4 ns in, 10 ns tester period | slack 0, rise and fall, SS and FF | R49 (before the fix): slice alone -29.1 ps hold at FF (42 SE pins on the first `scan_en` buffer, flow's extraction), top -56.5 ps at SS on its tree (ideal wires); setup at least +2,444.4 ps. Tree stage with the fix: slice +20.0 ps at FF (R51), top -15.0 ps at FF and -1.5 ps at SS before the later hold repairs (R52). Not routed yet (in `signoff/pending`) | R49, R51, R52 (`scripts/scan_enable_timing.tcl`) |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | 54ccb43: slice SIGNOFF PASS, 29 passed (R49); top not run (R49 stopped in its tree stage), at best SIGNOFF OPEN on the TDO budget. 90096bf: not run. Release 1.0: slice SIGNOFF PASS, 29 passed (R47); top SIGNOFF PASS, 30 passed (R48, on R47's build at 10f037c) | R49; R47, R48 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
 count each macro at the specification's figure. Every miss stands in `signoff/pending` with its
-figure. R47 is `make -j2 signoff` from a clean clone of c5ea8fc, stopped in the top's first ECO round and gone on from the top's ECO at e7391ed, and `runs/signoff.csv` holds its figures of both levels (`--record`); R48 is the top's sign-off again on R47's build at 10f037c (SIGNOFF PASS); R46 is a trial of c5ea8fc's tree stage on R44's placement. R44 is `make -j2 signoff` from a clean clone of 474f7a1; R45 is a trial of the top's ECO with a port skew step (an earlier form of 5e76b4c) on a copy of R44's routed top, by hand, judged by sign-off's timing group alone. R42 is `make -j2 signoff` from a clean clone of 08323b2; R43 is a trial of c468e10 on a copy of R38's slice (timing class and flat timing only). R41 ran 43c1bac's second ECO round and trim by hand on R39's database, then `make signoff` there (not a clean run; the top failed levels alone). R38 is `make -j2 signoff` from a clean clone of 2bfa50f; R39 reruns the top from its ECO in a copy of R38's folder at 4e31c7d, and R40 was a trial on a copy of R38's slice. R36 is `make -j2 signoff` from a clean clone of 67e30c0, and R37 its ECO of 36f64c6. R34 is `make -j2 signoff` from a clean clone (slice at f64b2a5, its sign-off at bc6a09e, the top
+figure. R49 is `make -j2 signoff` from a clean clone of 54ccb43, stopped in the top's tree stage, and R50 to R52 are trials of the tree stage on copies of R49's databases. R47 is `make -j2 signoff` from a clean clone of c5ea8fc, stopped in the top's first ECO round and gone on from the top's ECO at e7391ed, and `runs/signoff.csv` holds its figures of both levels (`--record`); R48 is the top's sign-off again on R47's build at 10f037c (SIGNOFF PASS); R46 is a trial of c5ea8fc's tree stage on R44's placement. R44 is `make -j2 signoff` from a clean clone of 474f7a1; R45 is a trial of the top's ECO with a port skew step (an earlier form of 5e76b4c) on a copy of R44's routed top, by hand, judged by sign-off's timing group alone. R42 is `make -j2 signoff` from a clean clone of 08323b2; R43 is a trial of c468e10 on a copy of R38's slice (timing class and flat timing only). R41 ran 43c1bac's second ECO round and trim by hand on R39's database, then `make signoff` there (not a clean run; the top failed levels alone). R38 is `make -j2 signoff` from a clean clone of 2bfa50f; R39 reruns the top from its ECO in a copy of R38's folder at 4e31c7d, and R40 was a trial on a copy of R38's slice. R36 is `make -j2 signoff` from a clean clone of 67e30c0, and R37 its ECO of 36f64c6. R34 is `make -j2 signoff` from a clean clone (slice at f64b2a5, its sign-off at bc6a09e, the top
 restarted at fbc284f and pulled to e2cfc68 before its ECO), R33 tried the registers at the slices'
 pins on R31's grid, and R35 tried an ECO that reroutes only the changed nets. R32 is `make -j2 signoff` from a clean clone of commit 4aa5329, whose slice part passed and
 whose top part was stopped in the tree stage; R29 is `make slice-views` in a new build folder at
@@ -95,11 +101,9 @@ and R48, the top's sign-off on that build at 10f037c, gave SIGNOFF PASS plhd. It
 C18 to C20 of the design review, so it must not be used where an APB reset can follow a core reset
 within about 13 ns, and its constraints give neither the TDO budget nor any `scan_en` timing.
 
-No later release stands. The design after 54ccb43 mends C18 and C19 and checks C20, and R49 builds
-it, but it is not signed off: the TDO output budget cannot reach the specification's 10 ns, and
-`scan_en` misses hold at SE pins near its port at both levels, because no constraint that hold
-repair reads gives `scan_en` an earliest change. Repairing that hold needs a flow change and a new
-clean run of both levels.
+No later release stands. The design from 54ccb43 on mends C18 and C19, a90ce1b checks C20, and
+90096bf gives `scan_en` the constraint that its hold repair needs, but that design has not been
+built and signed off in one clean run. The TDO output budget stays open, since the specification's 10 ns cannot be met.
 
 ## Use
 
@@ -114,6 +118,7 @@ clean run of both levels.
 | `make signoff` | `make gds` and `make views`, then `signoff run` on the slice and the top and the own checks (`scripts/signoff.sh`); with `make -j2 signoff` the slice's part runs beside the top's stages |
 | `scripts/gate_sim.sh scan`, `scripts/gate_sim.sh bist` | Scan flush of every chain, and BIST through the TAP, on the final netlists |
 | `scripts/xcheck.sh` | Four-state run in Icarus: no control output unknown after reset |
+| `scripts/scan_enable_timing.sh` | `scan_en` from its port to every SE pin, rising and falling, at SS and FF, at the top flat and at a slice alone |
 | `scripts/flat_timing.sh` | Both levels' final netlists and parasitics timed together, every mode at SS and FF, with the hop budgets |
 | `CORNER=SS sta -exit scripts/clock_insertion.tcl` | Clock insertion and skew from each clock port to the registers of both levels |
 | `LEVEL=plhd_slice openroad -exit scripts/check_targets.tcl` | SLVT share, hold-buffer area and chains of a routed level |
