@@ -148,8 +148,8 @@ C20   scan_en was held constant by case analysis in every mode    medium    scri
       nothing checked that the enable tree, about 30,000 SE pins            pin, rising and falling, at SS and FF, flat at the  (tests/faults/scan_enable_cut.tcl, by hand). R49:
       as far as slice 2, settles within the 10 ns tester period             top and at a slice alone, against the input delays  hold -29.1 ps at FF (slice) and -56.5 ps at SS
                                                                             of the level's shift constraints. Each level's      (top tree). Trials R51 and R52 at the tree stage:
-                                                                            func.sdc now gives scan_en its earliest change      slice +20.0 ps at FF; top -15.0 ps at FF before
-                                                                            (-min alone: 0 ps at the top, -30 ps at the         the later hold repairs (from -43.5). No routed or
+                                                                            func.sdc now gives scan_en its earliest change      slice +20.0 ps at FF; top -2.7 ps at FF at the end
+                                                                            (-min alone: 0 ps at the top, -30 ps at the         of its tree stage (from -43.5). No routed or
                                                                             slice), so that the hold repair that frees scan_en  signed-off run yet
                                                                             covers these paths
 C21   R49's top tree stage timed every source within 160 um for   medium    The tap step tries the eight nearest sources of     Trial R50 on R49's tree: 25 minutes for the stage,

@@ -22,7 +22,7 @@ taken about five hours on the new placement (C21). By hand on R49's databases, t
 repair reads gave it an earliest change. 90096bf cuts the tap search to the eight nearest sources
 (trial R50: the tree stage in 25 minutes) and gives `scan_en` its earliest change in each level's
 `func.sdc` (trials at the tree stage: the slice meets hold at its SE pins, R51, and the top's worst
-goes from -43.5 to -15.0 ps at FF before its later hold repairs, R52). No clean `make signoff`
+goes from -43.5 to -2.7 ps at FF at the end of its tree stage, R52). No clean `make signoff`
 has run at 90096bf, so nothing of the top after its placement exists for the current design. Open
 in `signoff/pending`: the TDO output budget (3.5 ns against the specification's 10 ns TAP I/O
 delay, which a TDO launched half a period before its capture cannot meet, so the top's best verdict
@@ -73,7 +73,7 @@ landing are in `scripts/ci.sh`; `make signoff` runs `scripts/signoff.sh`.
 | Clock-pin slew at TT, top | 60 ps | 54.4 ps | R47 |
 | Port skew, top | 45.45 ps (5% of the period) | 35.9 ps at FF (`u_detector.u_return.near_sum_q[59]`; 26.3 at SS, 32.2 at TT; 0 of 194 port registers over). R44: 91.2 ps, 3 over, left so by the tree stage; trial R45 of an ECO step: 115.9 ps | R47 |
 | TAP I/O delay | 10 ns in and out | `tap_tms`, `tap_tdi` 10 ns in; `tap_tdo` 3.5 ns out to the earliest strobe, 5 ns after the falling edge of TCK (miss, in `signoff/pending`) | 54ccb43 (constraints) |
-| `scan_en` to every SE pin, 4 ns in, 10 ns tester period | slack 0, rise and fall, SS and FF | R49 (before the fix): slice alone -29.1 ps hold at FF (42 SE pins on the first `scan_en` buffer, flow's extraction), top -56.5 ps at SS on its tree (ideal wires); setup at least +2,444.4 ps. Tree stage with the fix: slice +20.0 ps at FF (R51), top -15.0 ps at FF and -1.5 ps at SS before the later hold repairs (R52). Not routed yet (in `signoff/pending`) | R49, R51, R52 (`scripts/scan_enable_timing.tcl`) |
+| `scan_en` to every SE pin, 4 ns in, 10 ns tester period | slack 0, rise and fall, SS and FF | R49 (before the fix): slice alone -29.1 ps hold at FF (42 SE pins on the first `scan_en` buffer, flow's extraction), top -56.5 ps at SS on its tree (ideal wires); setup at least +2,444.4 ps. Tree stage with the fix: slice +20.0 ps at FF (R51), top -2.7 ps at FF and +22.8 ps at SS at the end of its tree stage, before the global route's and the ECO's hold repairs (R52). Not routed yet (in `signoff/pending`) | R49, R51, R52 (`scripts/scan_enable_timing.tcl`) |
 | Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | 54ccb43: slice SIGNOFF PASS, 29 passed (R49); top not run (R49 stopped in its tree stage), at best SIGNOFF OPEN on the TDO budget. 90096bf: not run. Release 1.0: slice SIGNOFF PASS, 29 passed (R47); top SIGNOFF PASS, 30 passed (R48, on R47's build at 10f037c) | R49; R47, R48 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
