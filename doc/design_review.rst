@@ -147,10 +147,10 @@ C20   scan_en was held constant by case analysis in every mode    medium    scri
       at both levels, so its 4 ns input delay timed no path, and            shift mode and times it from its port to every SE   fails it at both levels
       nothing checked that the enable tree, about 30,000 SE pins            pin, rising and falling, at SS and FF, flat at the  (tests/faults/scan_enable_cut.tcl, by hand). R49:
       as far as slice 2, settles within the 10 ns tester period             top and at a slice alone, against the input delays  hold -29.1 ps at FF (slice) and -56.5 ps at SS
-                                                                            of the level's shift constraints. Each level's      (top tree). Trials R51 and R52 at the tree stage:
-                                                                            func.sdc now gives scan_en its earliest change      slice +20.0 ps at FF; top -2.7 ps at FF at the end
-                                                                            (-min alone: 0 ps at the top, -30 ps at the         of its tree stage (from -43.5). No routed or
-                                                                            slice), so that the hold repair that frees scan_en  signed-off run yet
+                                                                            of the level's shift constraints. Each level's      (top tree). With the constraint: slice routed
+                                                                            func.sdc now gives scan_en its earliest change      +18.9 ps at FF (R53); top -2.7 ps at FF at the end
+                                                                            (-min alone: 0 ps at the top, -30 ps at the         of its tree stage (trial R52, from -43.5), not
+                                                                            slice), so that the hold repair that frees scan_en  routed yet
                                                                             covers these paths
 C21   R49's top tree stage timed every source within 160 um for   medium    The tap step tries the eight nearest sources of     Trial R50 on R49's tree: 25 minutes for the stage,
       a late own leaf, four choices each with a timing update of            each late leaf (flow/top_cts.tcl)                   three leaves tapped to -1.6 to -6.9 ps of their

@@ -303,8 +303,8 @@ slice's scan input. Chains 16 to 19 are the top's own. Set up the test as follow
 Change ``scan_en`` from 0 to 4 ns after a clock edge, as for the other scan ports. On the top's
 tree with ideal wires (run R52) it reaches every SE pin within 2.65 ns of the port at SS, slice 2 at
 the end of the long leg last, with 3.1 ns of setup slack left at 100 MHz. Routed wires add to that:
-a slice alone settles within 0.99 ns of its pin on its tree with ideal wires and within 1.44 ns on its
-routed layout (run R49). The routed top has not been measured with ``scripts/scan_enable_timing.sh``
+a slice alone settles within 0.99 ns of its pin on its tree with ideal wires (run R49) and within
+1.46 ns on its routed layout (run R53). The routed top has not been measured with ``scripts/scan_enable_timing.sh``
 yet.
 
 A lockup latch (DLLx1, open while its clock is low) stands wherever a chain passes from

@@ -23,10 +23,11 @@ repair reads gave it an earliest change. 90096bf cuts the tap search to the eigh
 (trial R50: the tree stage in 25 minutes) and gives `scan_en` its earliest change in each level's
 `func.sdc` (trials at the tree stage: the slice meets hold at its SE pins, R51, and the top's worst
 goes from -43.5 to -2.7 ps at FF at the end of its tree stage, R52). No clean `make signoff`
-has run at 90096bf, so nothing of the top after its placement exists for the current design. Open
+has run at 90096bf. R53 built and signed off the slice alone at a9c1f76 (SIGNOFF PASS, 29 passed, setup +5.2 ps, `scan_en` hold
+met), and nothing of the current top after its placement exists. Open
 in `signoff/pending`: the TDO output budget (3.5 ns against the specification's 10 ns TAP I/O
 delay, which a TDO launched half a period before its capture cannot meet, so the top's best verdict
-is SIGNOFF OPEN), `scan_en` hold until a routed run shows it met, and decoding of the PLS code below
+is SIGNOFF OPEN), `scan_en` hold at the top until a routed top shows it met, and decoding of the PLS code below
 +4 dB. A whole clean run takes about 4 to 5 h on this machine (R38, R42, R44, R47).
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
@@ -38,13 +39,14 @@ report, a review or a failing test, and is recorded in `runs/runs.rst`. The slic
 
 Each figure names the commit and run that made it. Figures of R47 and R48 are release 1.0's design
 (10f037c). R49 built 54ccb43's slice, which is release 1.0's, and stopped before routing the top.
-Neither level has been routed with the constraints of 90096bf. The checks that CI runs on every
+R53 is the slice of a9c1f76, whose constraints include 90096bf's, and the top has not been routed
+with them. The checks that CI runs on every
 landing are in `scripts/ci.sh`; `make signoff` runs `scripts/signoff.sh`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +15.1 ps (setup slack at SS, `u_products.history_q[570]` to `u_products.lag[3].qq[13]`; the same in R44) | R47 at c5ea8fc (clean clone) |
-| Hold at FF and SS, slice, all four modes | 0 | +8.6 ps (FF), +23.4 ps (SS) | R47 |
+| Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +15.1 ps (setup slack at SS, `u_products.history_q[570]` to `u_products.lag[3].qq[13]`; the same in R44 and R49). With `scan_en`'s constraint: +5.2 ps (R53) | R47 at c5ea8fc (clean clone); R53 at a9c1f76 |
+| Hold at FF and SS, slice, all four modes | 0 | +8.6 ps (FF), +23.4 ps (SS); R53: +8.1 ps | R47, R53 |
 | Core clock at SS, top | WNS 0 at sign-off | +3.9 ps (`u_detector.u_picker.second_energy[3]` to `job_energy[18]`; R44: +5.9) | R47: clean clone of c5ea8fc, the top's ECO on at e7391ed |
 | Hold, top | 0 | +6.0 ps, every mode (R44: +2.1) | R47 |
 | Flat timing across the levels | 0, and the hop budgets | pass in all eight sessions: setup +3.9 ps (SS), hold +6.0 ps (FF); the slice's hop share at most 272.9 of 282 ps, the top's at most 410.3 of 600; earliest data at a slice pin -25.4 ps against -30 (R44: 273.1, 410.0, -15.4) | R47 (`scripts/flat_timing.sh`) |
@@ -73,7 +75,7 @@ landing are in `scripts/ci.sh`; `make signoff` runs `scripts/signoff.sh`.
 | Clock-pin slew at TT, top | 60 ps | 54.4 ps | R47 |
 | Port skew, top | 45.45 ps (5% of the period) | 35.9 ps at FF (`u_detector.u_return.near_sum_q[59]`; 26.3 at SS, 32.2 at TT; 0 of 194 port registers over). R44: 91.2 ps, 3 over, left so by the tree stage; trial R45 of an ECO step: 115.9 ps | R47 |
 | TAP I/O delay | 10 ns in and out | `tap_tms`, `tap_tdi` 10 ns in; `tap_tdo` 3.5 ns out to the earliest strobe, 5 ns after the falling edge of TCK (miss, in `signoff/pending`) | 54ccb43 (constraints) |
-| `scan_en` to every SE pin, 4 ns in, 10 ns tester period | slack 0, rise and fall, SS and FF | R49 (before the fix): slice alone -29.1 ps hold at FF (42 SE pins on the first `scan_en` buffer, flow's extraction), top -56.5 ps at SS on its tree (ideal wires); setup at least +2,444.4 ps. Tree stage with the fix: slice +20.0 ps at FF (R51), top -2.7 ps at FF and +22.8 ps at SS at the end of its tree stage, before the global route's and the ECO's hold repairs (R52). Not routed yet (in `signoff/pending`) | R49, R51, R52 (`scripts/scan_enable_timing.tcl`) |
+| `scan_en` to every SE pin, 4 ns in, 10 ns tester period | slack 0, rise and fall, SS and FF | R49 (before the fix): slice alone -29.1 ps hold at FF (42 SE pins on the first `scan_en` buffer, flow's extraction), top -56.5 ps at SS on its tree (ideal wires); setup at least +2,444.4 ps. With the fix: slice routed +18.9 ps at FF, +79.9 at SS, setup +2,421.0 ps, settled 1,455.7 ps after its pin at SS (R53); top -2.7 ps at FF and +22.8 ps at SS at the end of its tree stage, before the global route's and the ECO's hold repairs (R52), not routed (in `signoff/pending`) | R49, R52, R53 (`scripts/scan_enable_timing.tcl`) |
 | Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | 54ccb43: slice SIGNOFF PASS, 29 passed (R49); top not run (R49 stopped in its tree stage), at best SIGNOFF OPEN on the TDO budget. 90096bf: not run. Release 1.0: slice SIGNOFF PASS, 29 passed (R47); top SIGNOFF PASS, 30 passed (R48, on R47's build at 10f037c) | R49; R47, R48 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
