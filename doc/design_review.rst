@@ -210,10 +210,15 @@ a fix in the flow yet. None of them failed a sign-off class in the runs named.
 - The TDO constraint counts the block's 1.5 ns from the mean TCK arrival at the TAP's registers, as
   sign-off's port budgets do, while the tester strobes against TCK at the pin, so the TCK insertion
   (tens of ps) comes out of the outside's 3.5 ns.
-- The slice alone is given ``scan_en``'s earliest change from the line of its constraints that
-  names ``scan_in*`` (-30 ps), since they give ``scan_en`` none. The cut SE pin fault runs by hand
-  only: sign-off runs a fault only against a design that passes its command, and R49's design
-  fails the check's hold.
+- The check gives a slice alone ``scan_en``'s earliest change from the line of its shift
+  constraints that names ``scan_in*`` (-30 ps), since they give ``scan_en`` none, and the slice's
+  ``func.sdc`` types the same -30 ps again for hold repair. The cut SE pin fault runs by hand only:
+  sign-off runs a fault only against a design that passes its command, and R49's design fails the
+  check's hold.
+- ``scripts/scan_enable_timing.tcl`` repeats about 250 lines of ``scripts/flat_timing.tcl`` (the
+  input choice, library and netlist reading, the parasitics check, the clock-edge and inversion
+  helpers and the mean arrival) instead of sharing them. They were not merged because flat timing
+  could not be run again on a top of this design.
 - The register tree's nets are now listed three ways: ``tree_nets`` in ``flow/top_cts.tcl`` (by
   name), ``register_tree_nets`` there (a walk from the clock port through buffers, for the taps),
   and ``port_sources`` in ``flow/top_eco.tcl`` (by name again). They can disagree on repeater nets

@@ -449,9 +449,9 @@ builder make the tree fit the design:
   minimum and maximum clock tree path in its slow view.
 * Hold is repaired at SS and FF with ``scan_en`` free, so that shift paths get their hold buffers
   too. Sign-off's shift mode times them with ``scan_en`` high. The paths of ``scan_en`` itself to
-  the SE pins are timed by ``scripts/scan_enable_timing.tcl``. No constraint that hold repair reads
-  gives ``scan_en`` an earliest change, so their hold is not repaired, which that check reports as
-  a miss.
+  the SE pins are timed by ``scripts/scan_enable_timing.tcl``. The functional constraints give
+  ``scan_en`` an earliest change with ``-min`` alone (0 ps at the top, -30 ps at a slice), so that
+  hold repair covers those paths and setup repair does not see them.
 
 At the top more corrections follow. A register more than 40 um from its leaf driver moves to a
 nearer leaf of similar arrival. A gated branch whose registers arrive more than 20 ps after the

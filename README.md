@@ -7,7 +7,7 @@ coarse frequency loop and a report with the header's position and PLS code to th
 synchronizer. It is four identical hardened slices under an L-shaped top, with 20 SRAM macros, scan,
 memory BIST and an IEEE 1149.1 TAP.
 
-![Routed top of run R47: four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
+![Routed top of run R47, release 1.0 (the top of the current design is not routed yet): four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
 
 **Not signed off.** Release 1.0 (commit 10f037c, built by run R47 and signed off at both levels by
 R47 and R48) carries three faults found at its ports and in its constraints, cases C18 to C20 of
