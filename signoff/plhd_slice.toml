@@ -75,6 +75,14 @@ command = "bash scripts/gate_sim.sh scan slice"
 says = "gate_sim scan: FAIL"
 needs = ["build/plhd_slice/final.v", "build/plhd_slice/scan_chains.txt", "build/plhd_slice/views/plhd_slice_scan.txt"]
 
+# Scan enable timing fails on a scan flop cut from scan_en
+[[fault]]
+name = "scan_enable_cut"
+build = "tclsh tests/faults/scan_enable_cut.tcl build/plhd_slice/final.v"
+command = "env LEVEL=plhd_slice CORNER=SS SCAN_ENABLE_SLICE_NETLIST=build/plhd_slice/final.v SCAN_ENABLE_SLICE_SPEF=build/plhd_slice/final.spef sta -no_init -no_splash -exit scripts/scan_enable_timing.tcl"
+says = "scan_enable_timing: FAIL 1 SE pins have no timed setup path"
+needs = ["build/plhd_slice/final.v", "build/plhd_slice/final.spef"]
+
 # The cell, hold-buffer and chain target check fails on too much SLVT, too many hold buffers and a short chain
 [[fault]]
 name = "targets_slvt"
