@@ -215,10 +215,15 @@ a fix in the flow yet. None of them failed a sign-off class in the runs named.
   ``func.sdc`` types the same -30 ps again for hold repair. The cut SE pin fault runs by hand only:
   sign-off runs a fault only against a design that passes its command, and R49's design fails the
   check's hold.
-- ``scripts/scan_enable_timing.tcl`` repeats about 250 lines of ``scripts/flat_timing.tcl`` (the
-  input choice, library and netlist reading, the parasitics check, the clock-edge and inversion
-  helpers and the mean arrival) instead of sharing them. They were not merged because flat timing
-  could not be run again on a top of this design.
+- ``scripts/flat_timing.tcl`` shares its input choice, library reading, link and parasitics checks
+  and clock arrival helpers with ``scripts/scan_enable_timing.tcl`` in ``scripts/timing_common.tcl``,
+  and has not run on a routed top since. It gave the same output as before only on the top netlist
+  of trial R52's tree stage with ideal wires (func and bist at SS).
+- Flat timing in func mode stops where it reads the hop budget from the slice's ``func.sdc``, which
+  gives ``scan_en`` a -min input delay of its own (-30 ps, for hold repair) besides the one of the
+  other slice inputs. The script takes one delay for each side, so it fails with "sets more than one
+  min delay on its inputs" and "gives its inputs' -max and -min delays to different ports". This was
+  seen on trial R52's top with ideal wires and is not mended.
 - The register tree's nets are now listed three ways: ``tree_nets`` in ``flow/top_cts.tcl`` (by
   name), ``register_tree_nets`` there (a walk from the clock port through buffers, for the taps),
   and ``port_sources`` in ``flow/top_eco.tcl`` (by name again). They can disagree on repeater nets
