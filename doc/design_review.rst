@@ -216,14 +216,15 @@ a fix in the flow yet. None of them failed a sign-off class in the runs named.
   sign-off runs a fault only against a design that passes its command, and R49's design fails the
   check's hold.
 - ``scripts/flat_timing.tcl`` shares its input choice, library reading, link and parasitics checks
-  and clock arrival helpers with ``scripts/scan_enable_timing.tcl`` in ``scripts/timing_common.tcl``,
-  and has not run on a routed top since. It gave the same output as before only on the top netlist
-  of trial R52's tree stage with ideal wires (func and bist at SS).
-- Flat timing in func mode stops where it reads the hop budget from the slice's ``func.sdc``, which
-  gives ``scan_en`` a -min input delay of its own (-30 ps, for hold repair) besides the one of the
-  other slice inputs. The script takes one delay for each side, so it fails with "sets more than one
-  min delay on its inputs" and "gives its inputs' -max and -min delays to different ports". This was
-  seen on trial R52's top with ideal wires and is not mended.
+  and clock arrival helpers with ``scripts/scan_enable_timing.tcl`` in ``scripts/timing_common.tcl``.
+  Before a routed top existed, the shared form gave the same output as the old scripts on the
+  routed slice of R53 (scan enable timing at SS and FF) and on the top netlist of trial R52's tree
+  stage with ideal wires (flat timing, func and bist at SS).
+- Until the shared form, flat timing in func mode stopped where it reads the hop budget from the
+  slice's ``func.sdc``, because the -min input delay that 90096bf gives ``scan_en`` for hold repair
+  made a second -min delay on the slice's inputs. No clean run had reached flat timing since
+  90096bf. The budget reader now leaves out a delay on ports that the same file holds by case
+  analysis, and still fails when that delay names another input.
 - The register tree's nets are now listed three ways: ``tree_nets`` in ``flow/top_cts.tcl`` (by
   name), ``register_tree_nets`` there (a walk from the clock port through buffers, for the taps),
   and ``port_sources`` in ``flow/top_eco.tcl`` (by name again). They can disagree on repeater nets

@@ -195,7 +195,8 @@ proc record_slice_command {command args} {
 }
 set reader [interp create -safe]
 $reader eval {proc unknown {args} {return ""}}
-foreach command {source get_ports at_mean_arrival create_clock set_clock_uncertainty set_input_delay set_output_delay} {
+foreach command {source get_ports at_mean_arrival create_clock set_clock_uncertainty set_case_analysis set_input_delay \
+                   set_output_delay} {
   $reader alias $command record_slice_command $command
 }
 set handle [open $slice_sdc]
@@ -205,6 +206,20 @@ if {[catch {$reader eval [read $handle]} message]} {
 }
 close $handle
 interp delete $reader
+
+# Collect the slice ports that the mode holds by case analysis
+# A delay on such a port (scan_en in function) times nothing in the mode and is there for the flow's hold repair,
+# which frees the port, so it is no part of the hop budget.
+set held_ports {}
+foreach command $slice_commands {
+  if {[lindex $command 0] eq "set_case_analysis"} {
+    foreach word [lrange $command 1 end] {
+      if {[lindex $word 0] eq "ports"} {
+        lappend held_ports {*}[lrange $word 1 end]
+      }
+    }
+  }
+}
 
 # Sort the recorded commands into the budget
 set budget {}
@@ -245,6 +260,16 @@ foreach command $slice_commands {
       }
       if {$value eq "" || ![llength $ports]} {
         fail "cannot read the delay '$command' in $slice_sdc"
+        continue
+      }
+      set free 0
+      foreach port $ports {
+        if {$port ni $held_ports} {
+          incr free
+        }
+      }
+      if {!$free} {
+        puts "flat_timing: left out of the hop budget, held by case analysis in $mode: [join $ports]"
         continue
       }
       if {![llength $sides]} {
