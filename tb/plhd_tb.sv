@@ -250,6 +250,8 @@ module plhd_tb;
   int rst_low_edges = 0;
   int rst_high_edges = 0;
   int rst_low_run = 0;
+  real core_reset_ns = 0.0;
+  real core_release_ns = 0.0;
   bit core_started = 1'b0;
   logic [23:0] est_hold = 24'h0;
   bit outputs_undefined = 1'b0;
@@ -330,6 +332,12 @@ module plhd_tb;
       rst_high_edges = rst_high_edges + 1;
     end
 
+    // Time edges a and 0 of the core reset
+    if (rst_low_edges == 1)
+      core_reset_ns = $realtime + CORE_LEAD_NS;
+    if (rst_high_edges == 1)
+      core_release_ns = $realtime + CORE_LEAD_NS;
+
     // Outputs stay low from the 4th edge of a reset until the core takes symbols again
     quiet = rst_low_edges >= 5 || (rst_high_edges <= 4 && rst_low_run >= 5);
 
@@ -401,6 +409,7 @@ module plhd_tb;
 
   // APB3 master: drive at the falling edge, sample before the rising edge
   int apb_waits = 0;
+  real apb_done_ns = 0.0;
 
   task automatic apb_access(input bit write, input logic [7:0] address, input logic [31:0] data_in,
                             output logic [31:0] data_out, output logic error, input bit now = 1'b0);
@@ -431,6 +440,7 @@ module plhd_tb;
     data_out = apb_prdata;
     error = apb_pslverr;
     apb_waits = waits;
+    apb_done_ns = $realtime + APB_LEAD_NS;
     if (apb_pready === 1'b1 && $isunknown(error))
       fail($sformatf("apb_pslverr unknown, address 0x%02x", address));
     if (apb_pready === 1'b1 && !write && error === 1'b0 && $isunknown(data_out))
@@ -1104,35 +1114,47 @@ module plhd_tb;
   // every 6 APB cycles, so a read that sees a new value has moved on by 5 APB cycles or more.
   localparam int SNAPSHOT_READS = 40;
 
-  task automatic snapshot_spacing();
+  task automatic snapshot_spacing(input string what = "snapshot spacing");
     logic [31:0] previous;
     logic [31:0] data;
+    logic [31:0] smallest_from;
+    logic [31:0] smallest_to;
+    real previous_ns;
+    real smallest_ns [2];
     int step;
     int changes;
     int smallest;
-    note("snapshot spacing");
+    note(what);
     changes = 0;
     smallest = 1 << 30;
     apb_read(SYMBOLS, previous);
+    previous_ns = apb_done_ns;
     for (int i = 0; i < SNAPSHOT_READS; i++) begin
       apb_read(SYMBOLS, data);
       step = int'(data - previous);
       if (step < 0)
-        fail($sformatf("SYMBOLS went back from %0d to %0d", previous, data));
+        fail($sformatf("%s: SYMBOLS went back from %0d to %0d", what, previous, data));
       if (step > 0) begin
         changes = changes + 1;
-        if (step < smallest)
+        if (step < smallest) begin
           smallest = step;
+          smallest_from = previous;
+          smallest_to = data;
+          smallest_ns[0] = previous_ns;
+          smallest_ns[1] = apb_done_ns;
+        end
       end
       previous = data;
+      previous_ns = apb_done_ns;
     end
     if (changes < SNAPSHOT_READS / 4)
-      fail($sformatf("SYMBOLS changed in %0d of %0d reads", changes, SNAPSHOT_READS));
+      fail($sformatf("%s: SYMBOLS changed in %0d of %0d reads", what, changes, SNAPSHOT_READS));
     else if (real'(smallest) < 5.0 * APB_PERIOD_NS / clk_period_ns)
-      fail($sformatf("SYMBOLS moved by %0d symbols between snapshots, less than 5 APB cycles", smallest));
+      fail($sformatf("%s: SYMBOLS moved by %0d symbols between snapshots, less than 5 APB cycles (%0d in the read done at %0.1f ns, %0d at %0.1f ns)",
+                     what, smallest, smallest_from, smallest_ns[0], smallest_to, smallest_ns[1]));
     else
-      note($sformatf("SYMBOLS changed in %0d of %0d reads, by %0d symbols or more", changes, SNAPSHOT_READS,
-                     smallest));
+      note($sformatf("%s: SYMBOLS changed in %0d of %0d reads, by %0d symbols or more", what, changes,
+                     SNAPSHOT_READS, smallest));
   endtask
 
   task automatic set_testmode(input logic [1:0] value, input logic [1:0] previous);
@@ -1621,6 +1643,10 @@ module plhd_tb;
     logic [31:0] data;
     logic error;
     int accepted;
+    int in_reset_tries;
+    int before_tries;
+    real offset_ns;
+    real latest_in_reset_ns;
     power_up(1'b1);
     load_case(resets_case);
 
@@ -1716,6 +1742,19 @@ module plhd_tb;
     // Commit again once the core is out of reset
     apb_write(CTRL, 32'h3);
     wait_status(STATUS_BUSY | STATUS_CONFIGURED | STATUS_ERROR, STATUS_CONFIGURED, 20, "commit after the sweep");
+
+    // Snapshot reads from APB cycle 3 of an APB reset placed around the end of a core reset
+    note("apb_presetn from 3 ns before to 2.5 ns after rst_n rises, status and core reads from APB cycle 3");
+    in_reset_tries = 0;
+    before_tries = 0;
+    latest_in_reset_ns = 0.0;
+    for (int step = 0; step <= 12; step++) begin
+      offset_ns = (step == 0) ? -3.0 : (step == 1) ? -1.5 : 0.25 * (step - 2);
+      snapshot_after_core_reset(offset_ns, 6 + (step + 2) % 6, 12 + 4 * (step % 4), 4 + (5 * step) % 9,
+                                in_reset_tries, before_tries, latest_in_reset_ns);
+    end
+    note($sformatf("STATUS[2] read 1 after the APB reset in %0d of 13 tries, last at release + %0.1f ns; %0d tries read the values from before the core reset",
+                   in_reset_tries, latest_in_reset_ns, before_tries));
   endtask
 
   // Core reset of 12 cycles, then an APB reset offset_ns after rst_n rises (before it if negative),
@@ -1805,6 +1844,240 @@ module plhd_tb;
       fail($sformatf("%s: report 0x%016x in cycle %0d, expected 0 in cycle %0d", placement, report_log[0],
                      report_log_cycle[0], first_symbol + 1043));
     note($sformatf("%s: commit answered OKAY, STATUS 0x%08x, reports seen %0d", placement, status, report_log_count));
+  endtask
+
+  // Snapshots that a read can come from around a core reset, in the order in which they arrive
+  typedef enum int {SNAPSHOT_BEFORE, SNAPSHOT_IN_RESET, SNAPSHOT_AFTER} snapshot_t;
+
+  function automatic logic [7:0] snapshot_register(input int index);
+    case (index % 8)
+      1: return SYMBOLS;
+      3: return SEARCHES;
+      5: return LAST_RPT_HI;
+      7: return BIST;
+      default: return STATUS;
+    endcase
+  endfunction
+
+  // Core state before each try: a committed set, two reports without detection (the second one
+  // numbered 1 in bits 63:59) and a BIST run that passed
+  localparam logic [31:0] LOADED_SEARCHES = 32'd2;
+  localparam logic [31:0] LOADED_REPORT_HI = 32'h0800_0000;
+  localparam logic [31:0] LOADED_BIST = {10'h0, 2'b01, ALL_PASS};
+
+  // Core reset of reset_cycles, and an APB reset of apb_cycles whose edge a comes offset_ns after
+  // rst_n rises (before it if negative), with a symbol at every core edge. Reads run back to back from
+  // a setup phase in APB cycle a + 2, which waits and completes in APB cycle 3. Each read must come
+  // from a snapshot that can still be read at the rising edge that completes it.
+  task automatic snapshot_after_core_reset(input real offset_ns, input int lead_cycles, input int reset_cycles,
+                                           input int apb_cycles, inout int in_reset_tries, inout int before_tries,
+                                           inout real latest_in_reset_ns);
+    localparam real PRESETN_LEAD_NS = 0.4;
+    localparam real SNAPSHOT_AGE_NS = 50.0;
+    string placement;
+    string answer;
+    string last_in_reset;
+    real edge_ns;
+    real since_ns;
+    real before_limit_ns;
+    real in_reset_limit_ns;
+    real after_start_ns;
+    real first_ns;
+    real first_after_ns;
+    real last_in_reset_ns;
+    logic [31:0] symbols_before;
+    logic [31:0] data;
+    logic [31:0] first_status;
+    logic [31:0] loaded;
+    logic [7:0] address;
+    logic error;
+    snapshot_t seen;
+    snapshot_t newest;
+    bit timed;
+    bit before_seen;
+    int reads;
+    int refused;
+    int lowest;
+    int highest;
+    if (offset_ns < 0.0)
+      placement = $sformatf("apb_presetn %0.2f ns before rst_n rises", -offset_ns);
+    else
+      placement = $sformatf("apb_presetn %0.2f ns after rst_n rises", offset_ns);
+    placement = $sformatf("%s, rst_n low %0d cycles, apb_presetn low %0d APB cycles", placement, reset_cycles,
+                          apb_cycles);
+
+    // Load the core with a BIST result and two searches of zeros
+    run_bist();
+    set_testmode(2'b00, 2'b10);
+    apb_write(CTRL, 32'h3);
+    wait_status(STATUS_BUSY | STATUS_CONFIGURED | STATUS_ERROR, STATUS_CONFIGURED, 20, {placement, ": commit"});
+    clear_logs();
+    output_mode = OUTPUT_LOG;
+    @(core_fall);
+    schedule_fill(cycle + 2, 2048, 16'h0);
+    wait_core_cycles(2048 + 60);
+    output_mode = OUTPUT_NONE;
+    if (report_log_count != 2 || estimate_log_count != 0)
+      fail($sformatf("%s: %0d reports and %0d estimates from 2,048 zeros, expected 2 and 0", placement,
+                     report_log_count, estimate_log_count));
+
+    // Stop the search and keep the committed set
+    apb_write(CTRL, 32'h2);
+    wait_status(STATUS_BUSY | STATUS_CONFIGURED | STATUS_ERROR, STATUS_CONFIGURED, 20, {placement, ": search off"});
+    apb_read_settled(SYMBOLS, symbols_before);
+    apb_expect(STATUS, STATUS_CONFIGURED, {placement, ": STATUS before the resets"});
+    apb_expect(SEARCHES, LOADED_SEARCHES, {placement, ": SEARCHES before the resets"});
+    apb_expect(LAST_RPT_HI, LOADED_REPORT_HI, {placement, ": LAST_RPT_HI before the resets"});
+    apb_expect(BIST, LOADED_BIST, {placement, ": BIST before the resets"});
+
+    // Send a symbol at every core edge from here to the end of the reads
+    @(core_fall);
+    schedule_fill(cycle + 2, 1 << 20, 16'h1234);
+    wait_core_cycles(20);
+
+    // Read limits, with cycle 0 the first core edge that samples rst_n high. Values from before the
+    // reset come from a snapshot taken before cycle a + 4, from which every core register holds its
+    // reset value. STATUS[2] reads 0 only in a snapshot taken in cycle 18 or later, so it must read 0
+    // once every snapshot taken before cycle 18 is older than a read can be (50 ns).
+    in_reset_limit_ns = 18.0 * clk_period_ns + SNAPSHOT_AGE_NS;
+    after_start_ns = 18.0 * clk_period_ns;
+    newest = SNAPSHOT_BEFORE;
+    before_seen = 1'b0;
+    refused = 0;
+    since_ns = 0.0;
+    first_ns = 0.0;
+    first_status = 32'hFFFF_FFFF;
+    first_after_ns = -1.0;
+    last_in_reset_ns = -1.0;
+
+    // Place edge a, both resets around it and the reads
+    @(apb_pre);
+    edge_ns = $realtime + APB_LEAD_NS + lead_cycles * APB_PERIOD_NS;
+    fork
+      begin
+        #(edge_ns - PRESETN_LEAD_NS - offset_ns - reset_cycles * clk_period_ns - $realtime);
+        rst_n = 1'b0;
+        #(reset_cycles * clk_period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        #(edge_ns - PRESETN_LEAD_NS - $realtime);
+        apb_presetn = 1'b0;
+        @(posedge apb_pclk);
+        fork
+          begin
+            repeat (apb_cycles)
+              @(apb_fall);
+            apb_presetn = 1'b1;
+          end
+          begin
+            @(apb_fall);
+            @(apb_fall);
+            for (reads = 0; reads < 8 || since_ns < in_reset_limit_ns + 30.0; reads++) begin
+              address = snapshot_register(reads);
+              apb_access(1'b0, address, 32'h0, data, error, 1'b1);
+              since_ns = apb_done_ns - core_release_ns;
+              before_limit_ns = core_reset_ns + 4.0 * clk_period_ns + SNAPSHOT_AGE_NS;
+              if (reads == 0)
+                first_ns = since_ns;
+              timed = 1'b1;
+              answer = (error === 1'b0) ? "OKAY" : "PSLVERR";
+
+              // Name the snapshot that the read comes from
+              if (error !== 1'b0) begin
+                seen = SNAPSHOT_IN_RESET;
+                refused = refused + 1;
+                if (address == STATUS || address == BIST)
+                  fail($sformatf("%s: read of 0x%02x answered PSLVERR", placement, address));
+                else if (data !== 32'h0)
+                  fail($sformatf("%s: refused read of 0x%02x returned 0x%08x", placement, address, data));
+              end else if (address == STATUS) begin
+                if (reads == 0)
+                  first_status = data;
+                if ((data & ~(STATUS_CONFIGURED | STATUS_CORE_RESET)) !== 32'h0 || data[2:0] === 3'b101)
+                  fail($sformatf("%s: STATUS reads 0x%08x at release + %0.1f ns", placement, data, since_ns));
+                if (data[2] === 1'b1)
+                  seen = SNAPSHOT_IN_RESET;
+                else if (data[0] === 1'b1)
+                  seen = SNAPSHOT_BEFORE;
+                else
+                  seen = SNAPSHOT_AFTER;
+              end else if (address == BIST) begin
+                // BIST reads 0 both in reset and after it
+                seen = SNAPSHOT_IN_RESET;
+                if (newest == SNAPSHOT_AFTER)
+                  seen = SNAPSHOT_AFTER;
+                timed = 1'b0;
+                if (data === LOADED_BIST) begin
+                  seen = SNAPSHOT_BEFORE;
+                  timed = 1'b1;
+                end else if (data !== 32'h0) begin
+                  fail($sformatf("%s: BIST reads 0x%08x at release + %0.1f ns, expected 0x%08x or 0", placement,
+                                 data, since_ns, LOADED_BIST));
+                end
+              end else if (address == SYMBOLS) begin
+                // Symbols are taken from cycle 4 on, and a read counts every one that is 50 ns old
+                lowest = $rtoi((since_ns - SNAPSHOT_AGE_NS) / clk_period_ns) - 3;
+                highest = $rtoi(since_ns / clk_period_ns) - 3;
+                seen = SNAPSHOT_AFTER;
+                if (data >= symbols_before)
+                  seen = SNAPSHOT_BEFORE;
+                else if (int'(data) < lowest - 1 || int'(data) < 1 || int'(data) > highest + 1)
+                  fail($sformatf("%s: SYMBOLS reads %0d at release + %0.1f ns, expected %0d to %0d or at least %0d",
+                                 placement, data, since_ns, (lowest > 1) ? lowest : 1, highest, symbols_before));
+              end else begin
+                loaded = (address == SEARCHES) ? LOADED_SEARCHES : LOADED_REPORT_HI;
+                seen = SNAPSHOT_AFTER;
+                if (data === loaded)
+                  seen = SNAPSHOT_BEFORE;
+                else if (data !== 32'h0)
+                  fail($sformatf("%s: 0x%02x reads 0x%08x at release + %0.1f ns, expected 0x%08x or 0", placement,
+                                 address, data, since_ns, loaded));
+              end
+
+              // Check the snapshot against the time of the read and the reads before it
+              if (seen < newest)
+                fail($sformatf("%s: 0x%02x reads 0x%08x (%s) at release + %0.1f ns, after a read of a later snapshot",
+                               placement, address, data, answer, since_ns));
+              else if (seen == SNAPSHOT_BEFORE && apb_done_ns > before_limit_ns)
+                fail($sformatf("%s: 0x%02x reads 0x%08x from before the core reset at release + %0.1f ns, %0.1f ns after cycle a + 4",
+                               placement, address, data, since_ns, apb_done_ns - before_limit_ns + SNAPSHOT_AGE_NS));
+              else if (seen == SNAPSHOT_IN_RESET && timed && since_ns > in_reset_limit_ns)
+                fail($sformatf("%s: 0x%02x reads 0x%08x (%s), core in reset, at release + %0.1f ns, limit %0.1f ns",
+                               placement, address, data, answer, since_ns, in_reset_limit_ns));
+              else if (seen == SNAPSHOT_AFTER && since_ns < after_start_ns)
+                fail($sformatf("%s: 0x%02x reads 0x%08x, core out of reset, at release + %0.1f ns, before cycle 18",
+                               placement, address, data, since_ns));
+              if (seen > newest)
+                newest = seen;
+              if (seen == SNAPSHOT_BEFORE)
+                before_seen = 1'b1;
+              if (seen == SNAPSHOT_IN_RESET && timed)
+                last_in_reset_ns = since_ns;
+              if (seen == SNAPSHOT_AFTER && first_after_ns < 0.0)
+                first_after_ns = since_ns;
+            end
+          end
+        join
+      end
+    join
+
+    if (last_in_reset_ns >= 0.0) begin
+      in_reset_tries = in_reset_tries + 1;
+      if (last_in_reset_ns > latest_in_reset_ns)
+        latest_in_reset_ns = last_in_reset_ns;
+      last_in_reset = $sformatf("last read 1 at + %0.1f ns", last_in_reset_ns);
+    end else begin
+      last_in_reset = "never read 1";
+    end
+    if (before_seen)
+      before_tries = before_tries + 1;
+    note($sformatf("%s: release at %0.1f ns, first read at + %0.1f ns (STATUS 0x%08x), STATUS[2] %s, first core value after the reset at + %0.1f ns, %0d reads, %0d refused",
+                   placement, core_release_ns, first_ns, first_status, last_in_reset, first_after_ns, reads, refused));
+
+    // Snapshots must still come every 6 APB cycles after the resets
+    snapshot_spacing({placement, ": snapshot spacing"});
+    fill_count = 0;
   endtask
 
   // Set BIST mode at a TCK edge 50 ps ahead of a core clock edge and assert tap_trst_n 0.4 ns after
