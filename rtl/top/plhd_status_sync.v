@@ -27,6 +27,7 @@ module plhd_status_sync (
 
     reg         request;
     reg         ack;
+    reg  [1:0]  drain_count;
     reg  [3:0]  settle_count;
     reg         held_core_ready;
     reg         held_configured;
@@ -51,12 +52,27 @@ module plhd_status_sync (
 
     assign core_reset_seen = ~core_reset_synced_n;
 
+    // Wait after a power-up clear until the loop has drained
+    // The clear can drop a request whose acknowledge is still crossing. A
+    // request raised before that acknowledge arrives would take it as its
+    // own and leave extra transitions in the loop for good, so none is
+    // raised for 3 apb_pclk cycles after the clear ends. By then the core
+    // has answered the dropped request, as long as 4 clk cycles fit in 2
+    // apb_pclk cycles.
+    always @(posedge pclk) begin
+        if (~apb_reset_n & core_reset_seen) begin
+            drain_count <= 2'd3;
+        end else if (drain_count != 2'd0) begin
+            drain_count <= drain_count - 2'd1;
+        end
+    end
+
     // Request snapshots continuously. As for commits, an APB reset alone
     // does not withdraw a request in flight.
     always @(posedge pclk) begin
         if (~apb_reset_n & core_reset_seen) begin
             request <= 1'b0;
-        end else if (~request & ~ack_synced) begin
+        end else if (~request & ~ack_synced & (drain_count == 2'd0)) begin
             request <= 1'b1;
         end else if (request & ack_synced) begin
             request <= 1'b0;
