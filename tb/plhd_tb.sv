@@ -1953,6 +1953,8 @@ module plhd_tb;
     // Place edge a, both resets around it and the reads
     @(apb_pre);
     edge_ns = $realtime + APB_LEAD_NS + lead_cycles * APB_PERIOD_NS;
+    // Keep the reads out of the forked branches, whose coverage build Verilator and GCC 12 cannot
+    // assemble when they grow this large (symbols defined twice)
     fork
       begin
         #(edge_ns - PRESETN_LEAD_NS - offset_ns - reset_cycles * clk_period_ns - $realtime);
@@ -1964,103 +1966,100 @@ module plhd_tb;
         #(edge_ns - PRESETN_LEAD_NS - $realtime);
         apb_presetn = 1'b0;
         @(posedge apb_pclk);
-        fork
-          begin
-            repeat (apb_cycles)
-              @(apb_fall);
-            apb_presetn = 1'b1;
-          end
-          begin
-            @(apb_fall);
-            @(apb_fall);
-            for (reads = 0; reads < 8 || since_ns < in_reset_limit_ns + 30.0; reads++) begin
-              address = snapshot_register(reads);
-              apb_access(1'b0, address, 32'h0, data, error, 1'b1);
-              since_ns = apb_done_ns - core_release_ns;
-              before_limit_ns = core_reset_ns + 4.0 * clk_period_ns + SNAPSHOT_AGE_NS;
-              if (reads == 0)
-                first_ns = since_ns;
-              timed = 1'b1;
-              answer = (error === 1'b0) ? "OKAY" : "PSLVERR";
-
-              // Name the snapshot that the read comes from
-              if (error !== 1'b0) begin
-                seen = SNAPSHOT_IN_RESET;
-                refused = refused + 1;
-                if (address == STATUS || address == BIST)
-                  fail($sformatf("%s: read of 0x%02x answered PSLVERR", placement, address));
-                else if (data !== 32'h0)
-                  fail($sformatf("%s: refused read of 0x%02x returned 0x%08x", placement, address, data));
-              end else if (address == STATUS) begin
-                if (reads == 0)
-                  first_status = data;
-                if ((data & ~(STATUS_CONFIGURED | STATUS_CORE_RESET)) !== 32'h0 || data[2:0] === 3'b101)
-                  fail($sformatf("%s: STATUS reads 0x%08x at release + %0.1f ns", placement, data, since_ns));
-                if (data[2] === 1'b1)
-                  seen = SNAPSHOT_IN_RESET;
-                else if (data[0] === 1'b1)
-                  seen = SNAPSHOT_BEFORE;
-                else
-                  seen = SNAPSHOT_AFTER;
-              end else if (address == BIST) begin
-                // BIST reads 0 both in reset and after it
-                seen = SNAPSHOT_IN_RESET;
-                if (newest == SNAPSHOT_AFTER)
-                  seen = SNAPSHOT_AFTER;
-                timed = 1'b0;
-                if (data === LOADED_BIST) begin
-                  seen = SNAPSHOT_BEFORE;
-                  timed = 1'b1;
-                end else if (data !== 32'h0) begin
-                  fail($sformatf("%s: BIST reads 0x%08x at release + %0.1f ns, expected 0x%08x or 0", placement,
-                                 data, since_ns, LOADED_BIST));
-                end
-              end else if (address == SYMBOLS) begin
-                // Symbols are taken from cycle 4 on, and a read counts every one that is 50 ns old
-                lowest = $rtoi((since_ns - SNAPSHOT_AGE_NS) / clk_period_ns) - 3;
-                highest = $rtoi(since_ns / clk_period_ns) - 3;
-                seen = SNAPSHOT_AFTER;
-                if (data >= symbols_before)
-                  seen = SNAPSHOT_BEFORE;
-                else if (int'(data) < lowest - 1 || int'(data) < 1 || int'(data) > highest + 1)
-                  fail($sformatf("%s: SYMBOLS reads %0d at release + %0.1f ns, expected %0d to %0d or at least %0d",
-                                 placement, data, since_ns, (lowest > 1) ? lowest : 1, highest, symbols_before));
-              end else begin
-                loaded = (address == SEARCHES) ? LOADED_SEARCHES : LOADED_REPORT_HI;
-                seen = SNAPSHOT_AFTER;
-                if (data === loaded)
-                  seen = SNAPSHOT_BEFORE;
-                else if (data !== 32'h0)
-                  fail($sformatf("%s: 0x%02x reads 0x%08x at release + %0.1f ns, expected 0x%08x or 0", placement,
-                                 address, data, since_ns, loaded));
-              end
-
-              // Check the snapshot against the time of the read and the reads before it
-              if (seen < newest)
-                fail($sformatf("%s: 0x%02x reads 0x%08x (%s) at release + %0.1f ns, after a read of a later snapshot",
-                               placement, address, data, answer, since_ns));
-              else if (seen == SNAPSHOT_BEFORE && apb_done_ns > before_limit_ns)
-                fail($sformatf("%s: 0x%02x reads 0x%08x from before the core reset at release + %0.1f ns, %0.1f ns after cycle a + 4",
-                               placement, address, data, since_ns, apb_done_ns - before_limit_ns + SNAPSHOT_AGE_NS));
-              else if (seen == SNAPSHOT_IN_RESET && timed && since_ns > in_reset_limit_ns)
-                fail($sformatf("%s: 0x%02x reads 0x%08x (%s), core in reset, at release + %0.1f ns, limit %0.1f ns",
-                               placement, address, data, answer, since_ns, in_reset_limit_ns));
-              else if (seen == SNAPSHOT_AFTER && since_ns < after_start_ns)
-                fail($sformatf("%s: 0x%02x reads 0x%08x, core out of reset, at release + %0.1f ns, before cycle 18",
-                               placement, address, data, since_ns));
-              if (seen > newest)
-                newest = seen;
-              if (seen == SNAPSHOT_BEFORE)
-                before_seen = 1'b1;
-              if (seen == SNAPSHOT_IN_RESET && timed)
-                last_in_reset_ns = since_ns;
-              if (seen == SNAPSHOT_AFTER && first_after_ns < 0.0)
-                first_after_ns = since_ns;
-            end
-          end
-        join
+        repeat (apb_cycles)
+          @(apb_fall);
+        apb_presetn = 1'b1;
       end
-    join
+    join_none
+    #(edge_ns - PRESETN_LEAD_NS - $realtime);
+    @(posedge apb_pclk);
+    @(apb_fall);
+    @(apb_fall);
+    for (reads = 0; reads < 8 || since_ns < in_reset_limit_ns + 30.0; reads++) begin
+      address = snapshot_register(reads);
+      apb_access(1'b0, address, 32'h0, data, error, 1'b1);
+      since_ns = apb_done_ns - core_release_ns;
+      before_limit_ns = core_reset_ns + 4.0 * clk_period_ns + SNAPSHOT_AGE_NS;
+      if (reads == 0)
+        first_ns = since_ns;
+      timed = 1'b1;
+      answer = (error === 1'b0) ? "OKAY" : "PSLVERR";
+
+      // Name the snapshot that the read comes from
+      if (error !== 1'b0) begin
+        seen = SNAPSHOT_IN_RESET;
+        refused = refused + 1;
+        if (address == STATUS || address == BIST)
+          fail($sformatf("%s: read of 0x%02x answered PSLVERR", placement, address));
+        else if (data !== 32'h0)
+          fail($sformatf("%s: refused read of 0x%02x returned 0x%08x", placement, address, data));
+      end else if (address == STATUS) begin
+        if (reads == 0)
+          first_status = data;
+        if ((data & ~(STATUS_CONFIGURED | STATUS_CORE_RESET)) !== 32'h0 || data[2:0] === 3'b101)
+          fail($sformatf("%s: STATUS reads 0x%08x at release + %0.1f ns", placement, data, since_ns));
+        if (data[2] === 1'b1)
+          seen = SNAPSHOT_IN_RESET;
+        else if (data[0] === 1'b1)
+          seen = SNAPSHOT_BEFORE;
+        else
+          seen = SNAPSHOT_AFTER;
+      end else if (address == BIST) begin
+        // BIST reads 0 both in reset and after it
+        seen = SNAPSHOT_IN_RESET;
+        if (newest == SNAPSHOT_AFTER)
+          seen = SNAPSHOT_AFTER;
+        timed = 1'b0;
+        if (data === LOADED_BIST) begin
+          seen = SNAPSHOT_BEFORE;
+          timed = 1'b1;
+        end else if (data !== 32'h0) begin
+          fail($sformatf("%s: BIST reads 0x%08x at release + %0.1f ns, expected 0x%08x or 0", placement,
+                         data, since_ns, LOADED_BIST));
+        end
+      end else if (address == SYMBOLS) begin
+        // Symbols are taken from cycle 4 on, and a read counts every one that is 50 ns old
+        lowest = $rtoi((since_ns - SNAPSHOT_AGE_NS) / clk_period_ns) - 3;
+        highest = $rtoi(since_ns / clk_period_ns) - 3;
+        seen = SNAPSHOT_AFTER;
+        if (data >= symbols_before)
+          seen = SNAPSHOT_BEFORE;
+        else if (int'(data) < lowest - 1 || int'(data) < 1 || int'(data) > highest + 1)
+          fail($sformatf("%s: SYMBOLS reads %0d at release + %0.1f ns, expected %0d to %0d or at least %0d",
+                         placement, data, since_ns, (lowest > 1) ? lowest : 1, highest, symbols_before));
+      end else begin
+        loaded = (address == SEARCHES) ? LOADED_SEARCHES : LOADED_REPORT_HI;
+        seen = SNAPSHOT_AFTER;
+        if (data === loaded)
+          seen = SNAPSHOT_BEFORE;
+        else if (data !== 32'h0)
+          fail($sformatf("%s: 0x%02x reads 0x%08x at release + %0.1f ns, expected 0x%08x or 0", placement,
+                         address, data, since_ns, loaded));
+      end
+
+      // Check the snapshot against the time of the read and the reads before it
+      if (seen < newest)
+        fail($sformatf("%s: 0x%02x reads 0x%08x (%s) at release + %0.1f ns, after a read of a later snapshot",
+                       placement, address, data, answer, since_ns));
+      else if (seen == SNAPSHOT_BEFORE && apb_done_ns > before_limit_ns)
+        fail($sformatf("%s: 0x%02x reads 0x%08x from before the core reset at release + %0.1f ns, %0.1f ns after cycle a + 4",
+                       placement, address, data, since_ns, apb_done_ns - before_limit_ns + SNAPSHOT_AGE_NS));
+      else if (seen == SNAPSHOT_IN_RESET && timed && since_ns > in_reset_limit_ns)
+        fail($sformatf("%s: 0x%02x reads 0x%08x (%s), core in reset, at release + %0.1f ns, limit %0.1f ns",
+                       placement, address, data, answer, since_ns, in_reset_limit_ns));
+      else if (seen == SNAPSHOT_AFTER && since_ns < after_start_ns)
+        fail($sformatf("%s: 0x%02x reads 0x%08x, core out of reset, at release + %0.1f ns, before cycle 18",
+                       placement, address, data, since_ns));
+      if (seen > newest)
+        newest = seen;
+      if (seen == SNAPSHOT_BEFORE)
+        before_seen = 1'b1;
+      if (seen == SNAPSHOT_IN_RESET && timed)
+        last_in_reset_ns = since_ns;
+      if (seen == SNAPSHOT_AFTER && first_after_ns < 0.0)
+        first_after_ns = since_ns;
+    end
+    wait (rst_n === 1'b1 && apb_presetn === 1'b1);
 
     if (last_in_reset_ns >= 0.0) begin
       in_reset_tries = in_reset_tries + 1;
