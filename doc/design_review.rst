@@ -136,7 +136,7 @@ C18   An APB reset that began within about 13 ns after a core     high      A co
       acts on the APB reset and core_reset_seen, the APB side's             while the clear can act unless a new core reset     after it. Clean run R49
       synchronized view of the core reset, which stays high for             begins, which loses the commit as the interface
       up to three APB cycles after the core has left reset, and             states. The snapshot handshake keeps the same
-      it took priority over the new request                                 clear (see the weaknesses below)
+      it took priority over the new request                                 clear, made safe by C22
 C19   tap_tdo was timed to the next falling edge of TCK less 10   medium    Timed to the earliest strobe in every mode: -max    Sign-off's sdc class (open on the pending row) and
       ns, that is to the rising edge, the late end of the strobe            8.5 ns against the rising edge, which gives the     slack class, every mode and corner. Clean run R49
       window that the BIST vector file gives. A TDO at the pin 7            outside 3.5 ns and the block 1.5 ns. That misses
@@ -157,6 +157,13 @@ C21   R49's top tree stage timed every source within 160 um for   medium    The 
       the whole top (about 12 s): 90 sources for one leaf took                                                                  aims, port registers within 39.9 ps at SS. No
       70 minutes, and the four late leaves would have taken                                                                     routed run yet
       about five hours
+C22   An APB reset in the window in which core_reset_seen is      medium    No snapshot request is raised for 3 apb_pclk        +test=resets, 13 APB resets from 3 ns before to
+      still high after a core reset could drop a snapshot                   cycles after a power-up clear                       2.5 ns after rst_n rises, each read held to the
+      request whose acknowledge was still crossing. The request             (rtl/top/plhd_status_sync.v), by which time the     snapshot it can come from, snapshot spacing
+      raised next took that acknowledge as its own, and three               core has answered the dropped request if 4 clk      checked after each try: fails before the fix (try
+      transitions stayed in the loop until the next power-up                cycles fit in 2 apb_pclk cycles                     0.00 ns), passes after in Verilator and Icarus.
+      clear: a snapshot every 2 APB cycles instead of 6, each                                                                   Run R56
+      copied 2.3 to 3.2 ns after the core rewrote it
 ====  ==========================================================  ========  ==================================================  ==================================================
 
 Weaknesses found and not mended
@@ -203,8 +210,14 @@ a fix in the flow yet. None of them failed a sign-off class in the runs named.
 - The snapshot handshake keeps the power-up clear of C18, so an APB reset up to three APB cycles
   after a core reset ends can clear a snapshot request raised after the release. It then sets the
   APB copy to the core's reset values, which a snapshot taken in the first 15 cycles after a
-  release also gives (core in reset, configured 0, BIST 0), and RO, core reads are refused while
-  ``STATUS[2]`` reads 1. This was worked out from the RTL, not simulated.
+  release also gives, and RO, core reads are refused while ``STATUS[2]`` reads 1. The bench's
+  ``resets`` test holds every read in 13 such tries to a snapshot it can come from and passes
+  since C22. Its tries use fixed clock phases, and a fault that drops the 15-cycle rule of
+  ``STATUS[2]`` is not caught by it.
+- After the commit handshake's clear, a stale acknowledge can still be crossing when the first
+  commit allowed after the APB reset raises its request (APB cycle 3 at the earliest). It then drops
+  that request after one APB cycle, about five core cycles, which the core still loads. This was
+  worked out from the RTL, not simulated.
 - Sign-off names its port budget items by mode (``output_delay/func``), so the pending row for the
   TDO budget would also cover another output port's miss in the same mode.
 - The TDO constraint counts the block's 1.5 ns from the mean TCK arrival at the TAP's registers, as

@@ -172,7 +172,9 @@ Resets and power-up
 sampled by a plain two-flop synchronizer in its own clock domain for both edges, so its clock must
 run while it is asserted. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``apb_presetn`` for
 at least 4 ``apb_pclk`` cycles. At power-up, assert both together with both clocks running, because
-the commit and status handshakes between the two domains clear only while both are in reset.
+the commit and status handshakes between the two domains clear only while both are in reset. Run
+``clk`` at least twice as fast as ``apb_pclk`` when the resets are released, as at the rated
+clocks, since the status handshake's wait after the clear counts on it.
 
 ``tap_trst_n`` resets the TAP asynchronously. Tie it low, or drive it low, whenever the TAP is not
 used. With ``tap_trst_n`` low the TAP is in Test-Logic-Reset with scan and BIST modes off, even
@@ -296,7 +298,7 @@ slice's scan input. Chains 16 to 19 are the top's own. Set up the test as follow
    domain to the other is launched by the last shift edge and captured a tester period later.
 4. After leaving scan mode, assert ``rst_n`` before the next search, because scan mode leaves the
    core's state undefined. Assert ``apb_presetn`` together with it, as at power-up (section Resets
-   and power-up). Every ``clk`` and ``apb_pclk`` flop is on a chain, so a shift leaves chain data in
+   and power-up), and release both with the functional clocks running. Every ``clk`` and ``apb_pclk`` flop is on a chain, so a shift leaves chain data in
    the APB registers and in the handshakes between the two domains, which clear only with both
    resets. Without a shift the APB registers keep their values, and ``rst_n`` alone is enough.
 

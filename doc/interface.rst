@@ -450,3 +450,9 @@ power-up you must therefore assert ``rst_n`` and ``apb_presetn`` together, with 
 ``apb_pclk`` running, and hold them together for at least 2 ``apb_pclk`` cycles. Hold ``tap_trst_n``
 low as well, or give five ``tap_tck`` cycles with ``tap_tms`` high before you use the TAP, so that
 both test modes are off. STATUS then reads 0 once ``STATUS[2]`` has cleared.
+
+The clear can also act when ``apb_presetn`` falls within about three APB cycles after ``rst_n``
+rises, and it may then drop a snapshot request that the core has already answered. No new request
+is raised for 3 ``apb_pclk`` cycles after the clear ends, so that the answer has crossed before
+then. This needs ``clk`` to run at least twice as fast as ``apb_pclk``, as it does at the rated
+clocks.
