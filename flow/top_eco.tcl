@@ -236,6 +236,27 @@ proc setup_slack {option pins} {
   }
   return $worst
 }
+# Return the cell at the root of a clock net: the clock gate or other cell above its buffers, or the port
+# A port register may only move to a source of the same root, since a source above its clock gate would clock it
+# on every cycle: run R55 hung 90 gated registers of the estimate and report outputs on the ungated tree.
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "port [$net getName]"
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return none
+}
 proc port_sources {} {
   global block
   set found {}
@@ -252,7 +273,7 @@ proc port_sources {} {
     }
     if {$driver eq "" || ![llength $times]} continue
     lassign [$driver getAvgXY] found_xy x y
-    lappend found [list $net $x $y [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    lappend found [list $net $x $y [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [clock_root $net]]
   }
   return $found
 }
@@ -428,6 +449,7 @@ dict for {inst_name errors} $port_skewed {
   sta::worst_slack_cmd max
   set before [clk_pin_arrival $clk_pin SS]
   set original $net
+  set root [clock_root $net]
   set inserted 0
   if {$driver eq "" || ![regexp {^(far|port)_clk_eco} [$driver getName]] || [llength [$net getITerms]] != 2} {
     set inserted 1
@@ -459,9 +481,9 @@ dict for {inst_name errors} $port_skewed {
   set best_error [expr {abs($before - $wanted)}]
   set expected $before
   foreach source $sources {
-    lassign $source candidate driver_x driver_y arrival
+    lassign $source candidate driver_x driver_y arrival source_root
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance > $port_reach} continue
+    if {$distance > $port_reach || $source_root ne $root} continue
     set error [expr {abs($arrival + $delay + $port_wire_delay * $distance / $dbu - $wanted)}]
     if {$error < $best_error} {
       set best $candidate
