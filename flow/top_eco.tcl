@@ -225,15 +225,24 @@ proc skewed_port_registers {} {
   }
   return [list $means $skewed]
 }
-# Return the worst setup slack in ps through the given pins, or 1e6 where no path is timed
-proc setup_slack {option pins} {
+# Return the worst setup or hold slack in ps through the given pins, or 1e6 where no path is timed
+proc worst_slack_through {delay option pins} {
   set worst 1e6
   if {![llength $pins]} {
     return $worst
   }
-  foreach path_end [find_timing_paths $option $pins -path_delay max -group_path_count 1] {
+  foreach path_end [find_timing_paths $option $pins -path_delay $delay -group_path_count 1] {
     set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
   }
+  return $worst
+}
+proc setup_slack {option pins} {
+  worst_slack_through max $option $pins
+}
+proc hold_slack {option pins} {
+  test_modes free
+  set worst [worst_slack_through min $option $pins]
+  test_modes held
   return $worst
 }
 # Return the cell at the root of a clock net: the clock gate or other cell above its buffers, or the port
@@ -470,12 +479,17 @@ dict for {inst_name errors} $port_skewed {
   sta::worst_slack_cmd max
   set now [clk_pin_arrival $clk_pin SS]
   set delay [expr {$now - [clk_pin_arrival [get_pins "[$driver getName]/A"] SS]}]
-  # The move is bounded by setup: earlier by the slack into the register, later by the slack of the paths it starts
+  # The move is bounded by setup and hold: earlier by the setup slack into the register and the hold slack of the
+  # paths it starts, later by the reverse. In run R55 the last round moved u_return.word_sum_i[27] 17 ps later
+  # with no hold repair after it, and it missed hold by 8.1 ps at FF in sign-off.
   set wanted [dict get $port_means SS]
-  set into [setup_slack -to [get_pins -quiet "[$inst getName]/D [$inst getName]/SI"]]
+  set data_pins [get_pins -quiet "[$inst getName]/D [$inst getName]/SI"]
+  set into [setup_slack -to $data_pins]
   set from [setup_slack -from $clk_pin]
-  set wanted [expr {max($wanted, $before - max(0.0, $into - 10.0))}]
-  set wanted [expr {min($wanted, $before + max(0.0, $from - 10.0))}]
+  set hold_into [hold_slack -to $data_pins]
+  set hold_from [hold_slack -from $clk_pin]
+  set wanted [expr {max($wanted, $before - max(0.0, min($into, $hold_from) - 10.0))}]
+  set wanted [expr {min($wanted, $before + max(0.0, min($from, $hold_into) - 10.0))}]
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_error [expr {abs($before - $wanted)}]
@@ -510,8 +524,8 @@ dict for {inst_name errors} $port_skewed {
     set source_name "[[$input getNet] getName] (kept)"
   }
   sta::worst_slack_cmd max
-  puts [format "top eco: port register %s, %+.1f ps at SS and %+.1f at FF, aim %.1f ps (setup %.1f in, %.1f out), buffer %s on %s, expected %.1f ps at SS with its wire" \
-    $inst_name {*}$errors $wanted $into $from $buffer_name $source_name $expected]
+  puts [format "top eco: port register %s, %+.1f ps at SS and %+.1f at FF, aim %.1f ps (setup %.1f in, %.1f out, hold %.1f in, %.1f out), buffer %s on %s, expected %.1f ps at SS with its wire" \
+    $inst_name {*}$errors $wanted $into $from $hold_into $hold_from $buffer_name $source_name $expected]
 }
 puts "top eco: $port_buffers port registers got a clock buffer of their own"
 
