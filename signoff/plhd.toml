@@ -55,6 +55,14 @@ command = "bash scripts/gate_sim.sh bist"
 says = "gate_sim bist: FAIL"
 needs = ["build/plhd/final.v", "build/plhd_slice/final.v", "build/plhd/views/plhd_bist.vec"]
 
+# Scan enable timing fails on a top scan flop cut from scan_en
+[[fault]]
+name = "scan_enable_cut_top"
+build = "tclsh tests/faults/scan_enable_cut.tcl build/plhd/final.v"
+command = "env LEVEL=plhd CORNER=SS SCAN_ENABLE_TOP_NETLIST=build/plhd/final.v SCAN_ENABLE_TOP_SPEF=build/plhd/final.spef SCAN_ENABLE_SLICE_NETLIST=build/plhd_slice/final.v SCAN_ENABLE_SLICE_SPEF=build/plhd_slice/final.spef sta -no_init -no_splash -exit scripts/scan_enable_timing.tcl"
+says = "scan_enable_timing: FAIL 1 SE pins have no timed setup path"
+needs = ["build/plhd/final.v", "build/plhd/final.spef", "build/plhd_slice/final.v", "build/plhd_slice/final.spef"]
+
 # The four-state run fails on an estimate valid without reset
 [[fault]]
 name = "unreset_estimate_valid"
