@@ -145,18 +145,19 @@ C19   tap_tdo was timed to the next falling edge of TCK less 10   medium    Time
                                                                             stands in signoff/pending
 C20   scan_en was held constant by case analysis in every mode    medium    scripts/scan_enable_timing.tcl frees scan_en in     make signoff (scan enable timing). A cut SE pin
       at both levels, so its 4 ns input delay timed no path, and            shift mode and times it from its port to every SE   fails it at both levels
-      nothing checked that the enable tree, about 30,000 SE pins            pin, rising and falling, at SS and FF, flat at the  (tests/faults/scan_enable_cut.tcl, by hand). R49:
-      as far as slice 2, settles within the 10 ns tester period             top and at a slice alone, against the input delays  hold -29.1 ps at FF (slice) and -56.5 ps at SS
-                                                                            of the level's shift constraints. Each level's      (top tree). With the constraint: slice routed
-                                                                            func.sdc now gives scan_en its earliest change      +18.9 ps at FF (R53); top -2.7 ps at FF at the end
-                                                                            (-min alone: 0 ps at the top, -30 ps at the         of its tree stage (trial R52, from -43.5), not
-                                                                            slice), so that the hold repair that frees scan_en  routed yet
-                                                                            covers these paths
+      nothing checked that the enable tree, about 30,000 SE pins            pin, rising and falling, at SS and FF, flat at the  (tests/faults/scan_enable_cut.tcl, sign-off's
+      as far as slice 2, settles within the 10 ns tester period             top and at a slice alone, against the input delays  faults class since R54 and R55). R49: hold -29.1
+                                                                            of the level's shift constraints. Each level's      ps at FF (slice) and -56.5 ps at SS (top tree).
+                                                                            func.sdc now gives scan_en its earliest change      With the constraint: slice routed +18.9 ps at FF
+                                                                            (-min alone: 0 ps at the top, -30 ps at the         (R53); top -2.7 ps at FF at the end of its tree
+                                                                            slice), so that the hold repair that frees scan_en  stage (trial R52, from -43.5). Routed top of R55
+                                                                            covers these paths                                  (9f9a59a): +15.0 ps at FF, +63.9 ps at SS
 C21   R49's top tree stage timed every source within 160 um for   medium    The tap step tries the eight nearest sources of     Trial R50 on R49's tree: 25 minutes for the stage,
       a late own leaf, four choices each with a timing update of            each late leaf (flow/top_cts.tcl)                   three leaves tapped to -1.6 to -6.9 ps of their
-      the whole top (about 12 s): 90 sources for one leaf took                                                                  aims, port registers within 39.9 ps at SS. No
-      70 minutes, and the four late leaves would have taken                                                                     routed run yet
-      about five hours
+      the whole top (about 12 s): 90 sources for one leaf took                                                                  aims, port registers within 39.9 ps at SS. R55's
+      70 minutes, and the four late leaves would have taken                                                                     tree stage, sharing the cores with R54: five
+      about five hours                                                                                                          leaves tapped to -4.0 to +0.6 ps of their aims,
+                                                                                                                                port registers within 40.2 ps at SS
 C22   An APB reset in the window in which core_reset_seen is      medium    No snapshot request is raised for 3 apb_pclk        +test=resets, 13 APB resets from 3 ns before to
       still high after a core reset could drop a snapshot                   cycles after a power-up clear                       2.5 ns after rst_n rises, each read held to the
       request whose acknowledge was still crossing. The request             (rtl/top/plhd_status_sync.v), by which time the     snapshot it can come from, snapshot spacing
@@ -164,6 +165,12 @@ C22   An APB reset in the window in which core_reset_seen is      medium    No s
       transitions stayed in the loop until the next power-up                cycles fit in 2 apb_pclk cycles                     0.00 ns), passes after in Verilator and Icarus.
       clear: a snapshot every 2 APB cycles instead of 6, each                                                                   Run R56
       copied 2.3 to 3.2 ns after the core rewrote it
+C23   The top ECO's port skew step (5e76b4c) moved any port       high      The step moves a port register only to a source of  Sign-off's equiv (90 of 6,398 registers' next
+      register more than 35 ps off the mean onto a buffer fed               the same clock root, its clock gate or the clk      states differ) and gatesim (est_tdata 0x122c79
+      from the ungated register tree, also where the register               port above the buffers (flow/top_eco.tcl). Gated    after a core reset) failed on R55. The fixed step
+      sat behind a clock gate. In R55 it did so for the 24                  branches are left to the tree stage, which moves    has not yet run on a whole top (R56 runs it).
+      estimate and 64 report output registers and two registers             the gate itself                                     R47's sign-off passed equiv and gatesim, so
+      of u_soft, which then loaded on every cycle                                                                               release 1.0 is clear of it
 ====  ==========================================================  ========  ==================================================  ==================================================
 
 Weaknesses found and not mended
@@ -225,9 +232,7 @@ a fix in the flow yet. None of them failed a sign-off class in the runs named.
   (tens of ps) comes out of the outside's 3.5 ns.
 - The check gives a slice alone ``scan_en``'s earliest change from the line of its shift
   constraints that names ``scan_in*`` (-30 ps), since they give ``scan_en`` none, and the slice's
-  ``func.sdc`` types the same -30 ps again for hold repair. The cut SE pin fault runs by hand only:
-  sign-off runs a fault only against a design that passes its command, and R49's design fails the
-  check's hold.
+  ``func.sdc`` types the same -30 ps again for hold repair.
 - ``scripts/flat_timing.tcl`` shares its input choice, library reading, link and parasitics checks
   and clock arrival helpers with ``scripts/scan_enable_timing.tcl`` in ``scripts/timing_common.tcl``.
   Before a routed top existed, the shared form gave the same output as the old scripts on the

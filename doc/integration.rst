@@ -298,16 +298,16 @@ slice's scan input. Chains 16 to 19 are the top's own. Set up the test as follow
    domain to the other is launched by the last shift edge and captured a tester period later.
 4. After leaving scan mode, assert ``rst_n`` before the next search, because scan mode leaves the
    core's state undefined. Assert ``apb_presetn`` together with it, as at power-up (section Resets
-   and power-up), and release both with the functional clocks running. Every ``clk`` and ``apb_pclk`` flop is on a chain, so a shift leaves chain data in
-   the APB registers and in the handshakes between the two domains, which clear only with both
-   resets. Without a shift the APB registers keep their values, and ``rst_n`` alone is enough.
+   and power-up), and release both with the functional clocks running. Every ``clk`` and
+   ``apb_pclk`` flop is on a chain, so a shift leaves chain data in the APB registers and in the
+   handshakes between the two domains, which clear only with both resets. Without a shift the APB registers keep their values, and ``rst_n`` alone is enough.
 
-Change ``scan_en`` from 0 to 4 ns after a clock edge, as for the other scan ports. On the top's
-tree with ideal wires (run R52) it reaches every SE pin within 2.65 ns of the port at SS, slice 2 at
-the end of the long leg last, with 3.1 ns of setup slack left at 100 MHz. Routed wires add to that:
-a slice alone settles within 0.99 ns of its pin on its tree with ideal wires (run R49) and within
-1.46 ns on its routed layout (run R53). The routed top has not been measured with ``scripts/scan_enable_timing.sh``
-yet.
+Change ``scan_en`` from 0 to 4 ns after a clock edge, as for the other scan ports. On the routed
+top of run R55 it reaches every SE pin within 4.31 ns of the port at SS, slice 2 at the end of the
+long leg last, with 1.54 ns of setup slack left at 100 MHz, and its hold slack is at least 15.0 ps
+at FF. A slice alone settles within 1.46 ns of its pin (run R53). R55 was built before the current
+design's last changes, so its figures stand until a top of this design is measured with
+``scripts/scan_enable_timing.sh``.
 
 A lockup latch (DLLx1, open while its clock is low) stands wherever a chain passes from
 ``apb_pclk`` flops to ``clk`` flops, and ahead of each slice's scan input.

@@ -10,51 +10,47 @@ memory BIST and an IEEE 1149.1 TAP.
 ![Routed top of run R47, release 1.0 (the top of the current design is not routed yet): four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
 
 **Not signed off.** Release 1.0 (commit 10f037c, built by run R47 and signed off at both levels by
-R47 and R48) carries three faults found at its ports and in its constraints, cases C18 to C20 of
-doc/design_review.rst: a commit answered OKAY was lost when an APB reset began just after a core
-reset ended, `tap_tdo` was timed to the late end of the tester's strobe window, and `scan_en` was
-timed nowhere. Commit 54ccb43 refuses a commit while the APB side still sees the core reset and
-times `tap_tdo` to the earliest strobe, and `scripts/scan_enable_timing.sh` times `scan_en` to every
-SE pin. Run R49, `make -j2 signoff` from a clean clone of 54ccb43, rebuilt the slice with SIGNOFF
-PASS (29 passed, R47's figures) and was stopped in the top's tree stage, whose tap search would have
-taken about five hours on the new placement (C21). By hand on R49's databases, the new check found
-`scan_en` missing hold at SE pins near its port at both levels, because no constraint that hold
-repair reads gave it an earliest change. 90096bf cuts the tap search to the eight nearest sources
-(trial R50: the tree stage in 25 minutes) and gives `scan_en` its earliest change in each level's
-`func.sdc` (trials at the tree stage: the slice meets hold at its SE pins, R51, and the top's worst
-goes from -43.5 to -2.7 ps at FF at the end of its tree stage, R52). No clean `make signoff`
-has run at 90096bf. R53 built and signed off the slice alone at a9c1f76 (SIGNOFF PASS, 29 passed, setup +5.2 ps, `scan_en` hold
-met), and nothing of the current top after its placement exists. Open
-in `signoff/pending`: the TDO output budget (3.5 ns against the specification's 10 ns TAP I/O
-delay, which a TDO launched half a period before its capture cannot meet, so the top's best verdict
-is SIGNOFF OPEN), `scan_en` hold at the top until a routed top shows it met, and decoding of the PLS code below
-+4 dB. A whole clean run takes about 4 to 5 h on this machine (R38, R42, R44, R47).
+R47 and R48) carries faults found later at its ports and in its constraints, cases C18 to C20 and
+C22 of doc/design_review.rst: a commit answered OKAY was lost when an APB reset began just after a
+core reset ended, `tap_tdo` was timed to the late end of the tester's strobe window, `scan_en` was
+timed nowhere, and the same APB reset could leave the status snapshot loop running three times too
+fast for good. 54ccb43 refuses a commit while the APB side still sees the core reset, times
+`tap_tdo` to the earliest strobe, and `scripts/scan_enable_timing.sh` times `scan_en` to every SE
+pin; 90096bf gives `scan_en` the earliest change that hold repair needs; ed6f6f5 makes the snapshot
+handshake wait 3 APB cycles after its power-up clear. The slice of this design gave SIGNOFF PASS
+(R53, and R54 from a clean clone). The top of 9f9a59a (R55) failed sign-off because the ECO's port
+skew step hung 90 gated output registers on the ungated clock tree and moved one register into a
+hold miss (C23, fixed in dcecf71 and f604c73). Run R56, the top of ed6f6f5 with both ECO fixes, is
+not finished. Open in `signoff/pending`: the TDO output budget (3.5 ns against the specification's
+10 ns TAP I/O delay, which a TDO launched half a period before its capture cannot meet, so the
+top's best verdict is SIGNOFF OPEN), `scan_en` hold at the top until a signed-off top shows it met,
+and decoding of the PLS code below +4 dB. A whole clean run takes about 4 to 5 h on this machine.
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`. The slice's reset register
-(design review C5, flat timing of R28, run R29) is such a change, and so is the commit refusal of
-54ccb43 (C18, the bench's `resets` test).
+(design review C5, flat timing of R28, run R29) is such a change, and so are the commit refusal of
+54ccb43 (C18, the bench's `resets` test) and the snapshot drain of ed6f6f5 (C22, the same test).
 
 ## Status
 
 Each figure names the commit and run that made it. Figures of R47 and R48 are release 1.0's design
-(10f037c). R49 built 54ccb43's slice, which is release 1.0's, and stopped before routing the top.
-R53 is the slice of a9c1f76, whose constraints include 90096bf's, and the top has not been routed
-with them. The checks that CI runs on every
-landing are in `scripts/ci.sh`; `make signoff` runs `scripts/signoff.sh`.
+(10f037c). R53 and R54 built the slice with 90096bf's constraints, which the current design keeps.
+R55 is the top of 9f9a59a, before the snapshot drain and the ECO fixes, and its sign-off failed
+(C23). No top of the current design has been routed yet (R56 is running). The checks that CI runs
+on every landing are in `scripts/ci.sh`; `make signoff` runs `scripts/signoff.sh`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +15.1 ps (setup slack at SS, `u_products.history_q[570]` to `u_products.lag[3].qq[13]`; the same in R44 and R49). With `scan_en`'s constraint: +5.2 ps (R53) | R47 at c5ea8fc (clean clone); R53 at a9c1f76 |
-| Hold at FF and SS, slice, all four modes | 0 | +8.6 ps (FF), +23.4 ps (SS); R53: +8.1 ps | R47, R53 |
-| Core clock at SS, top | WNS 0 at sign-off | +3.9 ps (`u_detector.u_picker.second_energy[3]` to `job_energy[18]`; R44: +5.9) | R47: clean clone of c5ea8fc, the top's ECO on at e7391ed |
-| Hold, top | 0 | +6.0 ps, every mode (R44: +2.1) | R47 |
-| Flat timing across the levels | 0, and the hop budgets | pass in all eight sessions: setup +3.9 ps (SS), hold +6.0 ps (FF); the slice's hop share at most 272.9 of 282 ps, the top's at most 410.3 of 600; earliest data at a slice pin -25.4 ps against -30 (R44: 273.1, 410.0, -15.4) | R47 (`scripts/flat_timing.sh`) |
+| Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +15.1 ps (setup slack at SS, `u_products.history_q[570]` to `u_products.lag[3].qq[13]`; the same in R44 and R49). With `scan_en`'s constraint: +5.2 ps (`sym_i[0]` to `u_input.symbol_i[0]`, R53 and R54) | R47 at c5ea8fc (clean clone); R53 at a9c1f76; R54 at 9f9a59a (clean clone) |
+| Hold at FF and SS, slice, all four modes | 0 | +8.6 ps (FF), +23.4 ps (SS); R53 and R54: +8.1 ps | R47, R53, R54 |
+| Core clock at SS, top | WNS 0 at sign-off | +3.9 ps (`u_detector.u_picker.second_energy[3]` to `job_energy[18]`; R44: +5.9). R55: +5.0 ps | R47: clean clone of c5ea8fc, the top's ECO on at e7391ed; R55 at 2a64458 |
+| Hold, top | 0 | +6.0 ps, every mode (R44: +2.1). R55: -8.1 ps at FF (`u_return.word_sum_i[27]`, moved by the ECO's port skew step, C23) | R47, R55 |
+| Flat timing across the levels | 0, and the hop budgets | pass in all eight sessions: setup +3.9 ps (SS), hold +6.0 ps (FF); the slice's hop share at most 272.9 of 282 ps, the top's at most 410.3 of 600; earliest data at a slice pin -25.4 ps against -30 (R44: 273.1, 410.0, -15.4). R55: pass at SS, fail at FF on its hold miss; 278.7, 408.3, -26.8 | R47, R55 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
 | Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R47 |
-| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 on RTL at 48f040f; sign-off's gatesim passes on both final netlists | 48f040f, R47 |
-| Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 in control; slice 29 of 30, 17 of 20, the four survivors proved equivalent (`make proofs`) | 48f040f, 64bf764 |
-| RTL coverage | 90% of lines and of branches | top 99.45% of lines, 98.75% of branches; slice 98.82%, 97.81% | 48f040f, R29 |
+| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 on RTL at 02bc7f2; sign-off's gatesim passes on both final netlists of R47, and fails on R55's top (C23) | 02bc7f2, R47, R55 |
+| Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 in control; slice 29 of 30, 17 of 20, the four survivors proved equivalent (`make proofs`) | top at 02bc7f2; slice at 64bf764 |
+| RTL coverage | 90% of lines and of branches | top 99.45% of lines, 98.75% of branches; slice 98.82%, 97.81% | top at 02bc7f2; slice R54 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
 | Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,857 | R29 |
 | Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 44,196 | R47 (sign-off's `synth_cells`) |
@@ -62,8 +58,8 @@ landing are in `scripts/ci.sh`; `make signoff` runs `scripts/signoff.sh`.
 | Slice chains | four, within 5% of the longest | four of 1,478, traced in the final database | R29 (`scripts/check_targets.tcl`) |
 | Top's own chains | no longer than a slice chain | four of 1,477, slice chains of 1,478 | R47 |
 | Channels between slices | at most 12 um | 11.02 um | R47 (`check_floorplan.tcl`) |
-| SLVT share | at most 32% of cells | slice 0.9%, top 1.3% | R47 |
-| Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.34%, top 9.16% (R44: 4.34%, 9.01%) | R47 |
+| SLVT share | at most 32% of cells | slice 0.9%, top 1.3% (R55: 0.6%) | R47, R55 |
+| Hold buffers | under 8% of cell area (slice), 10% (top) | slice 4.34%, top 9.16% (R44: 4.34%, 9.01%); R54 slice 4.36%, R55 top 8.71% | R47, R54, R55 |
 | Static IR drop, workload power | 0.5% slice, 1.9% top | slice 0.27% (1.9 mV); top 1.79% (12.5 mV, sign-off's analysis) | R47 |
 | Routing | no violation, no overflow, no open net | both levels: 0 violations, no overflow, no open net (R42 had 13 opens at the top, mended by 80374de) | R47 |
 | DRC (sign-off deck) | no marker outside the stock rules | pass at both levels | R47 |
@@ -72,16 +68,16 @@ landing are in `scripts/ci.sh`; `make signoff` runs `scripts/signoff.sh`.
 | Four-state simulation | no unknown control output after reset | pass on RTL and on both final netlists | R47 |
 | Detection at K = 64 | very low SNR | 299 of 300 at -8 dB, 126 of 300 at -10 dB | R2 (model) |
 | PLS code at K = 64 | decoded | 300 of 300 from +4 dB, 15 of 300 at -10 dB (open) | R2 (model) |
-| Clock-pin slew at TT, top | 60 ps | 54.4 ps | R47 |
-| Port skew, top | 45.45 ps (5% of the period) | 35.9 ps at FF (`u_detector.u_return.near_sum_q[59]`; 26.3 at SS, 32.2 at TT; 0 of 194 port registers over). R44: 91.2 ps, 3 over, left so by the tree stage; trial R45 of an ECO step: 115.9 ps | R47 |
+| Clock-pin slew at TT, top | 60 ps | 54.4 ps (R55: 55.0) | R47, R55 |
+| Port skew, top | 45.45 ps (5% of the period) | 35.9 ps at FF (`u_detector.u_return.near_sum_q[59]`; 26.3 at SS, 32.2 at TT; 0 of 194 port registers over). R44: 91.2 ps, 3 over, left so by the tree stage; trial R45 of an ECO step: 115.9 ps. R55: 37.0 ps, with 90 gated registers wrongly on the ungated tree (C23) | R47, R55 |
 | TAP I/O delay | 10 ns in and out | `tap_tms`, `tap_tdi` 10 ns in; `tap_tdo` 3.5 ns out to the earliest strobe, 5 ns after the falling edge of TCK (miss, in `signoff/pending`) | 54ccb43 (constraints) |
-| `scan_en` to every SE pin, 4 ns in, 10 ns tester period | slack 0, rise and fall, SS and FF | R49 (before the fix): slice alone -29.1 ps hold at FF (42 SE pins on the first `scan_en` buffer, flow's extraction), top -56.5 ps at SS on its tree (ideal wires); setup at least +2,444.4 ps. With the fix: slice routed +18.9 ps at FF, +79.9 at SS, setup +2,421.0 ps, settled 1,455.7 ps after its pin at SS (R53); top -2.7 ps at FF and +22.8 ps at SS at the end of its tree stage, before the global route's and the ECO's hold repairs (R52), not routed (in `signoff/pending`) | R49, R52, R53 (`scripts/scan_enable_timing.tcl`) |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | 54ccb43: slice SIGNOFF PASS, 29 passed (R49); top not run (R49 stopped in its tree stage), at best SIGNOFF OPEN on the TDO budget. 90096bf: not run. Release 1.0: slice SIGNOFF PASS, 29 passed (R47); top SIGNOFF PASS, 30 passed (R48, on R47's build at 10f037c) | R49; R47, R48 |
+| `scan_en` to every SE pin, 4 ns in, 10 ns tester period | slack 0, rise and fall, SS and FF | R55's routed top (9f9a59a): hold +15.0 ps at FF, +63.9 ps at SS (`u_detector.u_fht.runner[17]`), setup +1,541.8 ps at SS, settled 4,306.5 ps after its port (slice 2 last). Slice alone: +18.9 ps at FF, +79.9 at SS, settled 1,455.7 ps (R53, R55). R49, before the constraint of 90096bf: -29.1 ps (slice), -56.5 ps (top tree). Not yet run on a top of the current design (in `signoff/pending`) | R55 (`scripts/scan_enable_timing.tcl`) |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | Slice: SIGNOFF PASS, 29 passed (R53 at a9c1f76, R54 at 9f9a59a from a clean clone). Top of 9f9a59a: SIGNOFF FAIL, 22 passed; failed gatesim, equiv, rtl, power, ir, slack, faults; open sdc on the TDO rows (R55, C23). Top of the current design: not run (R56). Release 1.0: slice SIGNOFF PASS, 29 passed (R47); top SIGNOFF PASS, 30 passed (R48, on R47's build at 10f037c) | R53, R54, R55; R47, R48 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
 count each macro at the specification's figure. Every miss stands in `signoff/pending` with its
-figure. R49 is `make -j2 signoff` from a clean clone of 54ccb43, stopped in the top's tree stage, and R50 to R52 are trials of the tree stage on copies of R49's databases. R47 is `make -j2 signoff` from a clean clone of c5ea8fc, stopped in the top's first ECO round and gone on from the top's ECO at e7391ed, and `runs/signoff.csv` holds its figures of both levels (`--record`); R48 is the top's sign-off again on R47's build at 10f037c (SIGNOFF PASS); R46 is a trial of c5ea8fc's tree stage on R44's placement. R44 is `make -j2 signoff` from a clean clone of 474f7a1; R45 is a trial of the top's ECO with a port skew step (an earlier form of 5e76b4c) on a copy of R44's routed top, by hand, judged by sign-off's timing group alone. R42 is `make -j2 signoff` from a clean clone of 08323b2; R43 is a trial of c468e10 on a copy of R38's slice (timing class and flat timing only). R41 ran 43c1bac's second ECO round and trim by hand on R39's database, then `make signoff` there (not a clean run; the top failed levels alone). R38 is `make -j2 signoff` from a clean clone of 2bfa50f; R39 reruns the top from its ECO in a copy of R38's folder at 4e31c7d, and R40 was a trial on a copy of R38's slice. R36 is `make -j2 signoff` from a clean clone of 67e30c0, and R37 its ECO of 36f64c6. R34 is `make -j2 signoff` from a clean clone (slice at f64b2a5, its sign-off at bc6a09e, the top
+figure. R54 is `make -j2 signoff` from a clean clone of 9f9a59a, stopped in the top's tree stage once R55 was ahead; R55 is `make -j2 signoff` of 9f9a59a's top in a copy of R53's build folder, and R56 the same for ed6f6f5's top in a copy of R54's, brought to f604c73 before its ECO (running). R49 is `make -j2 signoff` from a clean clone of 54ccb43, stopped in the top's tree stage, and R50 to R52 are trials of the tree stage on copies of R49's databases. R47 is `make -j2 signoff` from a clean clone of c5ea8fc, stopped in the top's first ECO round and gone on from the top's ECO at e7391ed, and `runs/signoff.csv` holds its figures of both levels (`--record`); R48 is the top's sign-off again on R47's build at 10f037c (SIGNOFF PASS); R46 is a trial of c5ea8fc's tree stage on R44's placement. R44 is `make -j2 signoff` from a clean clone of 474f7a1; R45 is a trial of the top's ECO with a port skew step (an earlier form of 5e76b4c) on a copy of R44's routed top, by hand, judged by sign-off's timing group alone. R42 is `make -j2 signoff` from a clean clone of 08323b2; R43 is a trial of c468e10 on a copy of R38's slice (timing class and flat timing only). R41 ran 43c1bac's second ECO round and trim by hand on R39's database, then `make signoff` there (not a clean run; the top failed levels alone). R38 is `make -j2 signoff` from a clean clone of 2bfa50f; R39 reruns the top from its ECO in a copy of R38's folder at 4e31c7d, and R40 was a trial on a copy of R38's slice. R36 is `make -j2 signoff` from a clean clone of 67e30c0, and R37 its ECO of 36f64c6. R34 is `make -j2 signoff` from a clean clone (slice at f64b2a5, its sign-off at bc6a09e, the top
 restarted at fbc284f and pulled to e2cfc68 before its ECO), R33 tried the registers at the slices'
 pins on R31's grid, and R35 tried an ECO that reroutes only the changed nets. R32 is `make -j2 signoff` from a clean clone of commit 4aa5329, whose slice part passed and
 whose top part was stopped in the tree stage; R29 is `make slice-views` in a new build folder at
@@ -100,12 +96,14 @@ passes in R21 and R24.
 Release 1.0 is commit 10f037c's design. Run R47, `make -j2 signoff` from a clean clone of c5ea8fc
 brought to e7391ed from the top's ECO on, gave SIGNOFF PASS plhd_slice and passed every own check,
 and R48, the top's sign-off on that build at 10f037c, gave SIGNOFF PASS plhd. It carries faults
-C18 to C20 of the design review, so it must not be used where an APB reset can follow a core reset
-within about 13 ns, and its constraints give neither the TDO budget nor any `scan_en` timing.
+C18 to C20 and C22 of the design review, so it must not be used where an APB reset can follow a
+core reset within about 13 ns, and its constraints give neither the TDO budget nor any `scan_en`
+timing. Its sign-off passed equiv and gatesim (R47, R48), so C23 did not act on it.
 
-No later release stands. The design from 54ccb43 on mends C18 and C19, a90ce1b checks C20, and
-90096bf gives `scan_en` the constraint that its hold repair needs, but that design has not been
-built and signed off in one clean run. The TDO output budget stays open, since the specification's 10 ns cannot be met.
+No later release stands. The design from 54ccb43 on mends C18 and C19, a90ce1b checks C20,
+90096bf gives `scan_en` the constraint that its hold repair needs, ed6f6f5 mends C22, and dcecf71
+and f604c73 mend the ECO's C23, but no top of that design has been built and signed off. The TDO
+output budget stays open, since the specification's 10 ns cannot be met.
 
 ## Use
 
