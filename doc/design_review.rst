@@ -225,6 +225,10 @@ a fix in the flow yet. None of them failed a sign-off class in the runs named.
   commit allowed after the APB reset raises its request (APB cycle 3 at the earliest). It then drops
   that request after one APB cycle, about five core cycles, which the core still loads. This was
   worked out from the RTL, not simulated.
+- The port skew step's hold bound (f604c73) takes the worst hold slack over both corners, while
+  the move is reckoned in SS arrivals, where the same buffer moves the clock further than at FF.
+  On R55's round 1 the step found 93 port registers more than 35 ps off the mean (R47's ECO found
+  few); why so many was not looked up.
 - Sign-off names its port budget items by mode (``output_delay/func``), so the pending row for the
   TDO budget would also cover another output port's miss in the same mode.
 - The TDO constraint counts the block's 1.5 ns from the mean TCK arrival at the TAP's registers, as

@@ -23,7 +23,7 @@ skew step hung 90 gated output registers on the ungated clock tree and moved one
 hold miss (C23, fixed in dcecf71 and f604c73). Run R56, the top of ed6f6f5 with both ECO fixes, is
 not finished. Open in `signoff/pending`: the TDO output budget (3.5 ns against the specification's
 10 ns TAP I/O delay, which a TDO launched half a period before its capture cannot meet, so the
-top's best verdict is SIGNOFF OPEN), `scan_en` hold at the top until a signed-off top shows it met,
+top's best verdict is SIGNOFF OPEN), `scan_en` timing at the top until a top of the current design shows it met,
 and decoding of the PLS code below +4 dB. A whole clean run takes about 4 to 5 h on this machine.
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
