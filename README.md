@@ -7,7 +7,7 @@ coarse frequency loop and a report with the header's position and PLS code to th
 synchronizer. It is four identical hardened slices under an L-shaped top, with 20 SRAM macros, scan,
 memory BIST and an IEEE 1149.1 TAP.
 
-![Routed top of run R47, release 1.0 (the top of the current design is not routed yet): four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
+![Routed top of run R55 (commit 9f9a59a, whose top sign-off failed on C23; the top of the current design is not routed yet): four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
 
 **Not signed off.** Release 1.0 (commit 10f037c, built by run R47 and signed off at both levels by
 R47 and R48) carries faults found later at its ports and in its constraints, cases C18 to C20 and
@@ -23,8 +23,8 @@ skew step hung 90 gated output registers on the ungated clock tree and moved one
 hold miss (C23, fixed in dcecf71 and f604c73). Run R56, the top of ed6f6f5 with both ECO fixes, is
 not finished. Open in `signoff/pending`: the TDO output budget (3.5 ns against the specification's
 10 ns TAP I/O delay, which a TDO launched half a period before its capture cannot meet, so the
-top's best verdict is SIGNOFF OPEN), `scan_en` timing at the top until a top of the current design shows it met,
-and decoding of the PLS code below +4 dB. A whole clean run takes about 4 to 5 h on this machine.
+top's best verdict is SIGNOFF OPEN) and decoding of the PLS code below +4 dB. `scan_en` timing has not
+been measured on a top of the current design. A whole clean run takes about 4 to 5 h on this machine.
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`. The slice's reset register
@@ -71,7 +71,7 @@ on every landing are in `scripts/ci.sh`; `make signoff` runs `scripts/signoff.sh
 | Clock-pin slew at TT, top | 60 ps | 54.4 ps (R55: 55.0) | R47, R55 |
 | Port skew, top | 45.45 ps (5% of the period) | 35.9 ps at FF (`u_detector.u_return.near_sum_q[59]`; 26.3 at SS, 32.2 at TT; 0 of 194 port registers over). R44: 91.2 ps, 3 over, left so by the tree stage; trial R45 of an ECO step: 115.9 ps. R55: 37.0 ps, with 90 gated registers wrongly on the ungated tree (C23) | R47, R55 |
 | TAP I/O delay | 10 ns in and out | `tap_tms`, `tap_tdi` 10 ns in; `tap_tdo` 3.5 ns out to the earliest strobe, 5 ns after the falling edge of TCK (miss, in `signoff/pending`) | 54ccb43 (constraints) |
-| `scan_en` to every SE pin, 4 ns in, 10 ns tester period | slack 0, rise and fall, SS and FF | R55's routed top (9f9a59a): hold +15.0 ps at FF, +63.9 ps at SS (`u_detector.u_fht.runner[17]`), setup +1,541.8 ps at SS, settled 4,306.5 ps after its port (slice 2 last). Slice alone: +18.9 ps at FF, +79.9 at SS, settled 1,455.7 ps (R53, R55). R49, before the constraint of 90096bf: -29.1 ps (slice), -56.5 ps (top tree). Not yet run on a top of the current design (in `signoff/pending`) | R55 (`scripts/scan_enable_timing.tcl`) |
+| `scan_en` to every SE pin, 4 ns in, 10 ns tester period | slack 0, rise and fall, SS and FF | R55's routed top (9f9a59a): hold +15.0 ps at FF, +63.9 ps at SS (`u_detector.u_fht.runner[17]`), setup +1,541.8 ps at SS, settled 4,306.5 ps after its port (slice 2 last). Slice alone: +18.9 ps at FF, +79.9 at SS, settled 1,455.7 ps (R53, R55). R49, before the constraint of 90096bf: -29.1 ps (slice), -56.5 ps (top tree). Not yet run on a top of the current design (open) | R55 (`scripts/scan_enable_timing.tcl`) |
 | Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | Slice: SIGNOFF PASS, 29 passed (R53 at a9c1f76, R54 at 9f9a59a from a clean clone). Top of 9f9a59a: SIGNOFF FAIL, 22 passed; failed gatesim, equiv, rtl, power, ir, slack, faults; open sdc on the TDO rows (R55, C23). Top of the current design: not run (R56). Release 1.0: slice SIGNOFF PASS, 29 passed (R47); top SIGNOFF PASS, 30 passed (R48, on R47's build at 10f037c) | R53, R54, R55; R47, R48 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
