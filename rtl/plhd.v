@@ -64,6 +64,7 @@ module plhd (
     // Status
     wire        core_in_reset;
     wire        core_reset_seen;
+    wire        powerup_clear;
     wire [31:0] symbol_count;
     wire [31:0] search_count;
     wire [23:0] last_est;
@@ -219,8 +220,7 @@ module plhd (
     // Commit crossing
     plhd_config_sync u_config_sync (
         .pclk             (apb_pclk),
-        .apb_reset_n      (apb_reset_n),
-        .core_reset_seen  (core_reset_seen),
+        .powerup_clear    (powerup_clear),
         .commit           (commit),
         .staged_enable    (staged_enable),
         .staged_period    (staged_period),
@@ -262,6 +262,7 @@ module plhd (
         .pclk             (apb_pclk),
         .apb_reset_n      (apb_reset_n),
         .core_reset_seen  (core_reset_seen),
+        .powerup_clear    (powerup_clear),
         .core_in_reset    (core_in_reset),
         .apb_configured   (apb_configured),
         .apb_symbol_count (apb_symbol_count),

@@ -65,8 +65,8 @@ module plhd_apb_regs (
     wire read_access = access & ~pwrite;
 
     // Check the commit
-    // A commit is also refused while the APB side still sees the core reset, because the power-up clear of the
-    // handshake acts in that time and would withdraw a commit accepted then if the APB reset began.
+    // A commit is also refused while the APB side sees the core reset, which it does before any snapshot shows
+    // it, because a commit that reaches the core in reset is acknowledged without being loaded.
     wire [20:0] window_end = {1'b0, staged_window} + 21'd1024;
     wire staged_set_valid = (staged_period >= 20'd1024) & (window_end <= {1'b0, staged_period}) & (staged_passes != 7'd0) & (staged_passes <= 7'd64);
     wire commit_write = write_access & (word == CTRL) & pwdata[1];

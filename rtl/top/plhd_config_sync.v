@@ -2,8 +2,7 @@
 
 module plhd_config_sync (
     input  wire        pclk,
-    input  wire        apb_reset_n,
-    input  wire        core_reset_seen,
+    input  wire        powerup_clear,
     input  wire        commit,
     input  wire        staged_enable,
     input  wire [19:0] staged_period,
@@ -61,10 +60,10 @@ module plhd_config_sync (
     end
 
     // Raise the request and drop it on the acknowledge. An APB reset alone
-    // leaves a request in flight to complete; only when both sides are in
-    // reset (power-up) is it cleared.
+    // leaves a request in flight to complete. The power-up clear, made in
+    // the status crossing, acts only after the request has been answered.
     always @(posedge pclk) begin
-        if (~apb_reset_n & core_reset_seen) begin
+        if (powerup_clear) begin
             request <= 1'b0;
         end else if (commit) begin
             request <= 1'b1;

@@ -14,6 +14,7 @@ module plhd_status_sync (
     input  wire        pclk,
     input  wire        apb_reset_n,
     output wire        core_reset_seen,
+    output wire        powerup_clear,
     output reg         core_in_reset,
     output reg         apb_configured,
     output reg  [31:0] apb_symbol_count,
@@ -27,6 +28,8 @@ module plhd_status_sync (
 
     reg         request;
     reg         ack;
+    reg  [4:0]  both_reset_history;
+    reg         discard;
     reg  [1:0]  drain_count;
     reg  [3:0]  settle_count;
     reg         held_core_ready;
@@ -52,30 +55,52 @@ module plhd_status_sync (
 
     assign core_reset_seen = ~core_reset_synced_n;
 
-    // Wait after a power-up clear until the loop has drained
-    // The clear can drop a request whose acknowledge is still crossing. A
-    // request raised before that acknowledge arrives would take it as its
-    // own and leave extra transitions in the loop for good, so none is
-    // raised for 3 apb_pclk cycles after the clear ends. By then the core
-    // has answered the dropped request, as long as 4 clk cycles fit in 2
-    // apb_pclk cycles.
+    // Clear both handshakes at power-up
+    // The clear acts only at an edge at which the APB logic has been in reset and has seen the core reset for
+    // that edge and the five before it. No request is raised while both are seen, and a request raised before
+    // has been answered and dropped within five edges, as long as 4 clk cycles fit in 2 apb_pclk cycles. So in
+    // operation the clear finds both requests low and withdraws nothing; it only gives the two loops their
+    // first state, when their registers power up at random.
+    wire both_reset_seen = ~apb_reset_n & core_reset_seen;
+
     always @(posedge pclk) begin
-        if (~apb_reset_n & core_reset_seen) begin
+        both_reset_history <= {both_reset_history[3:0], both_reset_seen};
+    end
+
+    assign powerup_clear = both_reset_seen & (&both_reset_history);
+
+    // Wait after both resets were seen until the loop has drained
+    // The power-up clear can drop a request whose acknowledge is still crossing. A request raised before that
+    // acknowledge arrives would take it as its own and leave extra transitions in the loop for good, so none is
+    // raised for 3 apb_pclk cycles after both resets were last seen. By then the core has answered the dropped
+    // request, as long as 4 clk cycles fit in 2 apb_pclk cycles.
+    always @(posedge pclk) begin
+        if (both_reset_seen) begin
             drain_count <= 2'd3;
         end else if (drain_count != 2'd0) begin
             drain_count <= drain_count - 2'd1;
         end
     end
 
-    // Request snapshots continuously. As for commits, an APB reset alone
+    // Request snapshots continuously, but not while both resets are seen. As for commits, an APB reset alone
     // does not withdraw a request in flight.
     always @(posedge pclk) begin
-        if (~apb_reset_n & core_reset_seen) begin
+        if (powerup_clear) begin
             request <= 1'b0;
-        end else if (~request & ~ack_synced & (drain_count == 2'd0)) begin
+        end else if (~request & ~ack_synced & (drain_count == 2'd0) & ~both_reset_seen) begin
             request <= 1'b1;
         end else if (request & ack_synced) begin
             request <= 1'b0;
+        end
+    end
+
+    // A snapshot requested before both resets were seen may come from before the core reset, so it is not
+    // copied. The next request is raised with no request in flight.
+    always @(posedge pclk) begin
+        if (both_reset_seen) begin
+            discard <= 1'b1;
+        end else if (~request) begin
+            discard <= 1'b0;
         end
     end
 
@@ -122,10 +147,10 @@ module plhd_status_sync (
         end
     end
 
-    // Copy the snapshot on the acknowledge. While both sides are in reset
-    // the copy takes the core's reset values, which defines it at power-up.
+    // Copy the snapshot on the acknowledge. While both resets are seen the
+    // copy takes the core's reset values, which defines it at power-up.
     always @(posedge pclk) begin
-        if (~apb_reset_n & core_reset_seen) begin
+        if (both_reset_seen) begin
             core_in_reset <= 1'b1;
             apb_configured <= 1'b0;
             apb_symbol_count <= 32'd0;
@@ -135,7 +160,7 @@ module plhd_status_sync (
             apb_bist_running <= 1'b0;
             apb_bist_done <= 1'b0;
             apb_bist_pass <= 20'd0;
-        end else if (request & ack_synced) begin
+        end else if (request & ack_synced & ~discard) begin
             core_in_reset <= ~held_core_ready;
             apb_configured <= held_configured;
             apb_symbol_count <= held_symbol_count;
