@@ -975,25 +975,26 @@ module plhd_tb;
   endtask
 
   // Reset every domain, then release them with the TAP parked or not
+  localparam int POWER_UP_APB_CYCLES = 10;
+
   task automatic power_up(input bit release_tap);
-    note("power-up reset");
+    real start_ns;
+    note($sformatf("power-up reset, rst_n and apb_presetn together for %0d apb_pclk cycles", POWER_UP_APB_CYCLES));
+    start_ns = $realtime;
     rst_n = 1'b0;
     apb_presetn = 1'b0;
 
     // The TAP flops reset on the falling edge of tap_trst_n, so give them one before any clock edge
     #(0.1);
     tap_trst_n = 1'b0;
-    fork
-      begin
-        wait_core_cycles(16);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (8)
-          @(apb_fall);
-        apb_presetn = 1'b1;
-      end
-    join
+
+    // Release the core first, then the APB logic two cycles later
+    #(start_ns + POWER_UP_APB_CYCLES * APB_PERIOD_NS - $realtime);
+    @(core_fall);
+    rst_n = 1'b1;
+    repeat (2)
+      @(apb_fall);
+    apb_presetn = 1'b1;
     if (release_tap) begin
       #(3.0);
       tap_trst_n = 1'b1;

@@ -7,6 +7,7 @@ module bist_replay_tb;
   localparam real APB_PERIOD_NS = 5.0;
   localparam real TCK_PERIOD_NS = 20.0;
   localparam int MISMATCH_PRINTS = 20;
+  localparam int POWER_UP_APB_CYCLES = 10;
 
   real clk_period_ns = 0.909;
   logic clk = 1'b0;
@@ -111,9 +112,10 @@ module bist_replay_tb;
     end
 
     // Power up with the TAP held in reset, then release it
-    $display("replay: power-up reset, clk period %0.3f ns", clk_period_ns);
-    repeat (16)
-      @(negedge clk);
+    $display("replay: power-up reset, clk period %0.3f ns, rst_n and apb_presetn together for %0d apb_pclk cycles",
+             clk_period_ns, POWER_UP_APB_CYCLES);
+    #(POWER_UP_APB_CYCLES * APB_PERIOD_NS);
+    @(negedge clk);
     rst_n = 1'b1;
     #(3.0 * APB_PERIOD_NS);
     apb_presetn = 1'b1;

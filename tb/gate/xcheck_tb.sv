@@ -10,6 +10,7 @@ module xcheck_tb;
   localparam int CASE_LINES = 2048;
   localparam int SHORT_LINES = 600;
   localparam int ERROR_PRINTS = 20;
+  localparam int POWER_UP_APB_CYCLES = 10;
 
   localparam logic [7:0] CTRL = 8'h00;
   localparam logic [7:0] PERIOD = 8'h04;
@@ -236,16 +237,23 @@ module xcheck_tb;
 
     // Power up with every register unknown
     // The TAP's asynchronous reset acts on the falling edge of tap_trst_n in simulation, so it gets one at once.
-    $display("xcheck: power-up reset of all three domains");
-    #(0.1);
-    tap_trst_n = 1'b0;
-    #(3.0);
-    repeat (3)
-      tap.move(1'b1);
-    core_cycles(16);
-    rst_n = 1'b1;
-    #(20.0);
-    apb_presetn = 1'b1;
+    // rst_n and apb_presetn are released together after exactly the least overlap that power-up allows.
+    $display("xcheck: power-up reset of all three domains, rst_n and apb_presetn together for %0d apb_pclk cycles",
+             POWER_UP_APB_CYCLES);
+    fork
+      begin
+        #(0.1);
+        tap_trst_n = 1'b0;
+        #(3.0);
+        repeat (3)
+          tap.move(1'b1);
+      end
+      begin
+        #(POWER_UP_APB_CYCLES * APB_PERIOD_NS);
+        rst_n = 1'b1;
+        apb_presetn = 1'b1;
+      end
+    join
     #(3.0);
     tap_trst_n = 1'b1;
     core_cycles(8);
