@@ -64,6 +64,7 @@
       "+test=periods",
       "+test=back_to_back",
       "+test=resets",
+      "+test=reset_commit",
       "+test=apb",
       "+test=bist",
       "+test=tap_parked",

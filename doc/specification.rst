@@ -770,6 +770,13 @@ Run                      Cases             Content
                                            ``clk`` (loaded), with a write started in the APB reset. Then the
                                            case runs on that set through an ``apb_presetn`` in mid-transfer, a
                                            write in the first cycle after a second one, and a ``tap_trst_n``
+``+test=reset_commit``   none              A commit in APB cycle a + 1 of an APB reset that begins as a core
+                                           reset of 8, 10 or 12 cycles ends, in 36 tries. Cycle a + 2 of
+                                           ``rst_n`` is placed from 0.8 ns before to 4.4 ns after the
+                                           ``apb_pclk`` edge ahead of APB cycle a, by stretching one low phase
+                                           of ``clk``, and ``apb_presetn`` falls at five points of that APB
+                                           cycle. A commit answered OKAY must be loaded (STATUS reads 0x1 and
+                                           1,024 zeros give one report), and a refused one leaves STATUS at 0
 ``+test=apb``            none              Reset values and every field of the staged registers, refused
                                            reads and writes, invalid commits, a write and a commit during a
                                            commit held busy by stopping ``clk``, two searches without header

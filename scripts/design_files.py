@@ -24,8 +24,8 @@ slice_files = wrappers + listed("rtl/slice")
 top_files = slice_files + listed("rtl/top") + ["rtl/plhd.v"]
 bench_files = sorted(str(path.relative_to(root)) for path in (root / "tb").glob("*.sv"))
 runs = ["+test=workload", "+test=bands", "+test=gaps", "+test=edges", "+test=periods",
-        "+test=back_to_back", "+test=resets", "+test=apb", "+test=bist", "+test=tap_parked",
-        "+test=full_scale"]
+        "+test=back_to_back", "+test=resets", "+test=reset_commit", "+test=apb", "+test=bist",
+        "+test=tap_parked", "+test=full_scale"]
 
 clocks = [
     {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},

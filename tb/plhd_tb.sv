@@ -121,6 +121,7 @@ module plhd_tb;
   // Core clock, sampled just before each rising edge and driven at each falling edge.
   // cycle is the index of the coming rising edge while sampling and of the last one while driving.
   real clk_period_ns = 0.909;
+  real clk_delay_ns = 0.0;
   bit clk_running = 1'b1;
   int cycle = 0;
   event core_pre;
@@ -144,6 +145,12 @@ module plhd_tb;
         clk = 1'b0;
         core_drive();
         -> core_fall;
+      end
+
+      // Stretch one low phase when asked, which moves every later edge against apb_pclk
+      if (clk_delay_ns > 0.0) begin
+        #(clk_delay_ns);
+        clk_delay_ns = 0.0;
       end
     end
   end
@@ -2080,6 +2087,204 @@ module plhd_tb;
     fill_count = 0;
   endtask
 
+  // Commit in APB cycle a + 1 of an APB reset that begins as a short core reset ends. Cycle a + 2 of
+  // rst_n comes skew_ns after an apb_pclk edge E0 (before it if negative), apb_presetn falls presetn_ns
+  // after E0, so E1 = E0 + 5 ns is APB cycle a, and the commit's setup phase ends at E2 = E1 + 5 ns. For
+  // small positive skews the APB side first sees the core reset at E2. rst_n falls and rises lag_ns after
+  // a clk edge, and lead_cycles moves E0 across the 6-cycle snapshot period. rst_n is sampled high again
+  // before E2 in every try, so an accepted commit must be loaded and start a search. A refused one loads
+  // nothing, and the APB reset clears STATUS[3] before any read can see it.
+  task automatic commit_after_short_reset(input int reset_cycles, input real skew_ns, input real presetn_ns,
+                                          input real lag_ns, input int lead_cycles, inout int accepted,
+                                          inout int refused, inout int unloaded);
+    string placement;
+    string answer;
+    real apb_edge_ns;
+    real first_ns;
+    real rise_ns;
+    real period_ns;
+    real edge0_ns;
+    real target_ns;
+    real lead_ns;
+    real release_ns;
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] searches;
+    logic [31:0] unused;
+    logic error;
+    int waits;
+    int first_symbol;
+    placement = $sformatf("rst_n low %0d cycles, cycle a + 2 at E0 %s %0.2f ns, apb_presetn at E0 + %0.2f ns",
+                          reset_cycles, (skew_ns < 0.0) ? "-" : "+", (skew_ns < 0.0) ? -skew_ns : skew_ns,
+                          presetn_ns);
+
+    // Start idle and out of an earlier core reset, with a valid set staged
+    core_reset(12);
+    apb_write(PERIOD, 32'd1024);
+    apb_write(WINDOW, 32'd0);
+    apb_write(PASSES, 32'd1);
+    apb_write(CTRL, 32'h1);
+    wait_status(32'hFFFF_FFFF, 32'h0, 20, {placement, ": STATUS before the resets"});
+
+    // Move the core clock so that an edge falls skew_ns after E0
+    @(apb_pre);
+    apb_edge_ns = $realtime + APB_LEAD_NS;
+    @(posedge clk);
+    first_ns = $realtime;
+    @(posedge clk);
+    rise_ns = $realtime;
+    period_ns = rise_ns - first_ns;
+    edge0_ns = apb_edge_ns + lead_cycles * APB_PERIOD_NS;
+    target_ns = edge0_ns + skew_ns;
+    lead_ns = target_ns - rise_ns;
+    clk_delay_ns = lead_ns - period_ns * $rtoi(lead_ns / period_ns);
+
+    // Place both resets and the commit around E0
+    fork
+      begin
+        #(target_ns - 3.0 * period_ns + lag_ns - $realtime);
+        rst_n = 1'b0;
+        #(reset_cycles * period_ns);
+        rst_n = 1'b1;
+        release_ns = $realtime;
+      end
+      begin
+        #(edge0_ns + presetn_ns - $realtime);
+        apb_presetn = 1'b0;
+        @(posedge apb_pclk);
+        fork
+          begin
+            repeat (6)
+              @(apb_fall);
+            apb_presetn = 1'b1;
+          end
+          begin
+            @(apb_fall);
+            apb_access(1'b1, CTRL, 32'h3, unused, error, 1'b1);
+            waits = apb_waits;
+          end
+        join
+      end
+    join
+
+    // Check the placement
+    if (rst_low_run != reset_cycles)
+      fail($sformatf("%s: rst_n sampled low at %0d edges", placement, rst_low_run));
+    if (core_reset_ns + 2.0 * period_ns < target_ns - 0.002 || core_reset_ns + 2.0 * period_ns > target_ns + 0.002)
+      fail($sformatf("%s: cycle a + 2 at E0 + %0.3f ns", placement, core_reset_ns + 2.0 * period_ns - edge0_ns));
+    if (core_release_ns >= edge0_ns + 2.0 * APB_PERIOD_NS)
+      fail($sformatf("%s: rst_n sampled high only %0.2f ns after E2", placement,
+                     core_release_ns - edge0_ns - 2.0 * APB_PERIOD_NS));
+    placement = $sformatf("%s, rst_n rises %0.2f ns before E2", placement,
+                          edge0_ns + 2.0 * APB_PERIOD_NS - release_ns);
+
+    // Check the answer
+    if (waits != 0)
+      fail($sformatf("%s: commit in APB cycle a + 1 took %0d wait states", placement, waits));
+    answer = (error === 1'b0) ? "OKAY" : "PSLVERR";
+    if (error === 1'b0)
+      accepted = accepted + 1;
+    else
+      refused = refused + 1;
+
+    // Read STATUS from a snapshot taken after the handshake has ended
+    wait_status(STATUS_BUSY | STATUS_CORE_RESET, 32'h0, 20, {placement, ": handshake and core reset"});
+    repeat (12)
+      @(apb_fall);
+    apb_read(STATUS, status);
+    expected = (error === 1'b0) ? STATUS_CONFIGURED : 32'h0;
+    if (status !== expected)
+      fail($sformatf("%s: commit answered %s, then STATUS reads 0x%08x, expected 0x%08x", placement, answer,
+                     status, expected));
+    if (error !== 1'b0) begin
+      note($sformatf("%s: commit answered PSLVERR, STATUS 0x%08x", placement, status));
+      return;
+    end
+
+    // Send 1,024 zeros: the loaded set gives one report without detection, 20 cycles after position 1023
+    clear_logs();
+    output_mode = OUTPUT_LOG;
+    @(core_fall);
+    first_symbol = cycle + 2;
+    schedule_fill(first_symbol, 1024, 16'h0);
+    wait_core_cycles(1024 + 40);
+    output_mode = OUTPUT_NONE;
+    if (report_log_count != 1 || estimate_log_count != 0)
+      fail($sformatf("%s: commit answered OKAY, then %0d reports and %0d estimates from 1,024 zeros, expected 1 and 0",
+                     placement, report_log_count, estimate_log_count));
+    else if (report_log[0] !== 64'h0 || report_log_cycle[0] != first_symbol + 1043)
+      fail($sformatf("%s: report 0x%016x in cycle %0d, expected 0 in cycle %0d", placement, report_log[0],
+                     report_log_cycle[0], first_symbol + 1043));
+    apb_read_settled(SEARCHES, searches);
+    if (searches !== 32'd1)
+      fail($sformatf("%s: commit answered OKAY, then SEARCHES reads %0d after the search, expected 1", placement,
+                     searches));
+    if (status !== expected || report_log_count != 1 || searches !== 32'd1)
+      unloaded = unloaded + 1;
+    note($sformatf("%s: commit answered OKAY, STATUS 0x%08x, %0d report, SEARCHES %0d", placement, status,
+                   report_log_count, searches));
+  endtask
+
+  // Placements of cycle a + 2 against E0: four before it, six in the clk cycle after it, and the rest
+  // spread over the APB cycle as far as rst_n still rises before E2
+  function automatic real short_reset_skew(input int index);
+    case (index)
+      0: return -0.8;
+      1: return -0.5;
+      2: return -0.2;
+      3: return -0.05;
+      4: return 0.05;
+      5: return 0.2;
+      6: return 0.35;
+      7: return 0.5;
+      8: return 0.65;
+      9: return 0.8;
+      10: return 1.7;
+      11: return 2.6;
+      12: return 3.5;
+      default: return 4.4;
+    endcase
+  endfunction
+
+  task automatic test_reset_commit();
+    int reset_cycles;
+    int placements;
+    int accepted;
+    int refused;
+    int unloaded;
+    int total_accepted;
+    int total_refused;
+    int total_unloaded;
+    int index;
+    power_up(1'b1);
+    total_accepted = 0;
+    total_refused = 0;
+    total_unloaded = 0;
+    index = 0;
+    for (int length = 0; length < 3; length++) begin
+      reset_cycles = 8 + 2 * length;
+      placements = 14 - 2 * length;
+      note($sformatf("rst_n low %0d cycles, commit in APB cycle a + 1 of an APB reset that starts as it ends",
+                     reset_cycles));
+      accepted = 0;
+      refused = 0;
+      unloaded = 0;
+      for (int placement = 0; placement < placements; placement++) begin
+        commit_after_short_reset(reset_cycles, short_reset_skew(placement), 0.3 + 1.05 * (index % 5),
+                                 0.1 + 0.35 * (index % 3), 4 + index % 6, accepted, refused,
+                                 unloaded);
+        index = index + 1;
+      end
+      note($sformatf("rst_n low %0d cycles: %0d commits answered OKAY (%0d of them not loaded), %0d PSLVERR",
+                     reset_cycles, accepted, unloaded, refused));
+      total_accepted = total_accepted + accepted;
+      total_refused = total_refused + refused;
+      total_unloaded = total_unloaded + unloaded;
+    end
+    note($sformatf("%0d of %0d commits answered OKAY (%0d of them not loaded), %0d PSLVERR", total_accepted,
+                   total_accepted + total_refused, total_unloaded, total_refused));
+  endtask
+
   // Set BIST mode at a TCK edge 50 ps ahead of a core clock edge and assert tap_trst_n 0.4 ns after
   // that edge, in mid-traffic. The core sees BIST mode for one cycle at most. Either the searches go
   // on unbroken, or the search is dropped and a new one starts at the end of BIST, so reports of
@@ -2215,6 +2420,8 @@ module plhd_tb;
       run_cases(test_name);
     else if (test_name == "resets")
       test_resets();
+    else if (test_name == "reset_commit")
+      test_reset_commit();
     else if (test_name == "apb")
       test_apb();
     else if (test_name == "bist")

@@ -10,7 +10,7 @@ if [ "${1:-}" = "--icarus" ]; then
 fi
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(workload bands gaps edges periods back_to_back resets apb bist tap_parked full_scale)
+    tests=(workload bands gaps edges periods back_to_back resets reset_commit apb bist tap_parked full_scale)
 fi
 
 build=build/bench/$simulator
