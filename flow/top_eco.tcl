@@ -326,9 +326,23 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Swap threshold voltage on setup paths
-# A swap keeps the cell's footprint and pins, so no wire changes.
+# A swap normally keeps the cell's footprint and pins, so no wire changes. The repair can still size a few cells up
+# (two in run R56's second round, where one then overlapped a locked hold buffer and legalization failed), so a cell
+# whose master changed width is freed to move in legalization.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set widths {}
+foreach inst $locked {
+  dict set widths [$inst getName] [[$inst getMaster] getWidth]
+}
 repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -verbose
+set resized 0
+foreach inst $locked {
+  if {[[$inst getMaster] getWidth] != [dict get $widths [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "top eco: $resized cells changed width in the setup repair"
 
 # Upsize the drivers of nets over the slew limit, with the test modes free
 # The routed top had 17 pins over the limit, up to 436 ps against 320, on nets that earlier repair had judged on
@@ -392,18 +406,29 @@ dict for {name entry} $strengthen {
 # which sign-off does not limit as a register's clock pin, and drives the register over a few um. The register's
 # pin stays where it is, so the new net has no long wire for the hold search below to miss. Clock gates and other
 # buffers on a leaf are left as they are.
-# The new buffer takes its input from the net that feeds the leaf driver, so that it stands in for the leaf driver
-# and the register keeps as many buffer stages as its leaf's other sinks. Hung on the leaf net itself, it added a
-# stage: on run R38 three port registers u_search_ctrl.sym_data[*] then arrived 58.8 ps after the port registers'
-# mean at SS, against the port skew limit of 45.45 ps. A leaf driven by anything but a buffer keeps the buffer on
-# the leaf net.
+# The new buffer's input goes to the register tree's net of the same root within port_reach whose arrival, plus the
+# buffer's delay and port_wire_delay ps per um from that net's driver, comes nearest the register's arrival before
+# the step, or stays on the leaf net, where the wire to the register is already routed. Taken always from the net
+# that feeds the leaf driver, it added a new wire of 60 um or more from there: in run R56 ten registers on
+# clknet_5_7_0_clk_regs came out of the first round 55 ps later than before, and setup fell from -45.3 to -73.8 ps.
+# Taken always from the leaf net, it added a stage: on run R38 three port registers u_search_ctrl.sym_data[*] then
+# arrived 58.8 ps after the port registers' mean at SS, against the port skew limit of 45.45 ps.
 set clock_buffers 0
-foreach entry [far_registers] {
+set far_buffered {}
+set far [far_registers]
+if {[llength $far]} {
+  sta::worst_slack_cmd max
+  set far_sources [port_sources]
+}
+foreach entry $far {
   lassign $entry net driver iterm distance
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found sink_x sink_y
   incr clock_buffers
+  dict set far_buffered [string map {\\ {}} [$inst getName]] 1
   set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  sta::worst_slack_cmd max
+  set before [clk_pin_arrival $pin SS]
   insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {$sink_x / double($dbu)}] \
     [expr {$sink_y / double($dbu)}]] -buffer_name far_clk_eco${eco_round}_$clock_buffers \
     -net_name far_clk_eco${eco_round}_${clock_buffers}_net
@@ -418,15 +443,35 @@ foreach entry [far_registers] {
     }
   }
   set source [$net getName]
-  if {$buffer ne "" && [regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
-    set upper [[[$driver getInst] findITerm A] getNet]
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $upper
-    set source [$upper getName]
+  set expected NaN
+  if {$buffer ne ""} {
+    sta::worst_slack_cmd max
+    set expected [clk_pin_arrival $pin SS]
+    set delay [expr {$expected - [clk_pin_arrival [get_pins "[$buffer getName]/A"] SS]}]
+    set root [clock_root $net]
+    set best ""
+    set best_error [expr {abs($expected - $before)}]
+    foreach candidate $far_sources {
+      lassign $candidate candidate_net driver_x driver_y arrival candidate_root
+      set wire [expr {abs($driver_x - $sink_x) + abs($driver_y - $sink_y)}]
+      if {$wire > $port_reach || $candidate_root ne $root || $candidate_net eq $net} continue
+      set estimate [expr {$arrival + $delay + $port_wire_delay * $wire / $dbu}]
+      if {abs($estimate - $before) < $best_error} {
+        set best $candidate_net
+        set best_error [expr {abs($estimate - $before)}]
+        set expected $estimate
+      }
+    }
+    if {$best ne ""} {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $best
+      set source [$best getName]
+    }
   }
-  puts [format "top eco: %s, %.1f um from its leaf driver, gets clock buffer %s on %s" [$inst getName] $distance \
-    [expr {$buffer eq "" ? "far_clk_eco${eco_round}_$clock_buffers" : [$buffer getName]}] $source]
+  puts [format "top eco: %s, %.1f um from its leaf driver, gets clock buffer %s on %s, %.1f ps at SS before, expected %.1f ps with its wire" \
+    [$inst getName] $distance [expr {$buffer eq "" ? "far_clk_eco${eco_round}_$clock_buffers" : [$buffer getName]}] \
+    $source $before $expected]
 }
 puts "top eco: $clock_buffers far registers got a clock buffer of their own"
 
@@ -439,6 +484,14 @@ if {[dict size $port_skewed]} {
   set sources [port_sources]
 }
 dict for {inst_name errors} $port_skewed {
+  # A register that the far step has just buffered is timed here without its new wire, so it keeps that buffer's
+  # source: in a trial on R56's routed top the step read three such registers 52 to 58 ps early and would have moved
+  # them about 45 ps earlier than they had been. The second round times them on their wires.
+  if {[dict exists $far_buffered $inst_name]} {
+    puts [format "top eco: port register %s, %+.1f ps at SS and %+.1f at FF without its new wire, left as the far step set it" \
+      $inst_name {*}$errors]
+    continue
+  }
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
