@@ -171,10 +171,11 @@ Resets and power-up
 ``rst_n`` and ``apb_presetn`` are active low and may be asserted and released at any time. Each is
 sampled by a plain two-flop synchronizer in its own clock domain for both edges, so its clock must
 run while it is asserted. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``apb_presetn`` for
-at least 4 ``apb_pclk`` cycles. At power-up, assert both together with both clocks running, because
-the commit and status handshakes between the two domains clear only while both are in reset. Run
-``clk`` at least twice as fast as ``apb_pclk`` when the resets are released, as at the rated
-clocks, since the status handshake's wait after the clear counts on it.
+at least 4 ``apb_pclk`` cycles. At power-up, assert both together with both clocks running and
+hold them together for at least 10 ``apb_pclk`` cycles, because the commit and status handshakes
+between the two domains are cleared only after the APB side has seen both resets for six
+``apb_pclk`` edges. Run ``clk`` at least twice as fast as ``apb_pclk``, as at the rated clocks,
+since the handshakes count on the core answering a request within that time.
 
 ``tap_trst_n`` resets the TAP asynchronously. Tie it low, or drive it low, whenever the TAP is not
 used. With ``tap_trst_n`` low the TAP is in Test-Logic-Reset with scan and BIST modes off, even
@@ -300,7 +301,8 @@ slice's scan input. Chains 16 to 19 are the top's own. Set up the test as follow
    core's state undefined. Assert ``apb_presetn`` together with it, as at power-up (section Resets
    and power-up), and release both with the functional clocks running. Every ``clk`` and
    ``apb_pclk`` flop is on a chain, so a shift leaves chain data in the APB registers and in the
-   handshakes between the two domains, which clear only with both resets. Without a shift the APB registers keep their values, and ``rst_n`` alone is enough.
+   handshakes between the two domains, which clear only after both resets have been held together
+   for 10 ``apb_pclk`` cycles. Without a shift the APB registers keep their values, and ``rst_n`` alone is enough.
 
 Change ``scan_en`` from 0 to 4 ns after a clock edge, as for the other scan ports. On the routed
 top of run R55 it reaches every SE pin within 4.31 ns of the port at SS, slice 2 at the end of the

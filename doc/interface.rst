@@ -444,15 +444,22 @@ and a new one starts when BIST mode ends.
 Power-up
 ~~~~~~~~
 
-The commit and snapshot handshakes between the core and APB clocks are cleared only while both
-resets are asserted, because a reset of one side alone must not withdraw a request in flight. At
-power-up you must therefore assert ``rst_n`` and ``apb_presetn`` together, with ``clk`` and
-``apb_pclk`` running, and hold them together for at least 2 ``apb_pclk`` cycles. Hold ``tap_trst_n``
-low as well, or give five ``tap_tck`` cycles with ``tap_tms`` high before you use the TAP, so that
-both test modes are off. STATUS then reads 0 once ``STATUS[2]`` has cleared.
+The commit and snapshot handshakes between the core and APB clocks are cleared only after both
+resets have been asserted together for a while, because a reset of one side alone must not withdraw
+a request in flight. The clear acts at a rising edge of ``apb_pclk`` at which the APB logic is in
+reset and sees the core reset (the view that decides the refusals in section Transfers), if both
+also held at the five edges before it. At power-up you must therefore assert ``rst_n`` and
+``apb_presetn`` together, with ``clk`` and ``apb_pclk`` running, and hold them together for at
+least 10 ``apb_pclk`` cycles. Hold ``tap_trst_n`` low as well, or give five ``tap_tck`` cycles with
+``tap_tms`` high before you use the TAP, so that both test modes are off. STATUS then reads 0 once
+``STATUS[2]`` has cleared.
 
-The clear can also act when ``apb_presetn`` falls within about three APB cycles after ``rst_n``
-rises, and it may then drop a snapshot request that the core has already answered. No new request
-is raised for 3 ``apb_pclk`` cycles after the clear ends, so that the answer has crossed before
-then. This needs ``clk`` to run at least twice as fast as ``apb_pclk``, as it does at the rated
-clocks.
+In operation the clear withdraws no request. While the APB logic is in reset and sees the core
+reset, no commit can be accepted and no snapshot request is raised, and the core answers a request
+raised before within five ``apb_pclk`` cycles. A commit answered OKAY is therefore always loaded,
+unless ``rst_n`` is asserted before the core has loaded it (Core reset during a busy commit, in the
+table above). At every edge at which both resets are seen, the snapshot copy takes the core's reset
+values, and a snapshot requested before then is acknowledged but not copied. The next snapshot
+request is raised at the fourth rising edge of ``apb_pclk`` after the last edge at which both were
+seen, or later. All of this needs ``clk`` to run at least twice as fast as ``apb_pclk``, as it does
+at the rated clocks.

@@ -521,8 +521,8 @@ capture that pulsed both clocks at once would break hold on those paths.
 Scan mode opens every clock gate, so the delay lines and the accumulator pipeline take whatever is
 on their inputs in every cycle. The core's state is therefore undefined after scan mode, even if no
 shift took place. A shift also leaves chain data in the APB registers, ``STATUS[3]`` included, and
-in the APB side of the commit and snapshot handshakes, which clear only while both resets are
-asserted. After scan mode, assert ``rst_n`` and ``apb_presetn`` together, as at power-up, before
+in the APB side of the commit and snapshot handshakes, which clear only after both resets have
+been asserted together for a while. After scan mode, assert ``rst_n`` and ``apb_presetn`` together, as at power-up, before
 the next search. Without a shift the APB registers keep their values, because no clock gate is in
 their domain, so asserting ``rst_n`` alone is then enough.
 
