@@ -136,7 +136,7 @@ C18   An APB reset that began within about 13 ns after a core     high      A co
       acts on the APB reset and core_reset_seen, the APB side's             while the clear can act unless a new core reset     after it. Clean run R49
       synchronized view of the core reset, which stays high for             begins, which loses the commit as the interface
       up to three APB cycles after the core has left reset, and             states. The snapshot handshake keeps the same
-      it took priority over the new request                                 clear, made safe by C22
+      it took priority over the new request                                 clear until C24, made safe by C22
 C19   tap_tdo was timed to the next falling edge of TCK less 10   medium    Timed to the earliest strobe in every mode: -max    Sign-off's sdc class (open on the pending row) and
       ns, that is to the rising edge, the late end of the strobe            8.5 ns against the rising edge, which gives the     slack class, every mode and corner. Clean run R49
       window that the BIST vector file gives. A TDO at the pin 7            outside 3.5 ns and the block 1.5 ns. That misses
@@ -171,6 +171,23 @@ C23   The top ECO's port skew step (5e76b4c) moved any port       high      The 
       sat behind a clock gate. In R55 it did so for the 24                  branches are left to the tree stage, which moves    has not yet run on a whole top (R56 runs it).
       estimate and 64 report output registers and two registers             the gate itself                                     R47's sign-off passed equiv and gatesim, so
       of u_soft, which then loaded on every cycle                                                                               release 1.0 is clear of it
+C24   A core reset of 8 to 12 cycles raised core_reset_seen, the  high      The clear acts only after the APB side has seen     +test=reset_commit, 36 tries with 8-, 10- and
+      APB side's view of it, only after rst_n had risen at the              both resets for six apb_pclk edges                  12-cycle core resets and the phases swept so that
+      pin. A commit whose setup phase ended at the edge where it            (rtl/top/plhd_status_sync.v). No request is raised  the view rises at the end of the commit's setup
+      rose was accepted, and an APB reset begun just before then            in that time, and the core answers every request    phase: 24 commits answered OKAY are all lost
+      cleared its request in the power-up clear, so it was                  raised before within five edges if 4 clk cycles     before the fix and all loaded after it, 12 refused
+      answered OKAY and never loaded (24 of 24 accepted tries).             fit in 2 apb_pclk cycles, so in operation the       in both, Verilator and Icarus. Four-state run
+      The snapshot handshake's clear acted on the same condition            clear withdraws nothing. A snapshot requested       (scripts/xcheck.sh rtl) with the 10-cycle
+                                                                            before both resets were seen is not copied.         power-up. Run R57
+                                                                            Power-up now needs both resets together for 10
+                                                                            apb_pclk cycles
+C25   R56's first top ECO round hung its 16 far-register clock    medium    A far register's buffer takes its input from the    Trial on R56's routed top up to round 1's
+      buffers on the nets that feed their leaf drivers, which               tree net of the same clock root that keeps the      placement check: expected arrivals within -3.4 to
+      added 60 um or more of new wire: ten registers came out 55            register's arrival, counting 0.5 ps a um of new     +5.4 ps of the registers' own, 2 cells unlocked,
+      ps later and setup fell from -45.3 to -73.8 ps. Its second            wire, or stays on the leaf net, and the port skew   placement check passed. Run R57
+      round failed legalization (DPL-0033) on a locked buffer               step leaves such registers to the next round.
+      that its setup repair had sized up                                    Cells that change width in the setup repair are
+                                                                            unlocked before legalization (flow/top_eco.tcl)
 ====  ==========================================================  ========  ==================================================  ==================================================
 
 Weaknesses found and not mended
@@ -214,17 +231,29 @@ a fix in the flow yet. None of them failed a sign-off class in the runs named.
   against the -30 ps that the slice is signed off for (R44: -15.4 ps); the slices' registers sat
   21 to 64 ps after the top's own mean at SS (clock insertion of R47), against 7 to 55 ps in R44.
   Flat timing passes, but with 4.6 ps to spare; why the slices moved later was not looked up.
-- The snapshot handshake keeps the power-up clear of C18, so an APB reset up to three APB cycles
-  after a core reset ends can clear a snapshot request raised after the release. It then sets the
-  APB copy to the core's reset values, which a snapshot taken in the first 15 cycles after a
-  release also gives, and RO, core reads are refused while ``STATUS[2]`` reads 1. The bench's
-  ``resets`` test holds every read in 13 such tries to a snapshot it can come from and passes
-  since C22. Its tries use fixed clock phases, and a fault that drops the 15-cycle rule of
-  ``STATUS[2]`` is not caught by it.
-- After the commit handshake's clear, a stale acknowledge can still be crossing when the first
-  commit allowed after the APB reset raises its request (APB cycle 3 at the earliest). It then drops
-  that request after one APB cycle, about five core cycles, which the core still loads. This was
-  worked out from the RTL, not simulated.
+- The APB side's view of a core reset lags the pin by up to three APB cycles, and at every edge
+  at which it sees both resets the snapshot copy takes the core's reset values (C24). After an APB
+  reset that begins just as a core reset ends, ``STATUS[2]`` can therefore read 1 for a snapshot
+  period longer than the core's own reset, and RO, core reads are refused for that time. The
+  bench's ``resets`` test holds every read in 13 such tries to a snapshot it can come from. Its
+  tries use fixed clock phases, and a fault that drops the 15-cycle rule of ``STATUS[2]`` is not
+  caught by it.
+- The ``reset_commit`` test (C24) places ``rst_n`` by stretching one low phase of the bench's
+  ``clk``, and the synchronizers' metastability is not modelled. A commit refused in its sequence
+  sets ``STATUS[3]`` only until the APB reset clears it, so the test checks that STATUS reads 0
+  afterwards. Tries in which ``rst_n`` rises after the commit's setup phase are left out, since the
+  interface says only that such a commit is lost.
+- The power-up minimum of 10 ``apb_pclk`` cycles with both resets asserted comes from counting the
+  synchronizers' edges at the slowest allowed ``clk`` (twice ``apb_pclk``), with one edge to spare.
+  At the rated clocks the four-state run passes with 6 to 10 cycles and fails with 5 (unknown
+  STATUS), in scratch copies of ``tb/gate/xcheck_tb.sv``.
+- After a power-up clear, a stale acknowledge of the commit handshake can still be crossing when
+  the first commit allowed after the APB reset raises its request (APB cycle 3 at the earliest). It
+  then drops that request after one APB cycle, about five core cycles, which the core still loads.
+  This was worked out from the RTL, not simulated.
+- ``tb/gate/bist_replay_tb.sv`` fails under Icarus (TDO unknown in Test-Logic-Reset), because
+  ``tap_trst_n`` starts low and the TAP's asynchronous reset never sees a falling edge. The flow runs
+  it in Verilator, where it passes.
 - The port skew step's hold bound (f604c73) takes the worst hold slack over both corners, while
   the move is reckoned in SS arrivals, where the same buffer moves the clock further than at FF.
   On R55's round 1 the step found 93 port registers more than 35 ps off the mean (R47's ECO found
