@@ -748,8 +748,13 @@ Run                      Cases             Content
                                            P = 1024, K = 64, one search (65,536 cycles). Prints
                                            ``FIGURE symbols_per_kcycle`` and ``FIGURE estimate_latency`` and
                                            gives the activity for power
-``+test=bands``          bands             Four searches (K = 4) with carrier offsets -0.17, -0.04, +0.06
-                                           and +0.13, one detection in each band (slices 0 to 3), 6 dB
+``+test=bands``          bands,            Four searches (K = 4) with carrier offsets -0.17, -0.04, +0.06
+                         bands_inverted    and +0.13, one detection in each band (slices 0 to 3), 6 dB.
+                                           Then, from a core reset, four searches (K = 4) with every bit of
+                                           the band centers inverted (0x2665, 0x0CCC, 0xF332, 0xD999),
+                                           which reverses the bands, offsets +0.17, +0.04, -0.06 and
+                                           -0.13 and detections at 150, 620, 880 and 333 (slices 0 to 3).
+                                           Every bit of every center is 1 in one of the two sets
 ``+test=gaps``           gaps              Three searches (K = 1) with one symbol in 6, one in 11, and a pause
                                            of 500 cycles right after the detected header
 ``+test=edges``          edges             Headers at window positions 0, 1, 1022 and 1023 (P = 1300,
@@ -794,11 +799,13 @@ For every case the generator places the headers, runs the model with no detectio
 sets ``THRESHOLD`` halfway between the lowest energy of an intended header and the highest energy
 at an earlier window position of any last pass (for a search that must not detect, all of its
 positions). It then runs the model with that threshold and keeps the case only if every search
-detects and refines exactly at the intended position. Otherwise it tries the next seed. The seed
-and the outcome of every case are printed when you run ``python3 model/make_cases.py``.
+detects and refines exactly at the intended position, and in the bands cases also in the intended
+slice. Otherwise it tries the next seed. The seed and the outcome of every case are printed when you
+run ``python3 model/make_cases.py``.
 
-The thirteen cases together hold about 180,000 stream cycles (the workload 65,600, every other case
-under 21,000), so the ten runs stay within the 40 seconds allowed for simulation of the full RTL.
+The fifteen cases together hold about 261,000 stream cycles (the workload and full_scale 65,536
+each, every other case under 21,000), so the twelve runs stay within the 40 seconds allowed for
+simulation of the full RTL.
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~

@@ -20,7 +20,7 @@ FULL_SCALE_PASSES = 16
 class Case:
     """One stream: its configuration, per-cycle symbols and the intended detections."""
 
-    def __init__(self, name, config, valid, sym_i, sym_q, intended, segments=None):
+    def __init__(self, name, config, valid, sym_i, sym_q, intended, segments=None, slices=None):
         self.name = name
         self.config = config
         self.valid = valid
@@ -28,6 +28,7 @@ class Case:
         self.sym_q = sym_q
         self.intended = intended
         self.segments = segments or [(0, model.EVENT_RESET, config)]
+        self.slices = slices
 
     def run(self, threshold):
         segments = []
@@ -104,6 +105,9 @@ def build(maker, name, seed, num_lags):
         result = case.run(threshold)
         found = [s["detected"] for s in result.searches]
         refined = [s.get("refined") for s in result.searches]
+        winners = [s.get("slice") for s in result.searches]
+        if case.slices is not None and winners != case.slices:
+            continue
         if found == case.intended and refined == case.intended:
             return case, result, seed + attempt
     raise RuntimeError(f"{name}: no seed in {SEED_TRIES} gives the intended detections")
@@ -129,7 +133,21 @@ def bands(name, rng):
     frequency = np.repeat(offsets, config.passes * config.period)
     sym_i, sym_q = signal.make_symbols(count, header_list(frames), frequency, rng.uniform(0, 6.28), 6.0, rng)
     valid, out_i, out_q = signal.spread(sym_i, sym_q, full_rate(count), rng)
-    return Case(name, config, valid, out_i, out_q, [400, 400, 400, 400])
+    return Case(name, config, valid, out_i, out_q, [400, 400, 400, 400], slices=[0, 1, 2, 3])
+
+
+def bands_inverted(name, rng):
+    """The default band centers with every bit inverted, so that each bit is 1 in one of the two sets.
+    Slice 0 then takes +0.15 and slice 3 -0.15."""
+    centers = [~center for center in model.DEFAULT_CENTERS]
+    config = model.Config(period=1024, window=0, passes=4, centers=centers)
+    searches = [(150, 0x3C), (620, 0x47), (880, 0x18), (333, 0x63)]
+    frames, count = search_frames(config, searches)
+    offsets = [0.17, 0.04, -0.06, -0.13]
+    frequency = np.repeat(offsets, config.passes * config.period)
+    sym_i, sym_q = signal.make_symbols(count, header_list(frames), frequency, rng.uniform(0, 6.28), 6.0, rng)
+    valid, out_i, out_q = signal.spread(sym_i, sym_q, full_rate(count), rng)
+    return Case(name, config, valid, out_i, out_q, [p for p, _ in searches], slices=[0, 1, 2, 3])
 
 
 def gaps(name, rng):
@@ -265,6 +283,7 @@ CASES = [
     ("after_commit", after_event(model.EVENT_COMMIT), 1200),
     ("after_bist", after_event(model.EVENT_BIST), 1300),
     ("full_scale", full_scale, 1400),
+    ("bands_inverted", bands_inverted, 1500),
 ]
 
 

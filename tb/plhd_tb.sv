@@ -1029,6 +1029,13 @@ module plhd_tb;
 
   // Cases of each streaming run, and the ones the other runs use
   function automatic string case_of(input string test, input int index);
+    if (test == "bands") begin
+      case (index)
+        0: return "bands";
+        1: return "bands_inverted";
+        default: return "";
+      endcase
+    end
     if (test == "periods") begin
       case (index)
         0: return "periods_1024";
