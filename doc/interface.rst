@@ -240,9 +240,9 @@ and clears ``STATUS[3]``. ``STATUS[1]`` is then set until the core has loaded th
 handshake has returned. ``STATUS[0]`` reads 1 once a status snapshot taken after the load has
 arrived. At the rated clocks, with APB cycles counted from the one in which the commit is performed
 (cycle 0, the edge that ends its setup phase), ``STATUS[1]`` reads 1 in every read performed up to
-cycle 6 and 0 from cycle 7, and ``STATUS[0]`` reads 1 from cycle 11 at the latest. The staged
-registers can be written again at once, because the held copy does not change until the next
-accepted commit.
+cycle 6 and 0 from cycle 7. ``STATUS[0]`` reads 1 from cycle 11 at the latest, and if it read 0
+before the commit, it still reads 0 in every read performed up to cycle 4. The staged registers can
+be written again at once, because the held copy does not change until the next accepted commit.
 
 In the cycle L in which the core loads the set, the search in progress is dropped without a report.
 Every queued or running job whose report would leave after cycle L + 1 is dropped, and so is every
@@ -259,11 +259,20 @@ Status registers
 
 STATUS bits 0 and 2, the RO, core registers and BIST come from one snapshot of the core's state,
 which crosses to the APB clock as a whole. At the rated clocks a new snapshot arrives every 6 APB
-cycles (30 ns), and a value read is at most 50 ns old, counted from the symbol, estimate or report
-at the pins to the rising edge of ``apb_pclk`` that completes the read. Two reads can come from
-different snapshots, so a report that arrives between reads of LAST_RPT_LO and LAST_RPT_HI gives a
-mixed pair. To read a pair from one report, read LAST_RPT_HI before and after LAST_RPT_LO and repeat
-if the two differ (bits 63:59 change with every report).
+cycles (30 ns), and a value read is at least 20 ns and at most 50 ns old, counted from the symbol,
+estimate or report at the pins to the rising edge of ``apb_pclk`` that completes the read. For the
+STATUS bits, which no pin shows, the age is counted from the ``clk`` edge at which the core's state
+changed.
+
+The lower bound comes from the handshake. The core takes the snapshot at a rising edge of ``clk`` and
+acknowledges it at the same edge. The acknowledge needs two rising edges of ``apb_pclk`` to cross, the
+snapshot is copied at the third and loaded into the read data at the fourth, so the earliest read
+that returns it completes at the fifth, more than 4 APB cycles after the snapshot. The estimate and
+report registers drive both the pins and the snapshot, so the bound holds counted from the pins too.
+
+Two reads can come from different snapshots, so a report that arrives between reads of LAST_RPT_LO
+and LAST_RPT_HI gives a mixed pair. To read a pair from one report, read LAST_RPT_HI before and after
+LAST_RPT_LO and repeat if the two differ (bits 63:59 change with every report).
 
 ``STATUS[2]`` reads 1 from the first snapshot taken while the core is in reset. It reads 0 again
 only in a snapshot taken in cycle 18 or later after the release (cycle 0 is the first edge that

@@ -738,6 +738,15 @@ The testbench fails a run on any estimate or report that differs in value or cyc
 count that differs at the end cycle. It watches for extra outputs for 200 more cycles and then
 checks ``SEARCHES``, ``LAST_EST`` and ``LAST_RPT_*`` against the case's last report and estimate.
 
+Every read of a RO, core register must return a value that the core had at least 20 ns before the
+read completed ("PLHD interface", section Status registers). The testbench logs the estimate and
+report words at the pins, and counts the reports and symbols there, to check this. ``STATUS[0]``
+may read 1 only 20 ns after the earliest load of an accepted commit (two ``clk`` cycles after the
+commit completes), and ``STATUS[2]`` may read 0 only 20 ns after cycle 18 of the first release of
+``rst_n``. While a case streams, the testbench reads ``LAST_EST`` back to back, so that each new
+estimate is read as soon as the snapshot allows, and it prints how long after reaching the pins the
+youngest one was read. Reads that can return a snapshot taken in scan mode are not checked.
+
 Bench runs
 ~~~~~~~~~~
 

@@ -264,6 +264,91 @@ module plhd_tb;
   bit outputs_undefined = 1'b0;
   logic [63:0] rpt_hold = 64'h0;
 
+  // Core values behind the snapshot registers, as they reach the pins. A read completes at least
+  // SNAPSHOT_MIN_AGE_NS after the value it returns was there.
+  localparam real SNAPSHOT_MIN_AGE_NS = 20.0;
+  localparam int CORE_LOG_LENGTH = 4096;
+  localparam int CORE_EST = 0;
+  localparam int CORE_RPT = 1;
+  localparam int CORE_SEARCHES = 2;
+  localparam int SYMBOL_RING_LENGTH = 256;
+
+  int core_log_kind [0:CORE_LOG_LENGTH-1];
+  real core_log_ns [0:CORE_LOG_LENGTH-1];
+  logic [63:0] core_log_value [0:CORE_LOG_LENGTH-1];
+  int core_log_count = 0;
+  int last_est_entry = -1;
+  logic [23:0] logged_est = 24'h0;
+  logic [63:0] logged_rpt = 64'h0;
+  logic [31:0] pin_searches = 32'h0;
+  logic [31:0] pin_symbols = 32'h0;
+  logic [31:0] pin_symbols_older = 32'h0;
+  real symbol_ring_ns [0:SYMBOL_RING_LENGTH-1];
+  logic [31:0] symbol_ring_count [0:SYMBOL_RING_LENGTH-1];
+  logic [31:0] symbol_ring_older [0:SYMBOL_RING_LENGTH-1];
+  int symbol_ring_next = 0;
+  int symbol_ring_fill = 0;
+  bit logging_started = 1'b0;
+  real undefined_end_ns = -1.0e9;
+  real ready_from_ns = 1.0e18;
+  real configured_from_ns = 1.0e18;
+
+  function automatic void log_core_value(input int kind, input real at_ns, input logic [63:0] value);
+    if (core_log_count < CORE_LOG_LENGTH) begin
+      core_log_kind[core_log_count] = kind;
+      core_log_ns[core_log_count] = at_ns;
+      core_log_value[core_log_count] = value;
+      if (kind == CORE_EST)
+        last_est_entry = core_log_count;
+    end else if (core_log_count == CORE_LOG_LENGTH) begin
+      note("core value log full, reads of LAST_EST, LAST_RPT_* and SEARCHES are no longer timed");
+    end
+    core_log_count = core_log_count + 1;
+  endfunction
+
+  function automatic void track_core_values(input real edge_ns);
+    // Log the estimate and report words, which are defined again once the core is in reset
+    if (!outputs_undefined || rst_low_edges >= 5) begin
+      if (!logging_started || est_tdata !== logged_est) begin
+        logged_est = est_tdata;
+        log_core_value(CORE_EST, edge_ns, {40'h0, est_tdata});
+      end
+      if (!logging_started || rpt_tdata !== logged_rpt) begin
+        logged_rpt = rpt_tdata;
+        log_core_value(CORE_RPT, edge_ns, rpt_tdata);
+      end
+      if (!logging_started)
+        log_core_value(CORE_SEARCHES, edge_ns, 64'h0);
+      logging_started = 1'b1;
+      if (rpt_tvalid === 1'b1) begin
+        pin_searches = pin_searches + 32'h1;
+        log_core_value(CORE_SEARCHES, edge_ns, {32'h0, pin_searches});
+      end
+    end
+
+    // Count symbols. One sampled up to cycle a + 2 of a core reset can still be counted before the
+    // reset acts in cycle a + 3, which clears the counters.
+    if (sym_tvalid === 1'b1 && (rst_n === 1'b1 || rst_low_edges <= 3))
+      pin_symbols = pin_symbols + 32'h1;
+    if (rst_low_edges == 4) begin
+      if (pin_symbols > pin_symbols_older)
+        pin_symbols_older = pin_symbols;
+      pin_symbols = 32'h0;
+      pin_searches = 32'h0;
+      log_core_value(CORE_SEARCHES, edge_ns, 64'h0);
+    end
+    symbol_ring_ns[symbol_ring_next] = edge_ns;
+    symbol_ring_count[symbol_ring_next] = pin_symbols;
+    symbol_ring_older[symbol_ring_next] = pin_symbols_older;
+    symbol_ring_next = (symbol_ring_next + 1) % SYMBOL_RING_LENGTH;
+    if (symbol_ring_fill < SYMBOL_RING_LENGTH)
+      symbol_ring_fill = symbol_ring_fill + 1;
+
+    // STATUS[2] reads 0 only from a snapshot taken in cycle 18 or later after a release
+    if (rst_high_edges == 1 && ready_from_ns > edge_ns + 18.0 * clk_period_ns)
+      ready_from_ns = edge_ns + 18.0 * clk_period_ns;
+  endfunction
+
   function automatic void take_estimate();
     int relative;
     int expected_cycle;
@@ -344,6 +429,7 @@ module plhd_tb;
       core_reset_ns = $realtime + CORE_LEAD_NS;
     if (rst_high_edges == 1)
       core_release_ns = $realtime + CORE_LEAD_NS;
+    track_core_values($realtime + CORE_LEAD_NS);
 
     // Outputs stay low from the 4th edge of a reset until the core takes symbols again
     quiet = rst_low_edges >= 5 || (rst_high_edges <= 4 && rst_low_run >= 5);
@@ -357,6 +443,8 @@ module plhd_tb;
         fail($sformatf("rpt_tdata is 0x%016x after core reset, expected 0", rpt_tdata));
       est_hold = 24'h0;
       rpt_hold = 64'h0;
+      if (outputs_undefined)
+        undefined_end_ns = $realtime + CORE_LEAD_NS;
       outputs_undefined = 1'b0;
     end
     if (!core_started)
@@ -417,6 +505,78 @@ module plhd_tb;
   // APB3 master: drive at the falling edge, sample before the rising edge
   int apb_waits = 0;
   real apb_done_ns = 0.0;
+  int est_reads = 0;
+  real est_youngest_ns = 1.0e18;
+
+  // Check a read of a core register, or of STATUS, against the core values logged at the pins: it must
+  // return a value that the core had SNAPSHOT_MIN_AGE_NS or more before the read completed
+  function automatic void check_read_age(input logic [7:0] address, input logic [31:0] data);
+    real limit_ns;
+    real first_ns;
+    bit old_enough;
+    int kind;
+    int index;
+    logic [31:0] part;
+    limit_ns = apb_done_ns - SNAPSHOT_MIN_AGE_NS + 0.001;
+
+    // Skip reads that can come from a snapshot taken in scan mode
+    if (outputs_undefined || apb_done_ns < undefined_end_ns + 100.0)
+      return;
+
+    case (address)
+      STATUS: begin
+        if (data[0] === 1'b1 && configured_from_ns > limit_ns)
+          fail($sformatf("STATUS reads 0x%08x, configured %0.1f ns after the earliest load of a commit",
+                         data, apb_done_ns - configured_from_ns));
+        if (data[2] === 1'b0 && ready_from_ns > limit_ns)
+          fail($sformatf("STATUS reads 0x%08x, out of reset %0.1f ns after cycle 18 of the first release",
+                         data, apb_done_ns - ready_from_ns));
+      end
+      SYMBOLS: begin
+        // Find the count at the pins at the latest core edge that is old enough
+        index = symbol_ring_next;
+        for (int i = 0; i < symbol_ring_fill; i++) begin
+          index = (index == 0) ? SYMBOL_RING_LENGTH - 1 : index - 1;
+          if (symbol_ring_ns[index] <= limit_ns) begin
+            if (data > symbol_ring_count[index] && data > symbol_ring_older[index])
+              fail($sformatf("SYMBOLS reads %0d, but only %0d symbols were at the pins %0.1f ns before the read",
+                             data, symbol_ring_count[index], SNAPSHOT_MIN_AGE_NS));
+            break;
+          end
+        end
+      end
+      LAST_EST, LAST_RPT_LO, LAST_RPT_HI, SEARCHES: begin
+        if (core_log_count > CORE_LOG_LENGTH)
+          return;
+        kind = (address == LAST_EST) ? CORE_EST : (address == SEARCHES) ? CORE_SEARCHES : CORE_RPT;
+        old_enough = 1'b0;
+        first_ns = -1.0;
+        for (int i = 0; i < core_log_count && !old_enough; i++) begin
+          part = (address == LAST_RPT_HI) ? core_log_value[i][63:32] : core_log_value[i][31:0];
+          if (core_log_kind[i] == kind && part === data) begin
+            if (core_log_ns[i] <= limit_ns)
+              old_enough = 1'b1;
+            else if (first_ns < 0.0)
+              first_ns = core_log_ns[i];
+          end
+        end
+        if (!old_enough && first_ns < 0.0)
+          fail($sformatf("0x%02x reads 0x%08x, which the core has not had", address, data));
+        else if (!old_enough)
+          fail($sformatf("0x%02x reads 0x%08x, which the core had only from %0.1f ns, %0.1f ns before the read completed",
+                         address, data, first_ns, apb_done_ns - first_ns));
+
+        // Keep the age of the youngest estimate read
+        if (address == LAST_EST) begin
+          est_reads = est_reads + 1;
+          if (last_est_entry >= 0 && core_log_value[last_est_entry][31:0] === data
+              && apb_done_ns - core_log_ns[last_est_entry] < est_youngest_ns)
+            est_youngest_ns = apb_done_ns - core_log_ns[last_est_entry];
+        end
+      end
+      default: ;
+    endcase
+  endfunction
 
   task automatic apb_access(input bit write, input logic [7:0] address, input logic [31:0] data_in,
                             output logic [31:0] data_out, output logic error, input bit now = 1'b0);
@@ -452,6 +612,13 @@ module plhd_tb;
       fail($sformatf("apb_pslverr unknown, address 0x%02x", address));
     if (apb_pready === 1'b1 && !write && error === 1'b0 && $isunknown(data_out))
       fail($sformatf("apb_prdata unknown, address 0x%02x", address));
+    if (apb_pready === 1'b1 && !write && error === 1'b0)
+      check_read_age(address, data_out);
+
+    // A commit answered OKAY can load the core from two clk cycles after it completes
+    if (apb_pready === 1'b1 && write && address == CTRL && data_in[1] === 1'b1 && error === 1'b0
+        && configured_from_ns > apb_done_ns + 2.0 * clk_period_ns)
+      configured_from_ns = apb_done_ns + 2.0 * clk_period_ns;
     @(apb_fall);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -818,9 +985,41 @@ module plhd_tb;
     @(core_fall);
   endtask
 
+  // Read LAST_EST back to back while a case streams, so that new estimates are read as early as the
+  // snapshot allows
+  bit poll_on = 1'b0;
+  bit poll_running = 1'b0;
+
+  task automatic poll_last_est();
+    logic [31:0] data;
+    logic error;
+    @(apb_fall);
+    while (poll_on) begin
+      apb_access(1'b0, LAST_EST, 32'h0, data, error, 1'b1);
+      if (error !== 1'b0)
+        fail("read of LAST_EST during the case answered PSLVERR");
+    end
+    poll_running = 1'b0;
+  endtask
+
+  task automatic start_polling();
+    poll_on = 1'b1;
+    poll_running = 1'b1;
+    fork
+      poll_last_est();
+    join_none
+  endtask
+
+  task automatic stop_polling();
+    poll_on = 1'b0;
+    wait (poll_running == 1'b0);
+  endtask
+
   task automatic start_case(input int stop);
     estimates_seen = 0;
     reports_seen = 0;
+    est_reads = 0;
+    est_youngest_ns = 1.0e18;
     output_mode = OUTPUT_CASE;
     note($sformatf("streaming cycles 0 to %0d of case %s", stop - 1, case_name));
     stream_lines(0, stop);
@@ -833,12 +1032,16 @@ module plhd_tb;
     // Drain to the model's end of the case, then watch for extra outputs
     while (cycle - stream_base < case_end + 200)
       @(core_fall);
+    stop_polling();
     output_mode = OUTPUT_NONE;
     if (estimates_seen < case_estimate_count)
       fail($sformatf("case %s: %0d of %0d estimates seen", case_name, estimates_seen, case_estimate_count));
     if (reports_seen < case_report_count)
       fail($sformatf("case %s: %0d of %0d reports seen", case_name, reports_seen, case_report_count));
     note($sformatf("case %s done: %0d estimates, %0d reports", case_name, estimates_seen, reports_seen));
+    if (est_youngest_ns < 1.0e17)
+      note($sformatf("%0d reads of LAST_EST, the youngest estimate read %0.1f ns after it reached the pins",
+                     est_reads, est_youngest_ns));
     check_status_registers();
   endtask
 
@@ -862,9 +1065,11 @@ module plhd_tb;
   task automatic play_case();
     int event_kind;
     start_case(segment_first(1));
+    start_polling();
     for (int segment = 1; segment < case_segment_count; segment++) begin
       while (stream_on)
         @(core_fall);
+      stop_polling();
       event_kind = int'(case_segments[segment][31:28]);
       if (event_kind == EVENT_COMMIT) begin
         note($sformatf("commit before cycle %0d", segment_first(segment)));
@@ -879,6 +1084,7 @@ module plhd_tb;
       end
       note($sformatf("streaming cycles %0d to %0d", segment_first(segment), segment_first(segment + 1) - 1));
       stream_lines(segment_first(segment), segment_first(segment + 1));
+      start_polling();
     end
     finish_case();
   endtask
@@ -1953,9 +2159,10 @@ module plhd_tb;
     // Read limits, with cycle 0 the first core edge that samples rst_n high. Values from before the
     // reset come from a snapshot taken before cycle a + 4, from which every core register holds its
     // reset value. STATUS[2] reads 0 only in a snapshot taken in cycle 18 or later, so it must read 0
-    // once every snapshot taken before cycle 18 is older than a read can be (50 ns).
+    // once every snapshot taken before cycle 18 is older than a read can be (50 ns), and no earlier
+    // than the youngest a read can be (20 ns).
     in_reset_limit_ns = 18.0 * clk_period_ns + SNAPSHOT_AGE_NS;
-    after_start_ns = 18.0 * clk_period_ns;
+    after_start_ns = 18.0 * clk_period_ns + SNAPSHOT_MIN_AGE_NS;
     newest = SNAPSHOT_BEFORE;
     before_seen = 1'b0;
     refused = 0;
@@ -2063,8 +2270,8 @@ module plhd_tb;
         fail($sformatf("%s: 0x%02x reads 0x%08x (%s), core in reset, at release + %0.1f ns, limit %0.1f ns",
                        placement, address, data, answer, since_ns, in_reset_limit_ns));
       else if (seen == SNAPSHOT_AFTER && since_ns < after_start_ns)
-        fail($sformatf("%s: 0x%02x reads 0x%08x, core out of reset, at release + %0.1f ns, before cycle 18",
-                       placement, address, data, since_ns));
+        fail($sformatf("%s: 0x%02x reads 0x%08x, core out of reset, at release + %0.1f ns, less than %0.1f ns after cycle 18",
+                       placement, address, data, since_ns, SNAPSHOT_MIN_AGE_NS));
       if (seen > newest)
         newest = seen;
       if (seen == SNAPSHOT_BEFORE)
