@@ -819,14 +819,15 @@ simulation of the full RTL.
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
-Four survivors of the slice's mutant draw are equivalent to the design, so no bench run can catch
-them. Each is shown equivalent by a SymbiYosys proof (k-induction with Yices) in ``tests/proofs/``,
+Four survivors of the slice's mutant draw and one of the top's are equivalent to the design from
+the starts that the bench uses, so no bench run can catch them. Each is shown equivalent by a
+SymbiYosys proof (k-induction with Yices) in ``tests/proofs/``,
 which compares the RTL with a mutated copy that the proof's generator writes from the checked-out RTL
 when it runs. Every proof has a control, a variant that must fail, which shows that the harness sees
 a difference. You run them with ``make proofs``, which writes into ``build/proofs`` (or
 ``PROOFS_DIR``) and fails when a proof does not pass, a control does not fail, ``sby`` is missing or
 a run exceeds ``PROOF_TIMEOUT`` (600 s). The proofs are not part of CI, and sign-off still counts
-the four as survivors.
+the five as survivors. Mutant numbers are those of the slice's draw, except for 105 of the top.
 
 =======  ============================  ==============================================  ========================  ===============
 Mutant   Change                        What the proof shows                            Control, which must fail  Proof
@@ -852,6 +853,14 @@ Mutant   Change                        What the proof shows                     
                                        copies must write alike, a read by both         in scan mode and
                                        returns the same word, and a read by the        ``acc_*`` take the extra
                                        mutant alone returns a free word                reads
+105      The top's power-up clear of   Every output of both crossings and every        ``clk`` as slow as        ``powerup_clear``
+         both handshakes held at 0 in  register agree in every step, from all zeros    ``apb_pclk``: a register
+         ``plhd_status_sync``          and from all ones, with the APB register file,  differs at step 57 and
+                                       both reset synchronizers and the clocks         ``commit_busy`` at step
+                                       described below                                 67. A random start that
+                                                                                       is the same in both
+                                                                                       copies: ``commit_busy``
+                                                                                       differs at step 1
 =======  ============================  ==============================================  ========================  ===============
 
 The accumulator proof takes the output of an idle macro as one unknown word, the same in both copies,
@@ -860,6 +869,31 @@ mode, so a free word in each copy would make even two equal copies differ. For a
 its last read word while idle, a read made only by the mutant could show there, and the proof does
 not cover that case. The core's state is undefined in and after scan mode (section Test), so the
 bench cannot check the scan case of mutants 97 and 99.
+
+The power-up clear proof connects ``plhd_apb_regs``, ``plhd_config_sync``, ``plhd_status_sync`` and
+both reset synchronizers as ``plhd`` does (``STAGES`` 1 for ``clk`` and 0 for ``apb_pclk``), once
+with the RTL and once with the mutated copy. The APB inputs, the core-side inputs of the status
+snapshot, ``rst_n`` and ``apb_presetn`` are free in every step, so neither the APB protocol, nor the
+reset pulse widths, nor the power-up sequence is assumed. The miter makes both clocks from the formal
+clock. In every second step ``clk``, ``apb_pclk`` or both rise, and every ``apb_pclk`` cycle holds 2
+to 12 ``clk`` edges, counting one that falls on its closing edge (the cycle before the first
+``apb_pclk`` edge may hold fewer). This takes in every ratio from 2 to 12 at any phase, and any
+jitter within those bounds, but no ``clk`` more than 12 times as fast as ``apb_pclk``. Edges that
+fall together take the old values in both domains, and metastability is not modelled. The
+induction closes at 85 steps, within the depth of 90.
+
+The clear never meets a request that is still waiting for its acknowledge. The closest case comes
+from a commit accepted at the last ``apb_pclk`` edge before both resets are seen. Its request rises
+at the next edge, the acknowledge drops it at the fourth edge after that, and the clear acts at the
+fifth, which the cover task ``reach`` shows. With ``clk`` as slow as ``apb_pclk`` the acknowledge
+arrives one edge too late, so the clear drops the request early and the handshake ends one edge
+earlier than in the mutant.
+
+From a random start the clear does change the outputs, because it then gives the two loops their
+first state, as after a power-up or a scan shift. The four-state run (``scripts/xcheck.sh rtl``),
+in which every register starts unknown, fails with the clear held at 0 (``STATUS`` reads
+0x0000000X after power-up) and passes with the RTL. Sign-off's mutant run uses the bench alone,
+from all zeros and all ones, so it still counts 105 as a survivor.
 
 Model
 ~~~~~

@@ -114,7 +114,7 @@ output budget stays open, since the specification's 10 ns cannot be met.
 | `make gds` | Both levels to GDS, with the slice's views for the top and for hand-off (LEF, Liberty per corner, netlist, SPEF, SDC, GDS in `build/LEVEL/views/`) |
 | `make views` | The hand-off views of both levels: LEF, Liberty at SS, TT and FF, netlist, SPEF at maximum and minimum RC, the SDC of each mode, GDS, the scan chain descriptions and the BIST vector file, listed in `build/LEVEL/views/manifest.txt` |
 | `make top-ir` | Own estimate of the top's static IR drop per slice and rail on the grid database (or `IR_DB=` a routed one) |
-| `make proofs` | SymbiYosys proofs of the slice's four equivalent mutants, each with a control that must fail |
+| `make proofs` | SymbiYosys proofs of the slice's four equivalent mutants and of the top's power-up clear mutant, each with a control that must fail (about 9 minutes) |
 | `make signoff` | `make gds` and `make views`, then `signoff run` on the slice and the top and the own checks (`scripts/signoff.sh`); with `make -j2 signoff` the slice's part runs beside the top's stages |
 | `scripts/gate_sim.sh scan`, `scripts/gate_sim.sh bist` | Scan flush of every chain, and BIST through the TAP, on the final netlists |
 | `scripts/xcheck.sh` | Four-state run in Icarus: no control output unknown after reset |
