@@ -172,11 +172,13 @@ $(TOP)/routed.odb: $(TOP)/grouted.odb $(call stamp,$(TOP)/route.sources,flow/set
 # The top's ECO keeps the global routes of unchanged nets, so that the clock wiring stays as the tree stage left it.
 # Its first round gives far registers clock buffers and long data wires repeaters, whose nets, and the leaf nets
 # that they change, have no extracted wire until the reroute, so its hold search reads those leaves early (run R37:
-# -12.6 ps of hold after one round). A second round searches hold again on the rerouted, extracted database.
+# -12.6 ps of hold after one round). A second round searches hold again on the rerouted, extracted database, and
+# moves port registers again on guessed wires, so a third round that moves no clock repairs hold on routed clocks.
 # The trim then swaps threshold voltages on the rerouted database, which changes no wire.
 $(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,$(TOP)/eco.sources,flow/setup.tcl flow/top_eco.tcl flow/top_trim.tcl flow/slice_margins.tcl flow/port_registers.tcl constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/top_eco.tcl,top_eco)
 	ECO_ROUND=2 $(call openroad_stage,plhd,M7,flow/top_eco.tcl,top_eco_2)
+	ECO_ROUND=3 $(call openroad_stage,plhd,M7,flow/top_eco.tcl,top_eco_3)
 	$(call openroad_stage,plhd,M7,flow/top_trim.tcl,top_trim)
 
 $(TOP)/final.gds: $(TOP)/eco.odb $(SLICE)/final.gds $(call stamp,$(TOP)/final.sources,flow/setup.tcl flow/finish.tcl flow/stream.py constraints/plhd/func.sdc)

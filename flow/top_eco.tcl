@@ -1,8 +1,8 @@
 # Top timing ECO on the routed database
-# ECO_ROUND=2 starts a second round from the first round's database. The flow runs both: the first round's clock
-# buffers and repeaters leave nets without extracted wires for its own hold search (run R37), and the second
-# searches hold on the rerouted wires. On run R24, without those changes, a second round had mended 0.4 ps of hold
-# and lost 2.2 ps of setup to its reroute (run R25).
+# ECO_ROUND=2 starts a second round from the first round's database, and ECO_ROUND=3 a third that moves no clock
+# (see below). The flow runs all three: the first round's clock buffers and repeaters leave nets without extracted
+# wires for its own hold search (run R37), and the second searches hold on the rerouted wires. On run R24, without
+# those changes, a second round had mended 0.4 ps of hold and lost 2.2 ps of setup to its reroute (run R25).
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set input $::env(OUT_DIR)/[expr {$eco_round == 1 ? "routed.odb" : "eco.odb"}]
 set ::env(CORNERS) "SS FF"
@@ -299,6 +299,19 @@ test_modes free
 set slew [slew_pins]
 test_modes held
 lassign [skewed_port_registers] port_means port_skewed
+
+# Move no clock in the third round
+# Its hold search then times every clock as routed. In run R57 the second round's port skew step moved 35 port
+# registers on guessed wires, and after its reroute 72 hold endpoints lay under their margin, down to -13.3 ps, most
+# at scan inputs of those registers' chains; the trim's swaps left -6.7 ps.
+set clock_moves [expr {$eco_round < 3}]
+if {!$clock_moves} {
+  puts [format "top eco: round %d moves no clock (%d leaves to strengthen, %d far registers and %d port registers off the mean left as they are)" \
+    $eco_round [dict size $strengthen] [llength $far] [dict size $port_skewed]]
+  set strengthen {}
+  set far {}
+  set port_skewed {}
+}
 puts [format "top eco: %d hold endpoints under target, %d leaves to strengthen, %d far registers, %d pins over slew, %d port registers off the mean" \
   [dict size $short] [dict size $strengthen] [llength $far] [llength $slew] [dict size $port_skewed]]
 if {$setup >= 0 && ![dict size $short] && ![dict size $strengthen] && ![llength $far] && ![llength $slew] &&
@@ -415,7 +428,7 @@ dict for {name entry} $strengthen {
 # arrived 58.8 ps after the port registers' mean at SS, against the port skew limit of 45.45 ps.
 set clock_buffers 0
 set far_buffered {}
-set far [far_registers]
+set far [expr {$clock_moves ? [far_registers] : {}}]
 if {[llength $far]} {
   sta::worst_slack_cmd max
   set far_sources [port_sources]
@@ -477,6 +490,9 @@ puts "top eco: $clock_buffers far registers got a clock buffer of their own"
 
 # Bring the port registers back within the port skew limit (see skewed_port_registers above)
 lassign [skewed_port_registers] port_means port_skewed
+if {!$clock_moves} {
+  set port_skewed {}
+}
 puts [format "top eco: register mean %.1f ps at SS, %.1f ps at FF, %d port registers over %.1f ps from it" \
   [dict get $port_means SS] [dict get $port_means FF] [dict size $port_skewed] $port_skew_aim]
 set port_buffers 0
