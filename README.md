@@ -10,33 +10,37 @@ memory BIST and an IEEE 1149.1 TAP.
 ![Routed top of run R55 (commit 9f9a59a, whose top sign-off failed on C23; the top of the current design is not routed yet): four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
 
 **Not signed off.** Release 1.0 (commit 10f037c, built by run R47 and signed off at both levels by
-R47 and R48) carries faults found later at its ports and in its constraints, cases C18 to C20 and
-C22 of doc/design_review.rst: a commit answered OKAY was lost when an APB reset began just after a
-core reset ended, `tap_tdo` was timed to the late end of the tester's strobe window, `scan_en` was
-timed nowhere, and the same APB reset could leave the status snapshot loop running three times too
-fast for good. 54ccb43 refuses a commit while the APB side still sees the core reset, times
-`tap_tdo` to the earliest strobe, and `scripts/scan_enable_timing.sh` times `scan_en` to every SE
-pin; 90096bf gives `scan_en` the earliest change that hold repair needs; ed6f6f5 makes the snapshot
-handshake wait 3 APB cycles after its power-up clear. The slice of this design gave SIGNOFF PASS
-(R53, and R54 from a clean clone). The top of 9f9a59a (R55) failed sign-off because the ECO's port
-skew step hung 90 gated output registers on the ungated clock tree and moved one register into a
-hold miss (C23, fixed in dcecf71 and f604c73). Run R56, the top of ed6f6f5 with both ECO fixes, is
-not finished. Open in `signoff/pending`: the TDO output budget (3.5 ns against the specification's
-10 ns TAP I/O delay, which a TDO launched half a period before its capture cannot meet, so the
-top's best verdict is SIGNOFF OPEN) and decoding of the PLS code below +4 dB. `scan_en` timing has not
-been measured on a top of the current design. A whole clean run takes about 4 to 5 h on this machine.
+R47 and R48) carries faults found later at its ports and in its constraints, cases C18 to C20, C22
+and C24 of doc/design_review.rst: a commit answered OKAY was lost when an APB reset began as a
+core reset ended (also after a core reset of 8 to 12 cycles, C24), `tap_tdo` was timed to the late
+end of the tester's strobe window, `scan_en` was timed nowhere, and the same APB reset could leave
+the status snapshot loop running three times too fast for good. 54ccb43 refuses a commit while the
+APB side still sees the core reset, times `tap_tdo` to the earliest strobe, and
+`scripts/scan_enable_timing.sh` times `scan_en` to every SE pin; 90096bf gives `scan_en` the
+earliest change that hold repair needs; ed6f6f5 makes the snapshot handshake wait after its
+power-up clear; 0a41129 lets that clear act only after both resets have been seen together for six
+APB cycles, so that it withdraws no request in operation (power-up now needs both resets together
+for 10 APB cycles). The slice of this design gave SIGNOFF PASS (R53, R54, and R57 with the current
+bench). The top of 9f9a59a (R55) failed sign-off on the ECO's port skew step (C23); R56 stopped in
+its ECO (C25). Run R57, the top of 0a41129 with three ECO rounds, is routed (setup +4.1 ps, hold
++6.7 ps on the flow's own timing) and its sign-off is running. Open in `signoff/pending`: the TDO
+output budget (3.5 ns against the specification's 10 ns TAP I/O delay, which a TDO launched half a
+period before its capture cannot meet, so the top's best verdict is SIGNOFF OPEN) and decoding of
+the PLS code below +4 dB. `scan_en` timing has not been measured on a top of the current design. A
+whole clean run takes about 4 to 5 h on this machine.
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`. The slice's reset register
 (design review C5, flat timing of R28, run R29) is such a change, and so are the commit refusal of
-54ccb43 (C18, the bench's `resets` test) and the snapshot drain of ed6f6f5 (C22, the same test).
+54ccb43 (C18, the bench's `resets` test), the snapshot drain of ed6f6f5 (C22, the same test) and
+the power-up clear of 0a41129 (C24, the bench's `reset_commit` test).
 
 ## Status
 
 Each figure names the commit and run that made it. Figures of R47 and R48 are release 1.0's design
 (10f037c). R53 and R54 built the slice with 90096bf's constraints, which the current design keeps.
 R55 is the top of 9f9a59a, before the snapshot drain and the ECO fixes, and its sign-off failed
-(C23). No top of the current design has been routed yet (R56 is running). The checks that CI runs
+(C23). R57 is the top of the current RTL (0a41129); its sign-off is running. The checks that CI runs
 on every landing are in `scripts/ci.sh`; `make signoff` runs `scripts/signoff.sh`.
 
 | Target | Limit | Measured | Run |
@@ -77,7 +81,7 @@ on every landing are in `scripts/ci.sh`; `make signoff` runs `scripts/signoff.sh
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
 count each macro at the specification's figure. Every miss stands in `signoff/pending` with its
-figure. R54 is `make -j2 signoff` from a clean clone of 9f9a59a, stopped in the top's tree stage once R55 was ahead; R55 is `make -j2 signoff` of 9f9a59a's top in a copy of R53's build folder, and R56 the same for ed6f6f5's top in a copy of R54's, brought to f604c73 before its ECO (running). R49 is `make -j2 signoff` from a clean clone of 54ccb43, stopped in the top's tree stage, and R50 to R52 are trials of the tree stage on copies of R49's databases. R47 is `make -j2 signoff` from a clean clone of c5ea8fc, stopped in the top's first ECO round and gone on from the top's ECO at e7391ed, and `runs/signoff.csv` holds its figures of both levels (`--record`); R48 is the top's sign-off again on R47's build at 10f037c (SIGNOFF PASS); R46 is a trial of c5ea8fc's tree stage on R44's placement. R44 is `make -j2 signoff` from a clean clone of 474f7a1; R45 is a trial of the top's ECO with a port skew step (an earlier form of 5e76b4c) on a copy of R44's routed top, by hand, judged by sign-off's timing group alone. R42 is `make -j2 signoff` from a clean clone of 08323b2; R43 is a trial of c468e10 on a copy of R38's slice (timing class and flat timing only). R41 ran 43c1bac's second ECO round and trim by hand on R39's database, then `make signoff` there (not a clean run; the top failed levels alone). R38 is `make -j2 signoff` from a clean clone of 2bfa50f; R39 reruns the top from its ECO in a copy of R38's folder at 4e31c7d, and R40 was a trial on a copy of R38's slice. R36 is `make -j2 signoff` from a clean clone of 67e30c0, and R37 its ECO of 36f64c6. R34 is `make -j2 signoff` from a clean clone (slice at f64b2a5, its sign-off at bc6a09e, the top
+figure. R54 is `make -j2 signoff` from a clean clone of 9f9a59a, stopped in the top's tree stage once R55 was ahead; R55 is `make -j2 signoff` of 9f9a59a's top in a copy of R53's build folder, and R56 the same for ed6f6f5's top in a copy of R54's, brought to f604c73 before its ECO (stopped there, C25). R57 builds 0a41129's top in a copy of R56's folder and goes on at 88a339c and dadc6a2, with a third ECO round run by hand (runs/runs.rst). R49 is `make -j2 signoff` from a clean clone of 54ccb43, stopped in the top's tree stage, and R50 to R52 are trials of the tree stage on copies of R49's databases. R47 is `make -j2 signoff` from a clean clone of c5ea8fc, stopped in the top's first ECO round and gone on from the top's ECO at e7391ed, and `runs/signoff.csv` holds its figures of both levels (`--record`); R48 is the top's sign-off again on R47's build at 10f037c (SIGNOFF PASS); R46 is a trial of c5ea8fc's tree stage on R44's placement. R44 is `make -j2 signoff` from a clean clone of 474f7a1; R45 is a trial of the top's ECO with a port skew step (an earlier form of 5e76b4c) on a copy of R44's routed top, by hand, judged by sign-off's timing group alone. R42 is `make -j2 signoff` from a clean clone of 08323b2; R43 is a trial of c468e10 on a copy of R38's slice (timing class and flat timing only). R41 ran 43c1bac's second ECO round and trim by hand on R39's database, then `make signoff` there (not a clean run; the top failed levels alone). R38 is `make -j2 signoff` from a clean clone of 2bfa50f; R39 reruns the top from its ECO in a copy of R38's folder at 4e31c7d, and R40 was a trial on a copy of R38's slice. R36 is `make -j2 signoff` from a clean clone of 67e30c0, and R37 its ECO of 36f64c6. R34 is `make -j2 signoff` from a clean clone (slice at f64b2a5, its sign-off at bc6a09e, the top
 restarted at fbc284f and pulled to e2cfc68 before its ECO), R33 tried the registers at the slices'
 pins on R31's grid, and R35 tried an ECO that reroutes only the changed nets. R32 is `make -j2 signoff` from a clean clone of commit 4aa5329, whose slice part passed and
 whose top part was stopped in the tree stage; R29 is `make slice-views` in a new build folder at
