@@ -175,11 +175,32 @@ $(TOP)/routed.odb: $(TOP)/grouted.odb $(call stamp,$(TOP)/route.sources,flow/set
 # -12.6 ps of hold after one round). A second round searches hold again on the rerouted, extracted database, and
 # moves port registers again on guessed wires, so a third round that moves no clock repairs hold on routed clocks.
 # The trim then swaps threshold voltages on the rerouted database, which changes no wire.
-$(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,$(TOP)/eco.sources,flow/setup.tcl flow/top_eco.tcl flow/top_trim.tcl flow/slice_margins.tcl flow/port_registers.tcl constraints/plhd/func.sdc)
+# Each round takes about an hour at the top, so each keeps its database and extraction (eco_N.odb, eco_N.spef), and a
+# stopped build goes on from the last round that ended. A round reads and writes eco.odb and eco.spef, so the
+# recipes copy them in and out.
+eco_sources = $(call stamp,$(TOP)/eco.sources,flow/setup.tcl flow/top_eco.tcl flow/top_trim.tcl flow/slice_margins.tcl flow/port_registers.tcl constraints/plhd/func.sdc)
+
+$(TOP)/eco_1.odb: $(TOP)/routed.odb $(eco_sources)
+	rm -f $(TOP)/eco.odb $(TOP)/eco.spef
 	$(call openroad_stage,plhd,M7,flow/top_eco.tcl,top_eco)
+	cp $(TOP)/eco.spef $(TOP)/eco_1.spef
+	mv $(TOP)/eco.odb $@
+
+$(TOP)/eco_2.odb: $(TOP)/eco_1.odb $(eco_sources)
+	cp $(TOP)/eco_1.odb $(TOP)/eco.odb
 	ECO_ROUND=2 $(call openroad_stage,plhd,M7,flow/top_eco.tcl,top_eco_2)
+	cp $(TOP)/eco.spef $(TOP)/eco_2.spef
+	mv $(TOP)/eco.odb $@
+
+$(TOP)/eco_3.odb: $(TOP)/eco_2.odb $(eco_sources)
+	cp $(TOP)/eco_2.odb $(TOP)/eco.odb
 	ECO_ROUND=3 $(call openroad_stage,plhd,M7,flow/top_eco.tcl,top_eco_3)
-	$(call openroad_stage,plhd,M7,flow/top_trim.tcl,top_trim)
+	cp $(TOP)/eco.spef $(TOP)/eco_3.spef
+	mv $(TOP)/eco.odb $@
+
+$(TOP)/eco.odb: $(TOP)/eco_3.odb $(eco_sources)
+	TRIM_INPUT=$(TOP)/eco_3.odb TRIM_SPEF=$(TOP)/eco_3.spef $(call openroad_stage,plhd,M7,flow/top_trim.tcl,top_trim)
+	test -s $@
 
 $(TOP)/final.gds: $(TOP)/eco.odb $(SLICE)/final.gds $(call stamp,$(TOP)/final.sources,flow/setup.tcl flow/finish.tcl flow/stream.py constraints/plhd/func.sdc)
 	$(call openroad_stage,plhd,M7,flow/finish.tcl,finish)
