@@ -178,9 +178,9 @@ C24   A core reset of 8 to 12 cycles raised core_reset_seen, the  high      The 
       cleared its request in the power-up clear, so it was                  raised before within five edges if 4 clk cycles     before the fix and all loaded after it, 12 refused
       answered OKAY and never loaded (24 of 24 accepted tries).             fit in 2 apb_pclk cycles, so in operation the       in both, Verilator and Icarus. Four-state run
       The snapshot handshake's clear acted on the same condition            clear withdraws nothing. A snapshot requested       (scripts/xcheck.sh rtl) with the 10-cycle
-                                                                            before both resets were seen is not copied.         power-up. Run R57
-                                                                            Power-up now needs both resets together for 10
-                                                                            apb_pclk cycles
+                                                                            before both resets were seen is not copied.         power-up. The tops of runs R57 and R58 were not
+                                                                            Power-up now needs both resets together for 10      signed off (R57 lost with its machine, R58
+                                                                            apb_pclk cycles                                     stopped in its ECO rounds)
 C25   R56's first top ECO round hung its 16 far-register clock    medium    A far register's buffer takes its input from the    Trial on R56's routed top up to round 1's
       buffers on the nets that feed their leaf drivers, which               tree net of the same clock root that keeps the      placement check: expected arrivals within -3.4 to
       added 60 um or more of new wire: ten registers came out 55            register's arrival, counting 0.5 ps a um of new     +5.4 ps of the registers' own, 2 cells unlocked,

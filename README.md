@@ -20,14 +20,18 @@ APB side still sees the core reset, times `tap_tdo` to the earliest strobe, and
 earliest change that hold repair needs; ed6f6f5 makes the snapshot handshake wait after its
 power-up clear; 0a41129 lets that clear act only after both resets have been seen together for six
 APB cycles, so that it withdraws no request in operation (power-up now needs both resets together
-for 10 APB cycles). The slice of this design gave SIGNOFF PASS (R53, R54, and R57 with the current
-bench). The top of 9f9a59a (R55) failed sign-off on the ECO's port skew step (C23); R56 stopped in
-its ECO (C25). Run R57, the top of 0a41129 with three ECO rounds, is routed (setup +4.1 ps, hold
-+6.7 ps on the flow's own timing) and its sign-off is running. Open in `signoff/pending`: the TDO
+for 10 APB cycles). The slice of this design gave SIGNOFF PASS (R53, R54, R57, and R58 from a clean
+clone of 41a0e73). The top of 9f9a59a (R55) failed sign-off on the ECO's port skew step (C23); R56
+stopped in its ECO (C25). The top of the current design has not been signed off: R57 was routed
+(setup +4.1 ps, hold +6.7 ps on the flow's own timing) but its build was lost with its machine
+before sign-off ended, and R58, a clean `make -j2 signoff`, was stopped in the top's ECO rounds by
+the end of its session. Open in `signoff/pending`: the TDO
 output budget (3.5 ns against the specification's 10 ns TAP I/O delay, which a TDO launched half a
 period before its capture cannot meet, so the top's best verdict is SIGNOFF OPEN) and decoding of
 the PLS code below +4 dB. `scan_en` timing has not been measured on a top of the current design. A
-whole clean run takes about 4 to 5 h on this machine.
+whole clean run takes about 8.5 h on this machine (R58: 3 h to the routed top, about an hour for
+each of the top's three ECO rounds, 2 h for the top's sign-off and own checks). Every stage, each
+ECO round included, keeps its database, and make goes on from the last stage that ended.
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`. The slice's reset register
@@ -40,21 +44,22 @@ the power-up clear of 0a41129 (C24, the bench's `reset_commit` test).
 Each figure names the commit and run that made it. Figures of R47 and R48 are release 1.0's design
 (10f037c). R53 and R54 built the slice with 90096bf's constraints, which the current design keeps.
 R55 is the top of 9f9a59a, before the snapshot drain and the ECO fixes, and its sign-off failed
-(C23). R57 is the top of the current RTL (0a41129); its sign-off is running. The checks that CI runs
+(C23). R57 and R58 built the top of the current RTL (0a41129), and neither reached its sign-off. R58
+built the slice of the current design from a clean clone. The checks that CI runs
 on every landing are in `scripts/ci.sh`; `make signoff` runs `scripts/signoff.sh`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +15.1 ps (setup slack at SS, `u_products.history_q[570]` to `u_products.lag[3].qq[13]`; the same in R44 and R49). With `scan_en`'s constraint: +5.2 ps (`sym_i[0]` to `u_input.symbol_i[0]`, R53 and R54) | R47 at c5ea8fc (clean clone); R53 at a9c1f76; R54 at 9f9a59a (clean clone) |
-| Hold at FF and SS, slice, all four modes | 0 | +8.6 ps (FF), +23.4 ps (SS); R53 and R54: +8.1 ps | R47, R53, R54 |
+| Core clock at SS, slice (routed, extracted, 5% OCV, 27 ps uncertainty) | WNS 0 at sign-off | +15.1 ps (setup slack at SS, `u_products.history_q[570]` to `u_products.lag[3].qq[13]`; the same in R44 and R49). With `scan_en`'s constraint: +5.2 ps (`sym_i[0]` to `u_input.symbol_i[0]`, R53, R54 and R58) | R47 at c5ea8fc (clean clone); R53 at a9c1f76; R54 at 9f9a59a and R58 at 41a0e73 (clean clones) |
+| Hold at FF and SS, slice, all four modes | 0 | +8.6 ps (FF), +23.4 ps (SS); R53, R54 and R58: +8.1 ps | R47, R53, R54, R58 |
 | Core clock at SS, top | WNS 0 at sign-off | +3.9 ps (`u_detector.u_picker.second_energy[3]` to `job_energy[18]`; R44: +5.9). R55: +5.0 ps | R47: clean clone of c5ea8fc, the top's ECO on at e7391ed; R55 at 2a64458 |
 | Hold, top | 0 | +6.0 ps, every mode (R44: +2.1). R55: -8.1 ps at FF (`u_return.word_sum_i[27]`, moved by the ECO's port skew step, C23) | R47, R55 |
 | Flat timing across the levels | 0, and the hop budgets | pass in all eight sessions: setup +3.9 ps (SS), hold +6.0 ps (FF); the slice's hop share at most 272.9 of 282 ps, the top's at most 410.3 of 600; earliest data at a slice pin -25.4 ps against -30 (R44: 273.1, 410.0, -15.4). R55: pass at SS, fail at FF on its hold miss; 278.7, 408.3, -26.8 | R47, R55 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
 | Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R47 |
-| Bench runs on RTL and on both final netlists | every run passes | 11 of 11 on RTL at 02bc7f2; sign-off's gatesim passes on both final netlists of R47, and fails on R55's top (C23) | 02bc7f2, R47, R55 |
-| Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 in control; slice 29 of 30, 17 of 20, the four survivors proved equivalent (`make proofs`) | top at 02bc7f2; slice at 64bf764 |
-| RTL coverage | 90% of lines and of branches | top 99.45% of lines, 98.75% of branches; slice 98.82%, 97.81% | top at 02bc7f2; slice R54 |
+| Bench runs on RTL and on both final netlists | every run passes | 12 of 12 on RTL (R58's slice sign-off at 41a0e73); sign-off's gatesim passes on the slice's synthesis and final netlists of R58 and on both final netlists of R47, and fails on R55's top (C23); the top of the current design not yet run | R58, R47, R55 |
+| Mutants caught, top and slice draws | 26 of 30, 14 of 20 in control | top 30 of 30, 19 of 20 in control, survivor 105 (the power-up clear held at 0) proved equivalent (`make proofs`); slice 29 of 30, 17 of 20, the four survivors proved equivalent (`make proofs`) | top: CI at 41a0e73; slice: R58; proofs at 41a0e73 (13 of 13) |
+| RTL coverage | 90% of lines and of branches | top 99.45% of lines, 98.76% of branches; slice 98.82%, 97.81% | top: CI at 41a0e73; slice: R58 |
 | `NUM_LAGS` | 3 to 6, nearest 27,000 cells a slice | 3 | R1 |
 | Slice cells (flow synthesis) | 27,000 planned, 81,000 allowed | 42,857 | R29 |
 | Top's own cells (flow synthesis) | 18,000 planned, 54,000 allowed | 44,196 | R47 (sign-off's `synth_cells`) |
@@ -76,12 +81,12 @@ on every landing are in `scripts/ci.sh`; `make signoff` runs `scripts/signoff.sh
 | Port skew, top | 45.45 ps (5% of the period) | 35.9 ps at FF (`u_detector.u_return.near_sum_q[59]`; 26.3 at SS, 32.2 at TT; 0 of 194 port registers over). R44: 91.2 ps, 3 over, left so by the tree stage; trial R45 of an ECO step: 115.9 ps. R55: 37.0 ps, with 90 gated registers wrongly on the ungated tree (C23) | R47, R55 |
 | TAP I/O delay | 10 ns in and out | `tap_tms`, `tap_tdi` 10 ns in; `tap_tdo` 3.5 ns out to the earliest strobe, 5 ns after the falling edge of TCK (miss, in `signoff/pending`) | 54ccb43 (constraints) |
 | `scan_en` to every SE pin, 4 ns in, 10 ns tester period | slack 0, rise and fall, SS and FF | R55's routed top (9f9a59a): hold +15.0 ps at FF, +63.9 ps at SS (`u_detector.u_fht.runner[17]`), setup +1,541.8 ps at SS, settled 4,306.5 ps after its port (slice 2 last). Slice alone: +18.9 ps at FF, +79.9 at SS, settled 1,455.7 ps (R53, R55). R49, before the constraint of 90096bf: -29.1 ps (slice), -56.5 ps (top tree). Not yet run on a top of the current design (open) | R55 (`scripts/scan_enable_timing.tcl`) |
-| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | Slice: SIGNOFF PASS, 29 passed (R53 at a9c1f76, R54 at 9f9a59a from a clean clone). Top of 9f9a59a: SIGNOFF FAIL, 22 passed; failed gatesim, equiv, rtl, power, ir, slack, faults; open sdc on the TDO rows (R55, C23). Top of the current design: not run (R56). Release 1.0: slice SIGNOFF PASS, 29 passed (R47); top SIGNOFF PASS, 30 passed (R48, on R47's build at 10f037c) | R53, R54, R55; R47, R48 |
+| Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | Slice: SIGNOFF PASS, 29 passed (R53 at a9c1f76; R54 at 9f9a59a and R58 at 41a0e73, both from a clean clone). Top of 9f9a59a: SIGNOFF FAIL, 22 passed; failed gatesim, equiv, rtl, power, ir, slack, faults; open sdc on the TDO rows (R55, C23). Top of the current design: not run (R57's build lost with its machine, R58 stopped in its ECO). Release 1.0: slice SIGNOFF PASS, 29 passed (R47); top SIGNOFF PASS, 30 passed (R48, on R47's build at 10f037c) | R53, R54, R58, R55; R47, R48 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
 their typical-only Liberty with a 10% derate and is an estimate, and so are power and IR drop, which
 count each macro at the specification's figure. Every miss stands in `signoff/pending` with its
-figure. R54 is `make -j2 signoff` from a clean clone of 9f9a59a, stopped in the top's tree stage once R55 was ahead; R55 is `make -j2 signoff` of 9f9a59a's top in a copy of R53's build folder, and R56 the same for ed6f6f5's top in a copy of R54's, brought to f604c73 before its ECO (stopped there, C25). R57 builds 0a41129's top in a copy of R56's folder and goes on at 88a339c and dadc6a2, with a third ECO round run by hand (runs/runs.rst). R49 is `make -j2 signoff` from a clean clone of 54ccb43, stopped in the top's tree stage, and R50 to R52 are trials of the tree stage on copies of R49's databases. R47 is `make -j2 signoff` from a clean clone of c5ea8fc, stopped in the top's first ECO round and gone on from the top's ECO at e7391ed, and `runs/signoff.csv` holds its figures of both levels (`--record`); R48 is the top's sign-off again on R47's build at 10f037c (SIGNOFF PASS); R46 is a trial of c5ea8fc's tree stage on R44's placement. R44 is `make -j2 signoff` from a clean clone of 474f7a1; R45 is a trial of the top's ECO with a port skew step (an earlier form of 5e76b4c) on a copy of R44's routed top, by hand, judged by sign-off's timing group alone. R42 is `make -j2 signoff` from a clean clone of 08323b2; R43 is a trial of c468e10 on a copy of R38's slice (timing class and flat timing only). R41 ran 43c1bac's second ECO round and trim by hand on R39's database, then `make signoff` there (not a clean run; the top failed levels alone). R38 is `make -j2 signoff` from a clean clone of 2bfa50f; R39 reruns the top from its ECO in a copy of R38's folder at 4e31c7d, and R40 was a trial on a copy of R38's slice. R36 is `make -j2 signoff` from a clean clone of 67e30c0, and R37 its ECO of 36f64c6. R34 is `make -j2 signoff` from a clean clone (slice at f64b2a5, its sign-off at bc6a09e, the top
+figure. R54 is `make -j2 signoff` from a clean clone of 9f9a59a, stopped in the top's tree stage once R55 was ahead; R55 is `make -j2 signoff` of 9f9a59a's top in a copy of R53's build folder, and R56 the same for ed6f6f5's top in a copy of R54's, brought to f604c73 before its ECO (stopped there, C25). R57 builds 0a41129's top in a copy of R56's folder and goes on at 88a339c and dadc6a2, with a third ECO round run by hand (runs/runs.rst). R58 is `make -j2 signoff` from a clean clone of 41a0e73 on a new machine, stopped in the top's ECO rounds at the end of its session. R49 is `make -j2 signoff` from a clean clone of 54ccb43, stopped in the top's tree stage, and R50 to R52 are trials of the tree stage on copies of R49's databases. R47 is `make -j2 signoff` from a clean clone of c5ea8fc, stopped in the top's first ECO round and gone on from the top's ECO at e7391ed, and `runs/signoff.csv` holds its figures of both levels (`--record`); R48 is the top's sign-off again on R47's build at 10f037c (SIGNOFF PASS); R46 is a trial of c5ea8fc's tree stage on R44's placement. R44 is `make -j2 signoff` from a clean clone of 474f7a1; R45 is a trial of the top's ECO with a port skew step (an earlier form of 5e76b4c) on a copy of R44's routed top, by hand, judged by sign-off's timing group alone. R42 is `make -j2 signoff` from a clean clone of 08323b2; R43 is a trial of c468e10 on a copy of R38's slice (timing class and flat timing only). R41 ran 43c1bac's second ECO round and trim by hand on R39's database, then `make signoff` there (not a clean run; the top failed levels alone). R38 is `make -j2 signoff` from a clean clone of 2bfa50f; R39 reruns the top from its ECO in a copy of R38's folder at 4e31c7d, and R40 was a trial on a copy of R38's slice. R36 is `make -j2 signoff` from a clean clone of 67e30c0, and R37 its ECO of 36f64c6. R34 is `make -j2 signoff` from a clean clone (slice at f64b2a5, its sign-off at bc6a09e, the top
 restarted at fbc284f and pulled to e2cfc68 before its ECO), R33 tried the registers at the slices'
 pins on R31's grid, and R35 tried an ECO that reroutes only the changed nets. R32 is `make -j2 signoff` from a clean clone of commit 4aa5329, whose slice part passed and
 whose top part was stopped in the tree stage; R29 is `make slice-views` in a new build folder at
@@ -105,9 +110,10 @@ core reset within about 13 ns, and its constraints give neither the TDO budget n
 timing. Its sign-off passed equiv and gatesim (R47, R48), so C23 did not act on it.
 
 No later release stands. The design from 54ccb43 on mends C18 and C19, a90ce1b checks C20,
-90096bf gives `scan_en` the constraint that its hold repair needs, ed6f6f5 mends C22, and dcecf71
-and f604c73 mend the ECO's C23, but no top of that design has been built and signed off. The TDO
-output budget stays open, since the specification's 10 ns cannot be met.
+90096bf gives `scan_en` the constraint that its hold repair needs, ed6f6f5 mends C22, dcecf71
+and f604c73 mend the ECO's C23, and 0a41129 mends C24, but no top of that design has been signed
+off (R57's build was lost before its sign-off ended, and R58 stopped in the top's ECO rounds). The
+TDO output budget stays open, since the specification's 10 ns cannot be met.
 
 ## Use
 
