@@ -7,7 +7,7 @@ coarse frequency loop and a report with the header's position and PLS code to th
 synchronizer. It is four identical hardened slices under an L-shaped top, with 20 SRAM macros, scan,
 memory BIST and an IEEE 1149.1 TAP.
 
-![Routed top of run R55 (commit 9f9a59a, whose top sign-off failed on C23; the top of the current design is not routed yet): four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
+![Routed top of run R58 (the current design, commit 41a0e73) after its second ECO round, drawn by flow/image.py from that round's database, before the third round, trim and fill: four slices under their dense M7 straps (purple), the history macros in the west, the LDPC keep-out (red)](runs/final.png)
 
 **Not signed off.** Release 1.0 (commit 10f037c, built by run R47 and signed off at both levels by
 R47 and R48) carries faults found later at its ports and in its constraints, cases C18 to C20, C22
@@ -31,7 +31,7 @@ period before its capture cannot meet, so the top's best verdict is SIGNOFF OPEN
 the PLS code below +4 dB. `scan_en` timing has not been measured on a top of the current design. A
 whole clean run takes about 8.5 h on this machine (R58: 3 h to the routed top, about an hour for
 each of the top's three ECO rounds, 2 h for the top's sign-off and own checks). Every stage, each
-ECO round included, keeps its database, and make goes on from the last stage that ended.
+ECO round included, keeps its database, and make goes on from the last stage that ended (`make signoff` runs the slice's sign-off again, since that step keeps no file; `scripts/signoff.sh top` runs the top's part alone once the slice's part has left its counts).
 
 **RTL freeze.** The RTL is frozen from commit e50c59c on. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/runs.rst`. The slice's reset register
