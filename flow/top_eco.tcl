@@ -266,6 +266,10 @@ proc clock_root {net} {
   }
   return none
 }
+# A net that feeds a clock gate is no source: a buffer hung on it slows the gate's input, and the whole gated tree
+# below, the report and estimate output registers, moves with it, untimed by these steps. In run R58 the second
+# round hung six BUFx4 on clknet_4_3_0_clk_regs; the gate u_report_gate took 91.4 ps instead of 58.5 at SS on the
+# rerouted wires, and all 64 rpt_data registers reached sign-off 56 to 61 ps after the register mean (R59).
 proc port_sources {} {
   global block
   set found {}
@@ -273,14 +277,18 @@ proc port_sources {} {
     if {![regexp {^clknet_(leaf_)?[0-9_f]+clk_regs$} [$net getName]]} continue
     set driver ""
     set times {}
+    set gate 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       } elseif {[$iterm isInputSignal]} {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          set gate 1
+        }
         lappend times [clk_pin_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] SS]
       }
     }
-    if {$driver eq "" || ![llength $times]} continue
+    if {$driver eq "" || ![llength $times] || $gate} continue
     lassign [$driver getAvgXY] found_xy x y
     lappend found [list $net $x $y [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [clock_root $net]]
   }
