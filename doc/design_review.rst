@@ -167,8 +167,8 @@ C22   An APB reset in the window in which core_reset_seen is      medium    No s
       copied 2.3 to 3.2 ns after the core rewrote it
 C23   The top ECO's port skew step (5e76b4c) moved any port       high      The step moves a port register only to a source of  Sign-off's equiv (90 of 6,398 registers' next
       register more than 35 ps off the mean onto a buffer fed               the same clock root, its clock gate or the clk      states differ) and gatesim (est_tdata 0x122c79
-      from the ungated register tree, also where the register               port above the buffers (flow/top_eco.tcl). Gated    after a core reset) failed on R55. The fixed step
-      sat behind a clock gate. In R55 it did so for the 24                  branches are left to the tree stage, which moves    has not yet run on a whole top (R56 runs it).
+      from the ungated register tree, also where the register               port above the buffers (flow/top_eco.tcl). Gated    after a core reset) failed on R55. With the fixed
+      sat behind a clock gate. In R55 it did so for the 24                  branches are left to the tree stage, which moves    step, R59's top passed both in its sign-off.
       estimate and 64 report output registers and two registers             the gate itself                                     R47's sign-off passed equiv and gatesim, so
       of u_soft, which then loaded on every cycle                                                                               release 1.0 is clear of it
 C24   A core reset of 8 to 12 cycles raised core_reset_seen, the  high      The clear acts only after the APB side has seen     +test=reset_commit, 36 tries with 8-, 10- and
@@ -178,9 +178,9 @@ C24   A core reset of 8 to 12 cycles raised core_reset_seen, the  high      The 
       cleared its request in the power-up clear, so it was                  raised before within five edges if 4 clk cycles     before the fix and all loaded after it, 12 refused
       answered OKAY and never loaded (24 of 24 accepted tries).             fit in 2 apb_pclk cycles, so in operation the       in both, Verilator and Icarus. Four-state run
       The snapshot handshake's clear acted on the same condition            clear withdraws nothing. A snapshot requested       (scripts/xcheck.sh rtl) with the 10-cycle
-                                                                            before both resets were seen is not copied.         power-up. The tops of runs R57 and R58 were not
-                                                                            Power-up now needs both resets together for 10      signed off (R57 lost with its machine, R58
-                                                                            apb_pclk cycles                                     stopped in its ECO rounds)
+                                                                            before both resets were seen is not copied.         power-up. R59's top of this design passed
+                                                                            Power-up now needs both resets together for 10      sign-off's bench and gatesim and failed on port
+                                                                            apb_pclk cycles                                     skew alone (C26)
 C25   R56's first top ECO round hung its 16 far-register clock    medium    A far register's buffer takes its input from the    Trial on R56's routed top up to round 1's
       buffers on the nets that feed their leaf drivers, which               tree net of the same clock root that keeps the      placement check: expected arrivals within -3.4 to
       added 60 um or more of new wire: ten registers came out 55            register's arrival, counting 0.5 ps a um of new     +5.4 ps of the registers' own, 2 cells unlocked,
@@ -188,6 +188,14 @@ C25   R56's first top ECO round hung its 16 far-register clock    medium    A fa
       round failed legalization (DPL-0033) on a locked buffer               step leaves such registers to the next round.
       that its setup repair had sized up                                    Cells that change width in the setup repair are
                                                                             unlocked before legalization (flow/top_eco.tcl)
+C26   R59's top failed sign-off on port skew alone: the 64        medium    The far and port steps take no source net that      The top's sign-off (clocks, port skew, every
+      rpt_data registers behind the clock gate u_report_gate                feeds a clock gate (flow/top_eco.tcl). Round 1 of   corner). Timing of R58's eco_1 and eco_2 databases
+      reached 56 to 61 ps after the register mean at SS (limit              R58 used no such net, so it is unchanged            by hand (gate delay 58.5 and 91.4 ps). Run R60
+      45.45). The ECO's second round had hung six port-register                                                                 goes on from R58's eco_1.odb with the fix
+      clock buffers on clknet_4_3_0_clk_regs, the net that feeds
+      that gate; the gate then took 91.4 ps instead of 58.5 from
+      clock to GCLK, and the port step, which times only the
+      register that it moves, never saw the gated tree move
 ====  ==========================================================  ========  ==================================================  ==================================================
 
 Weaknesses found and not mended

@@ -102,23 +102,24 @@ straps of its own net; the M8 straps, 1.7 um wide, stand in pairs every 5.4 um. 
 times full-load power is shared between the levels: 1.9% at the top and 0.5% in a slice at the
 workload's power, so the two levels' drops add to 2.4%, which scales to 3% at 1.25 times that power.
 
-The latest figures are those of run R47 (``make -j2 signoff`` from a clean clone of c5ea8fc, the top from its ECO on at e7391ed), from
-the sign-off command's static analysis at the workload's power, with the macros counted at the
-specification's figure (so both are estimates):
+The latest figures are those of run R59, the top of the current design (R58's build of 41a0e73,
+finished at b596774; its sign-off failed on port skew alone, see the README), with R58's slice,
+from the sign-off command's static analysis at the workload's power, with the macros counted at
+the specification's figure (so both are estimates):
 
 ============================  ================  ================  ====================
 Figure                        VDD               VSS               Run
 ============================  ================  ================  ====================
-Power, top with its slices    279.7 mW                            R47
-Power, one slice              61.8 mW                             R47
-Drop at the top               1.78% (12.5 mV)   1.79% (12.5 mV)   R47
-Drop in a slice               0.27% (1.9 mV)    0.27% (1.9 mV)    R47
+Power, top with its slices    280.0 mW                            R59
+Power, one slice              61.7 mW                             R58
+Drop at the top               1.78% (12.5 mV)   1.79% (12.5 mV)   R59
+Drop in a slice               0.27% (1.9 mV)    0.27% (1.9 mV)    R58
 Sum                           2.05%             2.06%
 Sum at 1.25 times load        2.56%             2.58%             against 3% per rail
 ============================  ================  ================  ====================
 
-R47 is the build that release 1.0 rests on (its top signed off by R48; see the README); R31, R32,
-R42 and R44 read the same drops.
+R47, the build that release 1.0 rests on (its top signed off by R48; see the README), read 279.7
+mW and the same drops, and so did R31, R32, R42 and R44.
 
 Clocks
 ------
@@ -144,26 +145,26 @@ no TDO launched half a period before its capture can meet. The other TAP ports h
 Balance your clock tree against the insertion delay from each clock port to the registers of the
 whole block, top and slices together. ``scripts/clock_insertion.tcl`` measures it on both levels'
 final netlists and SPEF, timed flat at SS and FF without on-chip variation, and lists the SRAM
-clock pins separately; ``make signoff`` runs it at both corners. The figures are those of run R47,
-the build that release 1.0 rests on (``make -j2 signoff`` from a clean clone of c5ea8fc, the top
-from its ECO on at e7391ed; see the README), in ps from the clock port, without on-chip variation, at SS
-(the FF run of the same script gives ``clk`` 385.3 to 562.7 ps at all registers, mean 506.5,
-``apb_pclk`` 73.9 to 86.5 ps and ``tap_tck`` 39.9 to 50.0 ps):
+clock pins separately; ``make signoff`` runs it at both corners. The figures are those of run R59,
+the top of the current design (see above), in ps from the clock port, without on-chip variation,
+at SS (the FF run of the same script gives ``clk`` 301.6 to 490.0 ps at all registers, mean 439.2,
+``apb_pclk`` 72.0 to 84.5 ps and ``tap_tck`` 43.5 to 52.1 ps). The clock tree of the top will
+change with the build that mends its port skew (README), and these figures with it:
 
 ==============  ============  ==========  =======  =======  =======  ======
 Clock           Registers     Count       Min      Mean     Max      Spread
 ==============  ============  ==========  =======  =======  =======  ======
-``clk``         all           29,513      616.3    804.9    856.8    240.5
-``clk``         top's own     5,865       616.3    773.2    856.8    240.5
-``clk``         ``u_slice0``  5,912       799.6    812.9    827.4    27.8
-``clk``         ``u_slice1``  5,912       793.6    806.9    821.4    27.8
-``clk``         ``u_slice2``  5,912       823.6    836.9    851.4    27.8
-``clk``         ``u_slice3``  5,912       781.2    794.5    809.0    27.8
-``apb_pclk``    all           495         128.0    132.5    144.9    16.9
-``tap_tck``     all           55          69.5     71.4     91.9     22.4
+``clk``         all           29,513      503.8    702.4    773.1    269.3
+``clk``         top's own     5,865       503.8    705.5    773.1    269.3
+``clk``         ``u_slice0``  5,912       693.9    707.0    721.7    27.8
+``clk``         ``u_slice1``  5,912       694.8    707.9    722.6    27.8
+``clk``         ``u_slice2``  5,912       698.7    711.8    726.5    27.8
+``clk``         ``u_slice3``  5,912       666.6    679.7    694.4    27.8
+``apb_pclk``    all           503         126.0    130.9    145.4    19.4
+``tap_tck``     all           55          76.2     77.3     95.9     19.6
 ==============  ============  ==========  =======  =======  =======  ======
 
-The slices' ``clk`` pins see 570.5 to 613.3 ps, and the 20 SRAM clock pins 843.0 to 909.4 ps.
+The slices' ``clk`` pins see 455.9 to 487.9 ps, and the 20 SRAM clock pins 752.5 to 796.0 ps.
 
 Resets and power-up
 -------------------
@@ -305,11 +306,11 @@ slice's scan input. Chains 16 to 19 are the top's own. Set up the test as follow
    for 10 ``apb_pclk`` cycles. Without a shift the APB registers keep their values, and ``rst_n`` alone is enough.
 
 Change ``scan_en`` from 0 to 4 ns after a clock edge, as for the other scan ports. On the routed
-top of run R55 it reaches every SE pin within 4.31 ns of the port at SS, slice 2 at the end of the
-long leg last, with 1.54 ns of setup slack left at 100 MHz, and its hold slack is at least 15.0 ps
-at FF. A slice alone settles within 1.46 ns of its pin (run R53). R55 was built before the current
-design's last changes, so its figures stand until a top of this design is measured with
-``scripts/scan_enable_timing.sh``.
+top of run R59 (the current design) it reaches every SE pin within 4.26 ns of the port at SS,
+slice 2 at the end of the long leg last, with 1.57 ns of setup slack left at 100 MHz, and its hold
+slack is at least 31.7 ps at FF. A slice alone settles within 1.46 ns of its pin (R58's slice,
+measured in R59). A change of ``scan_en`` at the pin
+therefore needs 4.26 ns, plus the flops' setup time, before the next clock edge.
 
 A lockup latch (DLLx1, open while its clock is low) stands wherever a chain passes from
 ``apb_pclk`` flops to ``clk`` flops, and ahead of each slice's scan input.
