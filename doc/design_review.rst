@@ -190,9 +190,9 @@ C25   R56's first top ECO round hung its 16 far-register clock    medium    A fa
                                                                             unlocked before legalization (flow/top_eco.tcl)
 C26   R59's top failed sign-off on port skew alone: the 64        medium    The far and port steps take no source net that      The top's sign-off (clocks, port skew, every
       rpt_data registers behind the clock gate u_report_gate                feeds a clock gate (flow/top_eco.tcl). Round 1 of   corner). Timing of R58's eco_1 and eco_2 databases
-      reached 56 to 61 ps after the register mean at SS (limit              R58 used no such net, so it is unchanged            by hand (gate delay 58.5 and 91.4 ps). Run R60
-      45.45). The ECO's second round had hung six port-register                                                                 goes on from R58's eco_1.odb with the fix
-      clock buffers on clknet_4_3_0_clk_regs, the net that feeds
+      reached 56 to 61 ps after the register mean at SS (limit              R58 used no such net, so it is unchanged            by hand (gate delay 58.5 and 91.4 ps). Run R60,
+      45.45). The ECO's second round had hung six port-register                                                                 from R58's eco_1.odb with the fix: port skew 45.1
+      clock buffers on clknet_4_3_0_clk_regs, the net that feeds                                                                ps at SS, 0 of 194 over, SIGNOFF OPEN (TDO rows)
       that gate; the gate then took 91.4 ps instead of 58.5 from
       clock to GCLK, and the port step, which times only the
       register that it moves, never saw the gated tree move
@@ -203,6 +203,12 @@ Weaknesses found and not mended
 
 Each was found by reading the flow scripts or by a by-hand look at a run's databases, and none has
 a fix in the flow yet. None of them failed a sign-off class in the runs named.
+
+- The top's port skew passes in R60 by 0.3 ps: ``u_search_ctrl.sym_data[13]`` lies 45.1 ps after
+  the register mean at SS against 45.45 ps. The ECO's port step aims at 35 ps, but its third round
+  moves no clock (after the hold misses that clock moves left in run R57) and left 7 port
+  registers over that aim, timed on round 2's rerouted wires. Any change to the top's clock tree
+  may push such a register over the limit.
 
 - The slice's tree stage (``flow/cts.tcl``) puts in most of the slice's hold buffers (3,703 in
   R38's slice) with 15 ps of margin on placement estimates. That is where the surplus at the
