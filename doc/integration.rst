@@ -102,24 +102,25 @@ straps of its own net; the M8 straps, 1.7 um wide, stand in pairs every 5.4 um. 
 times full-load power is shared between the levels: 1.9% at the top and 0.5% in a slice at the
 workload's power, so the two levels' drops add to 2.4%, which scales to 3% at 1.25 times that power.
 
-The latest figures are those of run R59, the top of the current design (R58's build of 41a0e73,
-finished at b596774; its sign-off failed on port skew alone, see the README), with R58's slice,
+The latest figures are those of run R60, the top of the current design (R58's build of 41a0e73,
+its last two ECO rounds redone at 15c36f3; SIGNOFF OPEN on the TDO rows, see the README), with
+R58's slice,
 from the sign-off command's static analysis at the workload's power, with the macros counted at
 the specification's figure (so both are estimates):
 
 ============================  ================  ================  ====================
 Figure                        VDD               VSS               Run
 ============================  ================  ================  ====================
-Power, top with its slices    280.0 mW                            R59
+Power, top with its slices    280.0 mW                            R60
 Power, one slice              61.7 mW                             R58
-Drop at the top               1.78% (12.5 mV)   1.79% (12.5 mV)   R59
+Drop at the top               1.78% (12.5 mV)   1.79% (12.5 mV)   R60
 Drop in a slice               0.27% (1.9 mV)    0.27% (1.9 mV)    R58
 Sum                           2.05%             2.06%
 Sum at 1.25 times load        2.56%             2.58%             against 3% per rail
 ============================  ================  ================  ====================
 
 R47, the build that release 1.0 rests on (its top signed off by R48; see the README), read 279.7
-mW and the same drops, and so did R31, R32, R42 and R44.
+mW and the same drops, and so did R31, R32, R42, R44 and R59.
 
 Clocks
 ------
@@ -145,26 +146,25 @@ no TDO launched half a period before its capture can meet. The other TAP ports h
 Balance your clock tree against the insertion delay from each clock port to the registers of the
 whole block, top and slices together. ``scripts/clock_insertion.tcl`` measures it on both levels'
 final netlists and SPEF, timed flat at SS and FF without on-chip variation, and lists the SRAM
-clock pins separately; ``make signoff`` runs it at both corners. The figures are those of run R59,
+clock pins separately; ``make signoff`` runs it at both corners. The figures are those of run R60,
 the top of the current design (see above), in ps from the clock port, without on-chip variation,
-at SS (the FF run of the same script gives ``clk`` 301.6 to 490.0 ps at all registers, mean 439.2,
-``apb_pclk`` 72.0 to 84.5 ps and ``tap_tck`` 43.5 to 52.1 ps). The clock tree of the top will
-change with the build that mends its port skew (README), and these figures with it:
+at SS (the FF run of the same script gives ``clk`` 301.2 to 483.4 ps at all registers, mean 439.3,
+``apb_pclk`` 72.0 to 84.4 ps and ``tap_tck`` 43.6 to 52.0 ps):
 
 ==============  ============  ==========  =======  =======  =======  ======
 Clock           Registers     Count       Min      Mean     Max      Spread
 ==============  ============  ==========  =======  =======  =======  ======
-``clk``         all           29,513      503.8    702.4    773.1    269.3
-``clk``         top's own     5,865       503.8    705.5    773.1    269.3
-``clk``         ``u_slice0``  5,912       693.9    707.0    721.7    27.8
-``clk``         ``u_slice1``  5,912       694.8    707.9    722.6    27.8
-``clk``         ``u_slice2``  5,912       698.7    711.8    726.5    27.8
-``clk``         ``u_slice3``  5,912       666.6    679.7    694.4    27.8
-``apb_pclk``    all           503         126.0    130.9    145.4    19.4
-``tap_tck``     all           55          76.2     77.3     95.9     19.6
+``clk``         all           29,513      503.3    702.6    773.5    270.2
+``clk``         top's own     5,865       503.3    704.9    773.5    270.2
+``clk``         ``u_slice0``  5,912       694.7    707.8    722.5    27.8
+``clk``         ``u_slice1``  5,912       695.2    708.3    723.0    27.8
+``clk``         ``u_slice2``  5,912       699.5    712.6    727.3    27.8
+``clk``         ``u_slice3``  5,912       666.2    679.3    694.0    27.8
+``apb_pclk``    all           503         126.1    130.9    145.2    19.1
+``tap_tck``     all           55          76.2     77.2     95.7     19.5
 ==============  ============  ==========  =======  =======  =======  ======
 
-The slices' ``clk`` pins see 455.9 to 487.9 ps, and the 20 SRAM clock pins 752.5 to 796.0 ps.
+The slices' ``clk`` pins see 455.5 to 488.7 ps, and the 20 SRAM clock pins 752.0 to 796.6 ps.
 
 Resets and power-up
 -------------------
@@ -306,11 +306,11 @@ slice's scan input. Chains 16 to 19 are the top's own. Set up the test as follow
    for 10 ``apb_pclk`` cycles. Without a shift the APB registers keep their values, and ``rst_n`` alone is enough.
 
 Change ``scan_en`` from 0 to 4 ns after a clock edge, as for the other scan ports. On the routed
-top of run R59 (the current design) it reaches every SE pin within 4.26 ns of the port at SS,
-slice 2 at the end of the long leg last, with 1.57 ns of setup slack left at 100 MHz, and its hold
-slack is at least 31.7 ps at FF. A slice alone settles within 1.46 ns of its pin (R58's slice,
-measured in R59). A change of ``scan_en`` at the pin
-therefore needs 4.26 ns, plus the flops' setup time, before the next clock edge.
+top of run R60 (the current design) it reaches every SE pin within 4.27 ns of the port at SS,
+slice 2 at the end of the long leg last, with 1.56 ns of setup slack left at 100 MHz, and its hold
+slack is at least 39.7 ps at FF. A slice alone settles within 1.46 ns of its pin (R58's slice,
+measured in R60). A change of ``scan_en`` at the pin therefore needs 4.27 ns, plus the flops'
+setup time, before the next clock edge.
 
 A lockup latch (DLLx1, open while its clock is low) stands wherever a chain passes from
 ``apb_pclk`` flops to ``clk`` flops, and ahead of each slice's scan input.

@@ -57,7 +57,7 @@ on every landing are in `scripts/ci.sh`; `make signoff` runs `scripts/signoff.sh
 | Hold at FF and SS, slice, all four modes | 0 | +8.6 ps (FF), +23.4 ps (SS); R53, R54 and R58: +8.1 ps | R47, R53, R54, R58 |
 | Core clock at SS, top | WNS 0 at sign-off | +3.9 ps (`u_detector.u_picker.second_energy[3]` to `job_energy[18]`; R44: +5.9). R55: +5.0 ps. R59: +5.6 ps. R60 (current design): +4.5 ps (`u_config_sync.cfg_threshold[0]` to `u_detector.u_picker.detect_y[19]`) | R47: clean clone of c5ea8fc, the top's ECO on at e7391ed; R55 at 2a64458; R59 at b596774; R60 at 15c36f3 |
 | Hold, top | 0 | +6.0 ps, every mode (R44: +2.1). R55: -8.1 ps at FF (`u_return.word_sum_i[27]`, moved by the ECO's port skew step, C23). R59: +7.9 ps. R60: +8.1 ps at FF (`u_detector.u_picker.previous_energy[21]` to `refined_energy[23]`) | R47, R55, R59, R60 |
-| Flat timing across the levels | 0, and the hop budgets | pass in all eight sessions: setup +3.9 ps (SS), hold +6.0 ps (FF); the slice's hop share at most 272.9 of 282 ps, the top's at most 410.3 of 600; earliest data at a slice pin -25.4 ps against -30 (R44: 273.1, 410.0, -15.4). R55: pass at SS, fail at FF on its hold miss; 278.7, 408.3, -26.8. R59: pass in all eight, +4.5 ps (SS), +7.9 ps (FF); 281.0, 402.6, -27.2 | R47, R55, R59 (`scripts/flat_timing.sh`) |
+| Flat timing across the levels | 0, and the hop budgets | pass in all eight sessions: setup +3.9 ps (SS), hold +6.0 ps (FF); the slice's hop share at most 272.9 of 282 ps, the top's at most 410.3 of 600; earliest data at a slice pin -25.4 ps against -30 (R44: 273.1, 410.0, -15.4). R55: pass at SS, fail at FF on its hold miss; 278.7, 408.3, -26.8. R59: pass in all eight, +4.5 ps (SS), +7.9 ps (FF); 281.0, 402.6, -27.2. R60 (current design): pass in all eight, +4.5 ps (SS), +7.4 ps (FF); 281.2, 402.7, -27.7 | R47, R55, R59, R60 (`scripts/flat_timing.sh`) |
 | Throughput | 1,000 symbols per 1,000 cycles | 1,000 (`FIGURE symbols_per_kcycle`) | R8, `+test=workload` |
 | Estimate latency, last header symbol to estimate | at most 40 cycles | 31 in every run | R47 |
 | Bench runs on RTL and on both final netlists | every run passes | 12 of 12 on RTL (R58's slice sign-off at 41a0e73); sign-off's gatesim passes on the slice's synthesis and final netlists of R58 and on both final netlists of R47, and fails on R55's top (C23); on the tops of R59 and R60 (current design) it passes, 24 of 24 | R58, R47, R55, R59, R60 |
@@ -83,7 +83,7 @@ on every landing are in `scripts/ci.sh`; `make signoff` runs `scripts/signoff.sh
 | Clock-pin slew at TT, top | 60 ps | 54.4 ps (R55: 55.0; R60: 47.6, `u_broadcast.stage1_slice[137]`) | R47, R55, R60 |
 | Port skew, top | 45.45 ps (5% of the period) | 35.9 ps at FF (`u_detector.u_return.near_sum_q[59]`; 26.3 at SS, 32.2 at TT; 0 of 194 port registers over). R44: 91.2 ps, 3 over, left so by the tree stage; trial R45 of an ECO step: 115.9 ps. R55: 37.0 ps, with 90 gated registers wrongly on the ungated tree (C23). R59 (current RTL): 60.7 ps at SS (`u_detector.u_report.rpt_data[9]`), 52.6 at TT, 47.2 at FF; 64 of 194 over, all behind the clock gate `u_report_gate`, whose input net the second ECO round had loaded (fail, C26). R60 (current design): 45.1 ps at SS (`u_search_ctrl.sym_data[13]`, 0.3 ps inside the limit), 42.7 at TT, 41.6 at FF; 0 of 194 over | R47, R55, R59, R60 |
 | TAP I/O delay | 10 ns in and out | `tap_tms`, `tap_tdi` 10 ns in; `tap_tdo` 3.5 ns out to the earliest strobe, 5 ns after the falling edge of TCK (miss, in `signoff/pending`) | 54ccb43 (constraints) |
-| `scan_en` to every SE pin, 4 ns in, 10 ns tester period | slack 0, rise and fall, SS and FF | R55's routed top (9f9a59a): hold +15.0 ps at FF, +63.9 ps at SS (`u_detector.u_fht.runner[17]`), setup +1,541.8 ps at SS, settled 4,306.5 ps after its port (slice 2 last). Slice alone: +18.9 ps at FF, +79.9 at SS, settled 1,455.7 ps (R53, R55). R49, before the constraint of 90096bf: -29.1 ps (slice), -56.5 ps (top tree). R59's top (current RTL): pass, hold +31.7 ps at FF, +110.1 ps at SS (`u_detector.u_fht.merge_top[13]`, `merge_second[11]`), setup +1,572.6 ps at SS, settled 4,254.3 ps after its port (slice 2 last) | R55, R59 (`scripts/scan_enable_timing.sh`) |
+| `scan_en` to every SE pin, 4 ns in, 10 ns tester period | slack 0, rise and fall, SS and FF | R55's routed top (9f9a59a): hold +15.0 ps at FF, +63.9 ps at SS (`u_detector.u_fht.runner[17]`), setup +1,541.8 ps at SS, settled 4,306.5 ps after its port (slice 2 last). Slice alone: +18.9 ps at FF, +79.9 at SS, settled 1,455.7 ps (R53, R55). R49, before the constraint of 90096bf: -29.1 ps (slice), -56.5 ps (top tree). R59: pass, settled 4,254.3 ps. R60's top (current design): pass, hold +39.7 ps at FF, +120.8 ps at SS (`u_detector.u_fht.merge_top[13]`, `merge_second[11]`), setup +1,560.7 ps at SS, settled 4,267.5 ps after its port (slice 2 last) | R55, R59, R60 (`scripts/scan_enable_timing.sh`) |
 | Sign-off (`signoff run`, all modes, both levels) | SIGNOFF PASS | Slice: SIGNOFF PASS, 29 passed (R53 at a9c1f76; R54 at 9f9a59a and R58 at 41a0e73, both from a clean clone). Top of 9f9a59a: SIGNOFF FAIL, 22 passed; failed gatesim, equiv, rtl, power, ir, slack, faults; open sdc on the TDO rows (R55, C23). Top of the current design: SIGNOFF OPEN, 29 passed; open sdc on the TDO rows alone (R60, 15c36f3). R59 (b596774): SIGNOFF FAIL, 28 passed; failed clocks (port skew alone, C26). R57's build was lost with its machine before its sign-off ended. Release 1.0: slice SIGNOFF PASS, 29 passed (R47); top SIGNOFF PASS, 30 passed (R48, on R47's build at 10f037c) | R53, R54, R58, R55, R59, R60; R47, R48 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Timing that rests on the SRAM macros uses
