@@ -27,8 +27,9 @@ carried on through its third ECO round at b596774): `SIGNOFF FAIL plhd`, failed 
 alone (the 64 report output registers behind their clock gate, 60.7 ps after the register mean
 at SS against 45.45 ps, C26). 15c36f3 mends the ECO step that caused it, and R60 built the top's
 second and third ECO rounds again with it: `SIGNOFF OPEN plhd (not signed off): 29 passed; open:
-sdc`, open on the TDO rows alone, port skew 45.1 ps at SS, 0.3 ps inside the limit. With the slice's
-SIGNOFF PASS (R58) that is the best verdict the design can reach. Open in `signoff/pending`: the TDO
+sdc`, open on the TDO rows alone, port skew 45.1 ps at SS, 0.3 ps inside the limit, with the slice's
+SIGNOFF PASS (R58). R60 kept R58's first ECO round, which the fix leaves unchanged; no clean run
+of 15c36f3 has been made. Open in `signoff/pending`: the TDO
 output budget (3.5 ns against the specification's 10 ns TAP I/O delay, which a TDO launched half a
 period before its capture cannot meet, so the top's best verdict is SIGNOFF OPEN) and decoding of
 the PLS code below +4 dB. A
